@@ -6,8 +6,20 @@ SHELL := /bin/bash
 
 TOP      := halong_tcu
 BUILD    := build
-THREADS  ?= 4
 PYTHON   ?= python3
+
+# CORES
+# The layout is repeatable only at a fixed thread count, so THREADS stays at
+# the count that made the recorded layout whatever the machine has. Pinned
+# runs take their cores from what the machine has: the layout the first
+# THREADS cores, or all of them on a smaller machine, and the side runs the
+# cores after those.
+THREADS      ?= 8
+CORE_COUNT   := $(shell nproc)
+LAYOUT_CORES := $(shell echo $$(( $(THREADS) < $(CORE_COUNT) ? $(THREADS) : $(CORE_COUNT) )))
+SIDE_FIRST   := $(shell echo $$(( $(CORE_COUNT) > $(LAYOUT_CORES) + 2 ? $(LAYOUT_CORES) : 0 )))
+SIDE_CORES   ?= $(SIDE_FIRST)-$(shell echo $$(( $(CORE_COUNT) - 1 )))
+LAST_CORE    ?= $(shell echo $$(( $(CORE_COUNT) - 1 )))
 SIGNOFF  := signoff run signoff/$(TOP).toml
 
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -48,7 +60,7 @@ bench:
 # a bad input: an error or a pass there means the check has gone blind.
 METRICS_DIR        := $(BUILD)/metrics
 METRICS_DEF        ?= $(BUILD)/layout/final.def
-METRICS_CORES      ?= 14
+METRICS_CORES      ?= $(LAST_CORE)
 METRICS_OPENROAD   := taskset -c $(METRICS_CORES) openroad -no_init -threads 1 -exit
 # A sign-off run's parasitics folder may stand in for the extraction here.
 SIGNOFF_PARASITICS ?=
@@ -143,11 +155,14 @@ routed-picture: doc/layout_routed.png
 # the check has gone blind.
 .PHONY: scan-shift scan-shift-bad
 
+SCAN_CORES ?= $(SIDE_CORES)
+
 scan-shift: $(BUILD)/layout/final.v
-	$(PYTHON) scripts/scan_shift.py --netlist $< --chains $(BUILD)/layout/scan_chains.json --out $(BUILD)/scan
+	$(PYTHON) scripts/scan_shift.py --netlist $< --chains $(BUILD)/layout/scan_chains.json --out $(BUILD)/scan \
+	    --cores $(SCAN_CORES)
 
 scan-shift-bad: $(BUILD)/layout/final.v
-	$(PYTHON) scripts/scan_shift.py --netlist $< --chains $(BUILD)/layout/scan_chains.json \
+	$(PYTHON) scripts/scan_shift.py --netlist $< --chains $(BUILD)/layout/scan_chains.json --cores $(SCAN_CORES) \
 	    --edit tests/cases/scan_shift_bad/edit.json --out $(BUILD)/scan/bad; test $$? -eq 1
 	awk '$$1 == 5 && $$5 == $$4 - 200 && $$6 == $$4 - 200 && $$NF == "MISS" { found = 1 } END { exit !found }' \
 	    $(BUILD)/scan/bad/scan_shift.rpt
@@ -174,21 +189,26 @@ ijtag-sim-bad: $(IJTAG_NETLIST)
 # SIGN-OFF
 # Rebuilds what changed, then runs the whole sign-off and, beside it, the
 # project's own checks of the routed design with their bad cases.
-SIGNOFF_CORES  ?= 8
-PROJECT_CHECKS := check-floorplan check-floorplan-bad scan-shift scan-shift-bad ijtag-sim ijtag-sim-bad \
+SIGNOFF_CORES  ?= $(LAYOUT_CORES)
+SIGNOFF_FLAGS  ?=
+PROJECT_CHECKS := check-floorplan check-floorplan-bad check-floorplan-moved scan-shift scan-shift-bad ijtag-sim ijtag-sim-bad \
                   reset-x reset-x-bad slvt-share slvt-share-bad hold-buffers hold-buffers-bad \
                   utilization utilization-bad port-skew port-skew-bad ir-shift ir-shift-bad
 
-.PHONY: signoff project-checks
+.PHONY: signoff release project-checks
 
 signoff: final handoff
 	@mkdir -p $(BUILD)/signoff
 	$(MAKE) -k project-checks > $(BUILD)/signoff/project_checks.log 2>&1 & checks=$$!; \
 	status=0; \
-	$(SIGNOFF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full || status=1; \
+	$(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	wait $$checks || { status=1; echo "project checks failed: see $(BUILD)/signoff/project_checks.log"; }; \
 	grep '^PROJECT CHECK' $(BUILD)/signoff/project_checks.log; \
 	exit $$status
+
+# The release bars: nothing may stand open.
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 project-checks:
 	@failed=""; \
@@ -219,7 +239,7 @@ ci-early: ci-place
 	$(SIGNOFF) --early $(BUILD)/layout/5_place.def --out $(BUILD)/signoff/ci-early
 
 ci-floorplan: ci-place
-	$(MAKE) check-floorplan check-floorplan-bad
+	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-moved
 
 clean:
 	rm -rf $(BUILD)/*

@@ -44,9 +44,9 @@ default FAST_LIB_FILES [corner_libs FF]
 
 # FLOORPLAN
 default PLACE_SITE asap7sc7p5t
-default CORE_UTILIZATION 54
-default DIE_ASPECT_RATIO 1.5                ;# width over height
-default CORE_MARGIN 2.16                    ;# least, die edge to core
+# Outline frozen with the RTL: a 3:2 die sized for 54% starting utilization.
+default DIE_AREA {0 0 234.900 156.600}
+default CORE_AREA {4.806 2.160 230.094 154.440}
 default TAP_CELL_NAME TAPCELL_ASAP7_75t_L
 default TAP_DISTANCE 25
 default MACRO_ROWS_HALO_X 1.0

@@ -160,50 +160,32 @@ foreach column $columns {
 set band_rows [expr {($band_height + $row_height - 1) / $row_height}]
 
 # OUTLINE
-# The die is 3:2, and the core is sized so that cells and macros fill the
-# target share of it. The bottom and top margins are a whole number of rows,
-# chosen so that the band, flush with the north edge of the core, starts on
-# the pin grid. The side margins then set the core width to the target
-# area. Of the outlines within 0.05% of the target utilization, the one with
-# the narrowest margins is taken.
-set target [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set needed [expr {($cell_area + $macro_area) / $target}]
-set least_margin [snap_up [expr {round($::env(CORE_MARGIN) * $dbu)}] $row_height]
-set estimate [expr {int(sqrt($needed / $::env(DIE_ASPECT_RATIO)) / $row_height)}]
-proc better {first second} {
-  foreach a [lrange $first 0 2] b [lrange $second 0 2] {
-    if {$a != $b} {
-      return [expr {$a < $b}]
-    }
+# The outline was frozen with the RTL, so die and core come from the settings
+# and stay put whatever the netlist holds. The utilization that this netlist
+# gives in them is reported. The band stands flush with the north edge of the
+# core, which must leave its bottom on the pin grid.
+proc box_dbu {name} {
+  set box [lmap value $::env($name) {expr {round($value * $::dbu)}}]
+  if {[llength $box] != 4} {
+    error "$name must hold four figures in um, not '$::env($name)'"
   }
-  return 0
+  return $box
 }
-set best {}
-for {set rows [expr {$estimate - 40}]} {$rows <= $estimate + 40} {incr rows} {
-  set core_height [expr {$rows * $row_height}]
-  for {set edge_rows [expr {$least_margin / $row_height}]} {$edge_rows < ($least_margin + $y_grid) / $row_height} {incr edge_rows} {
-    set margin_y [expr {$edge_rows * $row_height}]
-    set band_bottom [expr {$margin_y + ($rows - $band_rows) * $row_height}]
-    set die_height [expr {$core_height + 2 * $margin_y}]
-    set die_width [expr {round($die_height * $::env(DIE_ASPECT_RATIO))}]
-    if {$band_bottom % $y_grid != 0 || abs($die_width - $die_height * $::env(DIE_ASPECT_RATIO)) > 0.5} {
-      continue
-    }
-    set margin_x [expr {round(($die_width - $needed / $core_height) / 2 / $site_width) * $site_width}]
-    if {$margin_x < $least_margin} {
-      continue
-    }
-    set core_width [expr {$die_width - 2 * $margin_x}]
-    set utilization [expr {($cell_area + $macro_area) / double($core_width) / $core_height}]
-    set miss [expr {abs($utilization - $target)}]
-    set candidate [list [expr {$miss > 0.0005}] [expr {$margin_x + $margin_y}] $miss \
-      $utilization $die_width $die_height $margin_x $margin_y $core_width $core_height $band_bottom]
-    if {$best eq "" || [better $candidate $best]} {
-      set best $candidate
-    }
-  }
+lassign [box_dbu DIE_AREA] die_x0 die_y0 die_width die_height
+lassign [box_dbu CORE_AREA] margin_x margin_y core_x1 core_y1
+if {$die_x0 != 0 || $die_y0 != 0} {
+  error "the die must start at the origin"
 }
-lassign $best far margins miss utilization die_width die_height margin_x margin_y core_width core_height band_bottom
+set core_width [expr {$core_x1 - $margin_x}]
+set core_height [expr {$core_y1 - $margin_y}]
+if {$margin_y % $row_height != 0 || $core_height % $row_height != 0 || $margin_x % $site_width != 0} {
+  error "the core is off the row and site grid"
+}
+set band_bottom [expr {$core_y1 - $band_rows * $row_height}]
+if {$band_bottom % $y_grid != 0} {
+  error "the band's bottom, [um $band_bottom] um, is off the macro pin grid"
+}
+set utilization [expr {($cell_area + $macro_area) / double($core_width) / $core_height}]
 set spare [expr {$core_width - $band_width}]
 if {$spare < 2 * round(10 * $dbu)} {
   error "the band ([um $band_width] um) leaves [um $spare] um of a [um $core_width] um core"

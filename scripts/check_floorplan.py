@@ -11,6 +11,9 @@ TARGET_UTILIZATION = 0.54
 UTILIZATION_TOLERANCE = 0.01
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.02
+FROZEN_DIE_UM = (234.900, 156.600)
+FROZEN_CORE_UM = (4.806, 2.160, 230.094, 154.440)
+OUTLINE_TOLERANCE_UM = 0.0005
 MIN_CHANNEL_UM = 10.0
 CHAIN_COUNT = 16
 CHAINS_PER_GROUP = 4
@@ -135,6 +138,13 @@ def check_outline(check, design, floorplan, cells):
                  "die %.1f x %.1f um is 3:2 (%.3f)" % (die_width, die_height, die_width / die_height))
     x0, y0, x1, y1, _ = core_box(design)
     width, height = x1 - x0, y1 - y0
+    check.expect(design.die[:2] == [0, 0]
+                 and abs(die_width - FROZEN_DIE_UM[0]) <= OUTLINE_TOLERANCE_UM
+                 and abs(die_height - FROZEN_DIE_UM[1]) <= OUTLINE_TOLERANCE_UM,
+                 "die %.3f x %.3f um is the frozen %.3f x %.3f um" % (die_width, die_height, *FROZEN_DIE_UM))
+    check.expect(all(abs(a - b) <= OUTLINE_TOLERANCE_UM for a, b in zip((x0, y0, x1, y1), FROZEN_CORE_UM)),
+                 "core (%.3f %.3f) to (%.3f %.3f) um is the frozen core, %.3f x %.3f um"
+                 % (x0, y0, x1, y1, FROZEN_CORE_UM[2] - FROZEN_CORE_UM[0], FROZEN_CORE_UM[3] - FROZEN_CORE_UM[1]))
     if floorplan is None:
         check.expect(False, "floorplan DEF for the starting utilization is missing")
         return
