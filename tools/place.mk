@@ -10,7 +10,7 @@ define place_stage
 	set -o pipefail; $(PLACE_ENV) $(PLACE_ROUTER) $(1) 2>&1 | tee $(PLACE_DIR)/logs/$(2).log
 endef
 
-.PHONY: scan-swap global-place scan-stitch place layout-picture check-floorplan check-floorplan-bad
+.PHONY: scan-swap global-place scan-stitch place layout-picture check-floorplan check-floorplan-bad check-floorplan-moved
 
 # STAGES
 
@@ -57,3 +57,12 @@ check-floorplan-bad:
 	    --floorplan tests/cases/floorplan_bad/floorplan.def --settings tests/cases/floorplan_bad/config.tcl \
 	    > $(PLACE_DIR)/reports/check_floorplan_bad.txt
 	@echo "floorplan check rejects the bad case: $$(grep -c '^MISS' $(PLACE_DIR)/reports/check_floorplan_bad.txt) items missed"
+
+# The outline is frozen: one site more of die and core must fail.
+check-floorplan-moved: $(PLACE_DIR)/5_place.def
+	$(PYTHON) tests/cases/floorplan_moved/move_outline.py --def $< --out $(PLACE_DIR)/reports/moved.def
+	! $(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/reports/moved.def --floorplan $(PLACE_DIR)/1_floorplan.def \
+	    > $(PLACE_DIR)/reports/check_floorplan_moved.txt
+	grep -q '^MISS  die .* is the frozen' $(PLACE_DIR)/reports/check_floorplan_moved.txt
+	grep -q '^MISS  core .* is the frozen core' $(PLACE_DIR)/reports/check_floorplan_moved.txt
+	@echo "floorplan check rejects the moved outline"

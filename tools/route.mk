@@ -3,7 +3,7 @@ ROUTE_HOOKS   := tools/route_hooks.tcl
 ROUTE_ENV     := RESULTS_DIR=$(ROUTE_DIR) LOG_DIR=$(ROUTE_DIR)/logs REPORTS_DIR=$(ROUTE_DIR)/reports \
                  ROUTE_HOOKS=$(ROUTE_HOOKS)
 ROUTE_THREADS ?= $(THREADS)
-ROUTE_CORES   ?= 0-$(shell echo $$(($(ROUTE_THREADS) - 1)))
+ROUTE_CORES   ?= 0-$(shell echo $$(($(LAYOUT_CORES) - 1)))
 ROUTE_ROUTER  := taskset -c $(ROUTE_CORES) laypnr -threads $(ROUTE_THREADS) -exit
 ROUTE_SETTING := flow/config.tcl flow/route_config.tcl flow/reports.tcl $(ROUTE_HOOKS)
 BOTH_SDC      := constraints/halong_tcu_func.sdc constraints/halong_tcu_shift.sdc constraints/halong_tcu_common.sdc
