@@ -289,6 +289,33 @@ The TBU budget is tight because the TBUs sit across the die behind
 interconnect repeaters. Every port register of one interface is held
 within 30 ps of the interface's mean clock arrival.
 
+Margins for integration
+-----------------------
+
+The SoC times its four copies of the block flat, with the block's netlist
+and parasitics inside its own. Flat timing of a block in a top has read hold
+inside the block 4 to 6 ps worse than the block alone, because the top's
+extraction and clock arrival at the block's clock ports differ from the
+block's own. We keep margins in the block for that, on top of the
+specification's uncertainties, which the top applies again.
+
+- Hold: 10 ps at FF in both modes, after extraction: the 6 ps of the worst
+  flat reading, and 4 ps for the difference between the flow's extraction
+  and the top's. The top's skew between the block's clock ports adds
+  nothing inside the block. Each clock enters through one port, the
+  crossings between clocks are bounded by maximum delay only, and no chain
+  spans two scan clocks, so no path that is checked for hold launches on
+  one clock port and captures on another.
+- Setup: 20 ps at SS with 5% OCV: the same 6 ps, and 14 ps for the macros,
+  whose clock-to-output comes from a typical-only view with a 10% derate.
+- The flow's repair stages, after the clock tree and at global routing,
+  work to 12 ps of hold and 10 ps of setup on estimated wires. After
+  detailed routing a few hold endpoints read up to 3 ps lower on extracted
+  wires. The ECO stage then puts one buffer in front of each endpoint under
+  11 ps (10 ps and 1 ps for the difference between the flow's extraction
+  and sign-off's), and leaves setup alone unless it falls under 20 ps.
+- Hold buffers stay under the specification's 8% of cell area.
+
 Floorplan
 ---------
 
@@ -307,6 +334,13 @@ netlist plus the macro area, over the core area.
   and 4.806 um at the sides, 234.9 x 156.6 um, exactly 3:2.
 - The run "Floorplan and power grid sizing" made the first outline from an
   eight-walker netlist (5,021.1 um2 of cells, 225.18 x 150.12 um die).
+
+The outline was frozen with the RTL. From then on the die and the core are
+settings of the flow (``DIE_AREA`` and ``CORE_AREA``), which the floorplan
+stage places as given, reporting the utilization that the netlist gives in
+them. The floorplan check fails when the die or the core differ from the
+frozen figures, so a later netlist change (spare cells, an ECO, a synthesis
+setting) can no longer move the outline.
 
 The ten macros stand in one band along the north edge, in lookup order from
 west to east: the two tag macros stacked two high, the configuration data

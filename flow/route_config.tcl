@@ -17,7 +17,7 @@ default MACRO_FEED_BUFFER BUFx12_ASAP7_75t_L
 default MACRO_CLOCK_ADVANCE_FAST 45         ;# ps at FF, the plan asks 35 or more
 default PORT_REGISTER_SPREAD 20             ;# ps at SS, from the interface mean
 default SETUP_MARGIN 10                     ;# ps, for the routed wires
-default HOLD_MARGIN 5                       ;# ps
+default HOLD_MARGIN 12                      ;# ps, the block keeps 10 at FF for flat timing at the top
 
 # ROUTING
 default MIN_CLOCK_ROUTING_LAYER M4
@@ -25,8 +25,11 @@ default ROUTING_LAYER_ADJUSTMENT 0.25
 default DETAILED_ROUTE_SECONDS 3000
 
 # ECO
-default ECO_SETUP_MARGIN 0                  ;# ps on extracted wires, after uncertainty
-default ECO_HOLD_MARGIN 0                   ;# ps
+default ECO_SETUP_MARGIN 20                 ;# ps on extracted wires, after uncertainty
+default ECO_HOLD_MARGIN 11                  ;# ps, 10 kept for the top and 1 for the extraction
+default ECO_ROUNDS 3
+default ECO_HOLD_BUFFER BUFx2_ASAP7_75t_L
+default ECO_HOLD_BUFFER_SETUP 50            ;# ps of setup that a hold buffer may take
 
 # FINISH
 default FILL_CELLS {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

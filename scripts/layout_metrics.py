@@ -21,9 +21,10 @@ LEFS = [os.path.join(PLATFORM, "lef", name) for name in (
     "fakeram7_256x34.lef",
 )]
 
-# The hold repair names every buffer it adds hold<N>. Delay cells would be
-# hold buffers under any name, but the flow never uses them.
-HOLD_NAME = re.compile(r"^hold\d+$")
+# The hold repair names every buffer it adds hold<N>, and the ECO stage
+# hold_eco<N>. Delay cells would be hold buffers under any name, but the
+# flow never uses them.
+HOLD_NAME = re.compile(r"^hold(_eco)?\d+$")
 DELAY_MASTER = re.compile(r"^(HB\d|DLY)")
 SLVT_MASTER = re.compile(r"_SL$")
 
