@@ -301,11 +301,14 @@ specification's uncertainties, which the top applies again.
 
 - Hold: 10 ps at FF in both modes, after extraction: the 6 ps of the worst
   flat reading, and 4 ps for the difference between the flow's extraction
-  and the top's. The top's skew between the block's clock ports adds
-  nothing inside the block. Each clock enters through one port, the
-  crossings between clocks are bounded by maximum delay only, and no chain
-  spans two scan clocks, so no path that is checked for hold launches on
-  one clock port and captures on another.
+  and the top's. The top's skew between the block's clock ports does not
+  reach this margin. Each functional clock enters through one port, and the
+  crossings between them are bounded by maximum delay with no hold check.
+  In shift mode no chain spans two scan clocks, and the functional paths
+  between stagger groups launch and capture a quarter period apart: their
+  least hold slack at FF is 1,257 ps (scan_clk_1 to scan_clk_0, run
+  route-8), so the skew between the scan clock ports that the tester and
+  the top allow eats into that and not into the 10 ps.
 - Setup: 20 ps at SS with 5% OCV: the same 6 ps, and 14 ps for the macros,
   whose clock-to-output comes from a typical-only view with a 10% derate.
 - The flow's repair stages, after the clock tree and at global routing,
