@@ -136,6 +136,20 @@ ir-shift-bad: $(call metrics_spef,TT)
 	  IR_DIR=$(METRICS_DIR)/ir_shift_bad $(METRICS_OPENROAD) scripts/ir_shift.tcl > $(METRICS_DIR)/ir_shift_bad.log 2>&1
 	@grep '^result: MISS' $(METRICS_DIR)/ir_shift_bad/summary.txt
 
+# CLOCK INSERTION
+# Arrival of every clock at the register and macro clock pins, one corner a
+# session, for the top's clock tree to balance at the block's clock ports.
+.PHONY: clock-insertion clock-insertion-SS clock-insertion-FF
+
+clock-insertion: clock-insertion-SS clock-insertion-FF
+
+clock-insertion-SS clock-insertion-FF: clock-insertion-%: $(call metrics_spef,%)
+	@mkdir -p $(METRICS_DIR)
+	METRICS_DEF=$(METRICS_DEF) METRICS_CORNER=$* METRICS_SPEF=$< METRICS_REPORT=$(METRICS_DIR)/clock_insertion_$*.txt \
+	  $(METRICS_OPENROAD) scripts/clock_insertion.tcl > $(METRICS_DIR)/clock_insertion_$*.log 2>&1 \
+	  || { tail -n 30 $(METRICS_DIR)/clock_insertion_$*.log; exit 1; }
+	@cat $(METRICS_DIR)/clock_insertion_$*.txt
+
 # ROUTED PICTURE
 
 .PHONY: routed-picture

@@ -418,9 +418,11 @@ within 1%.
 The TAP has IDCODE, IJTAG and BYPASS. IJTAG puts two SIBs between tap_tdi
 and tap_tdo, one for the scan configuration (test_mode) and one for the
 memory BIST with one data register for each cache. The BIST runs March C-
-on core_clk over any chosen set of the ten macros in parallel, 10 x 256 =
-2,560 cycles, then sweeps the caches in 256 cycles and reports done and a
-fail bit for each macro. It waits until the core and the command queue are
+on core_clk over any chosen set of the ten macros in parallel. Its 10 x 256
+= 2,560 accesses take 3,584 cycles, because each read of the four middle
+elements is followed by a compare cycle. It then sweeps the caches in 256
+cycles and reports done and a fail bit for each macro, 3,850 cycles from
+start to done. It waits until the core and the command queue are
 idle and holds tbu_req_ready low while it runs. Start and status cross
 between tap_tck and core_clk by handshake. The register layouts are in the
 Halong-TCU interface specification, section "Test access".

@@ -1,0 +1,525 @@
+Halong-TCU integration
+======================
+
+Halong-TCU is a hard block that the SoC places four times, once for each
+I/O cluster. It is built flat in ASAP7 for 900 MHz on core_clk, on a die of
+234.9 x 156.6 um with its ten SRAM macros in a band along the north edge.
+The ports and their behaviour are given in the Halong-TCU interface
+specification, and the reasons for the outline, budgets and clocking in the
+Halong-TCU plan.
+
+Layout figures here come from run route-7, the layout that ``make final``
+builds from commit 7542f41, and they are to be taken again on the closing
+route. Sign-off figures come from signoff-2, the whole sign-off of route-7,
+unless a row names another run.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views that the top takes, from the routed
+block. How each is written is told in "Tools", section "Hand-off views".
+
+=================================================  ========================================================
+file                                               contents
+=================================================  ========================================================
+``halong_tcu.lef``                                 abstract, every layer blocked, signal pins at the edges,
+                                                   VDD and VSS on M9
+``halong_tcu.v``                                   routed netlist
+``halong_tcu.gds``                                 layout, with the SRAM cells left empty because the kit
+                                                   has no SRAM layout, so the top merges the SRAM GDS
+``halong_tcu.spef``                                parasitics of the router's extraction, one file for SS
+                                                   and FF
+``halong_tcu_ss.lib``, ``halong_tcu_ff.lib``       timing models in func mode, with the block's derates
+``halong_tcu_func.sdc``, ``halong_tcu_shift.sdc``  constraints of both modes, written with the routed
+                                                   parasitics
+=================================================  ========================================================
+
+Ports
+-----
+
+Pins stand on the die edge, on M4 and M6 in turn on the west and east edges
+and on M5 on the south edge. The north edge has none. Positions are in um
+along the edge from the lower left corner of the die. The external delay is
+set by the SoC and given against the clock at the port register nearest the
+interface's mean arrival, with a minimum of 0 on all ports. What is left
+inside is the period less the external delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 20 10 12 13
+
+   * - Interface
+     - Ports
+     - Side, layer, span
+     - Clock
+     - External delay
+     - Left inside
+   * - TBU request
+     - tbu_req_valid, tbu_req_ready, tbu_req_payload[103:0]
+     - west, M4 and M6, 78.7 to 156.3
+     - core_clk
+     - 720 ps
+     - 361 ps
+   * - TBU response
+     - tbu_rsp_valid, tbu_rsp_ready, tbu_rsp_payload[79:0]
+     - west, M4 and M6, 0.5 to 77.9
+     - core_clk
+     - 720 ps
+     - 361 ps
+   * - AXI4 read address
+     - axi_ar*
+     - east, M4 and M6, 0.5 to 77.8
+     - core_clk
+     - 500 ps
+     - 581 ps
+   * - AXI4 read data
+     - axi_r*
+     - east, M4 and M6, 78.6 to 156.3
+     - core_clk
+     - 500 ps
+     - 581 ps
+   * - AHB-Lite, interrupt
+     - ahb_*, irq
+     - south, M5, 35.6 to 81.8
+     - fab_clk
+     - 1.0 ns
+     - 940 ps
+   * - Clocks, resets, scan enable
+     - core_clk, core_rst_n, fab_clk, fab_rst_n, tap_tck, scan_en
+     - south, M5, 112.4 to 122.5
+     - core_rst_n on core_clk, fab_rst_n on fab_clk
+     - core_rst_n 720 ps, fab_rst_n 1.0 ns, scan_en none
+     -
+   * - TAP
+     - tap_tdi, tap_tdo, tap_tms, tap_trst_n
+     - south, M5, 158.6 to 193.7
+     - tap_tck
+     - 8 ns (tap_trst_n asynchronous)
+     - 12 ns in, 2 ns out
+   * - Scan group g
+     - scan_clk_g, scan_in[4g+3:4g], scan_out[4g+3:4g]
+     - south, M5, 24.0 to 34.7 (g = 0), 82.8 to 93.4, 141.5 to 152.1,
+       200.2 to 210.9 (g = 3)
+     - scan_clk_g
+     - 2.0 ns in shift mode
+     - 2.97 ns
+
+core_rst_n is the ARESETn of the AXI4 port and the reset of the TBU
+channels, so it takes the larger of their budgets. scan_en is held constant
+in both modes and has no budget (see "Test"). In func mode the scan ports,
+and in shift mode the functional ports, are bounded by a maximum delay of
+1.1 ns instead of a budget, because nothing samples them in that mode.
+
+The TBU channels get 720 ps, 65% of the core_clk period, because the TBUs
+sit across the die behind repeaters. The block keeps the rest for the path
+from the pin to its port register, which sits at the west edge. The
+repeaters and wires may take the 720 ps less the TBU's part and less the
+skew that the top leaves between the TBU's clock and the block's port
+registers. With a TBU that launches from a register (about 70 ps clock to
+output at SS) and captures into one (20 ps setup), that is about 650 ps
+towards the block and 700 ps back. Because the minimum is 0, the TBU's clock
+to output and the repeaters together must also outlast any lead that the
+TBU's clock has over the block's port registers. Inside the block the port
+registers of each interface lie within 8.9 ps (TBU), 17.0 ps (AXI4) and
+0.9 ps (AHB) of their mean at SS (route-7, ``make port-skew``).
+
+Clocks
+------
+
+core_clk is the SoC's core clock, fab_clk the clock of the register fabric
+(HCLK of the AHB-Lite port), tap_tck comes from the SoC's test access and
+the scan clocks from the tester. Each enters at a port of its own, and the
+block generates or divides none. The three functional clocks, core_clk,
+fab_clk and tap_tck, are asynchronous to one another, and in shift mode
+tap_tck is asynchronous to the scan clocks. Each crossing is a two-flop
+synchronizer or a handshake with its data held stable, and each is bounded
+by 1.1 ns of maximum delay with no hold check.
+
+=============  ========  ===========  ===========  ==========================================
+clock          period    uncertainty  mode         reaches (route-7)
+                         setup/hold
+=============  ========  ===========  ===========  ==========================================
+core_clk       1.111 ns  30 / 8 ps    func         9,038 registers and the 10 macros
+fab_clk        2.0 ns    60 / 8 ps    func         98 registers
+tap_tck        20 ns     30 / 8 ps    func, shift  96 registers, tap_tdo on the falling edge
+scan_clk_0..3  5.0 ns    30 / 8 ps    shift        2,284 registers each and the macros of
+                                                   the group
+=============  ========  ===========  ===========  ==========================================
+
+The scan clocks are 200 MHz with a 50% duty cycle, and group g rises at
+g x 1.25 ns in the 5 ns period (0, 1.25, 2.5 and 3.75 ns), so that at most a
+quarter of the flops switch on one edge. The tester drives scan_in of group
+g to change between 0 and 2.0 ns after the rising edge of scan_clk_g and
+holds it until the next rising edge. It strobes scan_out from 3.0 ns after a
+rising edge until the next one. These times are counted at the group's
+registers, which see the edge the insertion delay below after the port.
+The TAP follows the same rule with 8 ns. tap_tms and tap_tdi change up to
+8 ns after the rising edge of tap_tck, and tap_tdo, launched on the falling
+edge, is valid 8 ns before the next rising one.
+
+The top balances each clock at the block's port with the insertion delay
+below, from the port to the register and macro clock pins. The macros are
+clocked 74 to 101 ps ahead of the registers that drive them at SS on purpose
+(44 to 58 ps at FF), so their earlier arrival is not skew for the top to
+repair. Each arrival is midway between the early and late arrival of the
+5% derates. ``make clock-insertion`` writes the tables
+(``build/metrics/clock_insertion_SS.txt`` and ``_FF.txt``) from the routed
+DEF, extracted again.
+
+==========  =====  =====================  ==============  =====================  ==============
+clock       mode   registers at SS (ps)   macros at SS    registers at FF (ps)   macros at FF
+                   min / mean / max       (ps)            min / mean / max       (ps)
+==========  =====  =====================  ==============  =====================  ==============
+core_clk    func   323.0 / 338.8 / 365.1  237.2 to 266.0  184.0 / 193.4 / 205.3  137.7 to 149.4
+fab_clk     func   113.7 / 114.6 / 115.5  none            64.4 / 64.9 / 65.6     none
+tap_tck     both   143.4 / 143.9 / 149.8  none            80.1 / 81.1 / 82.4     none
+scan_clk_0  shift  279.9 / 292.5 / 307.7  191.9 to 212.5  155.5 / 162.8 / 171.9  105.5 to 117.3
+scan_clk_1  shift  272.6 / 299.4 / 322.0  221.8 to 222.9  151.7 / 161.5 / 175.9  118.5 to 119.8
+scan_clk_2  shift  269.3 / 282.9 / 305.0  199.8 to 202.9  146.6 / 154.4 / 169.1  109.1 to 111.2
+scan_clk_3  shift  261.5 / 275.3 / 299.1  196.9 to 200.0  143.3 / 151.0 / 164.8  104.7 to 106.7
+==========  =====  =====================  ==============  =====================  ==============
+
+The mean arrivals in the sign-off report of route-7 are 1 to 6 ps later at
+SS (345.0 ps for core_clk), from the extraction of sign-off. The scan clock groups
+hold four, two, two and two macros, west to east.
+
+Resets
+------
+
+The SoC asserts core_rst_n and fab_rst_n asynchronously and releases each on
+an edge of its own clock. The flops behind them have synchronous resets,
+because the kit's scan flops have no asynchronous one, so core_clk and
+fab_clk must run while their resets are low. tap_trst_n is asynchronous, as
+1149.1 requires, and works with tap_tck still.
+
+===========  =====================================================================
+reset        effect when asserted alone
+===========  =====================================================================
+core_rst_n   Walkers, pipeline, command queue and registers return to their reset
+             values. axi_arvalid, axi_rready, tbu_rsp_valid and tbu_req_ready are
+             low. AHB accesses end with ERROR. Reads outstanding are forgotten, so
+             the AXI4 interconnect port must be reset with it. After the release
+             the caches are swept in 256 cycles (259 in the scan shift run on
+             route-7) and tbu_req_ready stays low until the sweep ends.
+fab_rst_n    The AHB-Lite interface and the fabric half of the register bridge
+             reset, and translation goes on. A transfer in flight is dropped. An
+             address phase on the first fab_clk edge after the release is taken.
+tap_trst_n   The TAP, the IJTAG network and the scan configuration clear, so
+             test_mode is 0. A running BIST stops and the caches are swept.
+===========  =====================================================================
+
+Sequencing:
+
+- At power-on tap_trst_n is held low or pulsed, so that test_mode is 0
+  before the group clock multiplexers are relied on. tap_tms must be held at
+  1 while tap_trst_n rises, so that the TAP stays in Test-Logic-Reset.
+- The two functional resets need no order between them. The bench holds
+  core_rst_n for at least 20 core_clk cycles and fab_rst_n for at least 3
+  fab_clk cycles, and shorter pulses were not run.
+- core_rst_n of each copy must also reset the interconnect port of that
+  copy's AXI4 manager, because a new walk may reuse an ARID whose old beat
+  is still on its way (Halong-TCU design review, case R8).
+- Leaving test mode needs both functional resets, see "Test" below.
+
+core_rst_n forces the four handshake outputs tbu_req_ready, tbu_rsp_valid,
+axi_arvalid and axi_rready low without a register. The block's constraints
+make these four arcs false, because the far ends are reset by the same net,
+its assertion is asynchronous, and at its release the registers behind the
+outputs are still held at 0 by the two retiming stages. The timing models
+keep the four arcs, so the top must make them false as well.
+
+Constraints at the top
+----------------------
+
+The top starts from the hand-off constraints ``halong_tcu_func.sdc`` and
+``halong_tcu_shift.sdc``, which hold the clocks, the port budgets against
+a reference register of each interface, and the exceptions below. A top
+that times the block as its timing model needs only the first row. A top
+that times it flat, from the netlist and SPEF, repeats every row for each
+copy, under the copy's instance name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Exception
+     - Mode
+     - Reason
+   * - False path from core_rst_n to tbu_req_ready, tbu_rsp_valid,
+       axi_arvalid and axi_rready
+     - func
+     - See "Resets". The timing models keep these arcs.
+   * - Case analysis of scan_en and test_mode, 0 in func and 1 in shift
+     - both
+     - Selects the functional or the scan clock at the group multiplexers.
+       test_mode is an internal net, named by the driver pin of net
+       ``test_mode`` in the hand-off netlist (``_047259_/Y`` on route-7),
+       which changes with each build.
+   * - 1.1 ns maximum delay, no hold, between fab_clk and the core half of
+       the register bridge, both ways
+     - func
+     - Request and acknowledge pass two-flop synchronizers, and address, data
+       and read data are held stable until the synchronized edge.
+   * - 1.1 ns maximum delay, no hold, between tap_tck and the BIST controller,
+       both ways
+     - both
+     - BIST start and done pass synchronizers, and the macro select and fail
+       bits are held stable while they are high.
+   * - 1.1 ns maximum delay from tap_trst_n, no hold
+     - both
+     - Asynchronous test reset, whose release must reach the TAP registers
+       within one core_clk period.
+   * - 1.1 ns maximum delay from scan_in and to scan_out
+     - func
+     - The chains are idle and scan_en deselects the scan inputs.
+   * - 1.1 ns maximum delay from and to the functional ports
+     - shift
+     - scan_en deselects the register inputs that they reach, and nothing
+       samples the outputs.
+   * - Derate of 10% each way on the SRAM macros, 5% elsewhere
+     - both
+     - The macros have a typical view only. The timing models carry these
+       derates, so the top does not derate the block's cell again.
+
+The hand-off constraints also drive the inputs with the RVT BUFx4 and load
+the outputs with 5 fF, which the top replaces with the real drivers and
+loads. Shift mode has no timing model, and scan_in, scan_en and the scan
+clocks have no arcs in the func models.
+
+A top that times shift mode with the kit's Liberty as it stands loses the
+rising scan clock behind the clock gates. With SE held at 1, the condition
+of the gate's falling CLK to GCLK arc holds, and OpenSTA then turns off the
+unconditioned rising arc. Sign-off reads its sequential libraries with that
+condition removed, and ``make clock-insertion`` leaves scan_en free for the
+same reason.
+
+Abstract and power
+------------------
+
+The abstract blocks M1 to M9 and the threshold layers over the whole die,
+so the top routes nothing over the block. Signals inside use M2 to M7. M8
+and M9 carry power only, in straps of 1.6 um at 5.4 um pitch for each VDD
+and VSS pair, horizontal on M8 and vertical on M9, fed from bumps. The LEF's
+supply pins are the 42 M9 straps of each net, from y = 2.151 to 154.449 um.
+
+The bumps are a 50 um array, VDD and VSS in a checkerboard, with a VDD bump
+at the die centre. Fifteen bump pads (16 um) fall inside the die, and each
+feeds its net at the nine M8 and M9 crossings under it, 63 points for VDD
+and 72 for VSS (``scripts/bumps.py``, the power sources of the sign-off
+configuration). Each copy must sit on the SoC's bump map with a VDD bump on
+its centre. The pattern is symmetric about the centre, so a mirrored copy
+keeps it, but the drop was computed for R0 only. With the array half a
+pitch off, four to six bumps of each net remain, and the first floorplan
+reached 2.01% at 75 mW (run floorplan-1, "Floorplan and power grid
+sizing").
+
+=====  ==========================================================================
+net    bump centres in the block (um)
+=====  ==========================================================================
+VDD    (117.45, 78.3), (17.45, 78.3), (217.45, 78.3), (67.45, 28.3), (67.45, 128.3),
+       (167.45, 28.3), (167.45, 128.3)
+VSS    (67.45, 78.3), (167.45, 78.3), (117.45, 28.3), (117.45, 128.3), (17.45, 28.3),
+       (17.45, 128.3), (217.45, 28.3), (217.45, 128.3)
+=====  ==========================================================================
+
+Of the SoC's static IR budget, the block takes 3% of the supply from its
+bumps to its cells at 1.25 times its power, which is 2.4% (16.8 mV of
+0.70 V) at its power itself. The drop in the package and bumps comes on top.
+
+=============================  ===============  ===============  =====================
+case                           power            drop VDD / VSS   run
+=============================  ===============  ===============  =====================
+walk workload, peak            76.07 mW         1.39% / 1.01%    signoff-2b
+                               (macros 64.78)
+walk workload at 1.25 times    95.09 mW         1.74% / 1.26%    scaled from the above
+full-rate shift, random fill   12.17 mW         0.38% / 0.41%    route-7,
+                               (macros 1.0)                      ``make ir-shift``
+shift at 1.25 times            15.21 mW         0.47% / 0.52%    route-7,
+                                                                 ``make ir-shift``
+=============================  ===============  ===============  =====================
+
+Leakage is 1.41 mW of the workload figure. Both powers and drops are
+estimates, see "Estimates and checks for the top".
+
+Test
+----
+
+Scan is full over 16 chains of 571 flops, 9,136 scan flops in all, in four
+stagger groups. A group is a contiguous region about a quarter of the die
+wide. Its boundaries follow the seams between macro pairs in the band and
+step below it so that the counts come out equal. A group holds the core_clk
+and fab_clk flops of its region, and a chain that holds both passes from one
+domain to the other once, through a gate with scan_en (five chains on
+route-7). The kit's scan flop has an inverted output only, so each chain
+gives at scan_out the complement of the bit that entered scan_in 571
+shifts earlier. A load takes 571 shifts, 2.86 us at 200 MHz.
+
+=====  ==========  ======  =====  ======================  =======================
+group  scan clock  chains  flops  x in the band (um)      x below the band (um)
+=====  ==========  ======  =====  ======================  =======================
+0      scan_clk_0  0-3     571    up to 71.73             up to 51.10
+1      scan_clk_1  4-7     571    71.73 to 116.06         51.10 to 127.52
+2      scan_clk_2  8-11    571    116.06 to 160.40        127.52 to 194.42
+3      scan_clk_3  12-15   571    from 160.40             from 194.42
+=====  ==========  ======  =====  ======================  =======================
+
+The chains, flop by flop, are in ``build/layout/scan_chains.json``, which is
+not among the hand-off views.
+
+- test_mode is the one bit of SCAN_CFG in the IJTAG network. While it is 1,
+  the group multiplexers clock the core_clk and fab_clk flops and the macros
+  from the scan clock of their group, and tbu_req_ready, tbu_rsp_valid,
+  axi_arvalid, axi_rready and irq are held at 0. The TAP and its network stay
+  on tap_tck, off the chains.
+- scan_en is 1 through the whole shift and 0 in functional operation. It is
+  also the test enable of the clock gates. Both modes hold it constant, so
+  the delay of its tree is not timed and was not measured. The tester changes
+  it with the scan clocks low. Capture (scan_en 0 with test_mode 1) is
+  neither constrained nor simulated.
+- To leave test mode, core_rst_n and fab_rst_n are asserted with core_clk and
+  fab_clk running, SCAN_CFG is cleared through the network, and then both
+  resets are released. The scan shift run on route-7 held both resets for 20
+  core_clk cycles after test_mode fell and released fab_rst_n before
+  core_rst_n. The outputs stayed 0 and the first translation after it was
+  correct. The scan clocks are best held low meanwhile, because glitches at
+  the multiplexers were not simulated. Clearing test_mode with tap_trst_n
+  also needs both resets asserted around it.
+
+TAP and IJTAG network
+~~~~~~~~~~~~~~~~~~~~~
+
+The TAP is 1149.1 with a 4-bit instruction register that captures 0b0101.
+Test-Logic-Reset selects IDCODE.
+
+===========  ======  ==================================================
+instruction  code    data register
+===========  ======  ==================================================
+IDCODE       0b0001  32 bits, 0x14A10001, selected after Test-Logic-Reset
+IJTAG        0b1000  the IJTAG network below
+BYPASS       0b1111  1 bit, also selected by every other code
+===========  ======  ==================================================
+
+The IDCODE reads version 0x1, part number 0x4A10 and manufacturer field 0,
+which is no JEDEC code. The network has two segment-insertion bits, SIB_SCAN
+nearest tap_tdi and SIB_BIST nearest tap_tdo. An open SIB inserts its segment
+in front of its bit, on the tap_tdi side. Each register shifts towards
+tap_tdo, bit 0 first, captures on Capture-DR and updates on Update-DR of
+IJTAG. In ICL terms, checked against the RTL but not run through a
+retargeting tool::
+
+   Module halong_tcu {
+     TCKPort tap_tck; TMSPort tap_tms; TRSTPort tap_trst_n;
+     ScanInPort tap_tdi;
+     ScanOutPort tap_tdo { Source DRMux; }          // IR[0] in Shift-IR, launched on the falling edge
+
+     ScanRegister IR[3:0]      { ScanInSource tap_tdi; CaptureSource 4'b0101; ResetValue 4'b0001; }
+     ScanRegister IDCODE[31:0] { ScanInSource tap_tdi; CaptureSource 32'h14A10001; }
+     ScanRegister BYPASS       { ScanInSource tap_tdi; CaptureSource 1'b0; }
+     ScanMux DRMux SelectedBy IR { 4'b0001 : IDCODE[0]; 4'b1000 : SIB_BIST; 4'bxxxx : BYPASS; }
+
+     ScanRegister SCAN_CFG[0:0] { ScanInSource tap_tdi; CaptureSource test_mode; }
+     ScanMux ScanSeg SelectedBy SIB_SCAN { 1'b0 : tap_tdi; 1'b1 : SCAN_CFG[0]; }
+     ScanRegister SIB_SCAN { ScanInSource ScanSeg; CaptureSource SIB_SCAN; ResetValue 1'b0; }
+
+     ScanRegister BIST_CFG[4:0]  { ScanInSource SIB_SCAN;     CaptureSource {done_cfg, fail[3:0]}; }
+     ScanRegister BIST_WALK[4:0] { ScanInSource BIST_CFG[0];  CaptureSource {done_walk, fail[7:4]}; }
+     ScanRegister BIST_S2[2:0]   { ScanInSource BIST_WALK[0]; CaptureSource {done_s2, fail[9:8]}; }
+     ScanMux BistSeg SelectedBy SIB_BIST { 1'b0 : SIB_SCAN; 1'b1 : BIST_S2[0]; }
+     ScanRegister SIB_BIST { ScanInSource BistSeg; CaptureSource SIB_BIST; ResetValue 1'b0; }
+   }
+
+The path between tap_tdi and tap_tdo is 2 bits with both SIBs closed, 3 with
+SIB_SCAN open, 15 with SIB_BIST open and 16 with both.
+
+==========  ====  ==========================================  ==========================================
+register    bits  update (shifted in)                         capture (shifted out)
+==========  ====  ==========================================  ==========================================
+SIB_SCAN    1     1 opens the segment                         its open bit
+SCAN_CFG    1     [0] test_mode                               [0] test_mode
+BIST_CFG    5     [3:0] select of macros 0 to 3, [4] run      [3:0] fail of macros 0 to 3, [4] done
+BIST_WALK   5     [3:0] select of macros 4 to 7, [4] run      [3:0] fail of macros 4 to 7, [4] done
+BIST_S2     3     [1:0] select of macros 8 and 9, [2] run     [1:0] fail of macros 8 and 9, [2] done
+SIB_BIST    1     1 opens the segment                         its open bit
+==========  ====  ==========================================  ==========================================
+
+Fail bits capture 0 unless their register's done is 1. Test-Logic-Reset
+through tap_tms closes both SIBs but keeps SCAN_CFG and the BIST registers,
+which only tap_trst_n clears. A retargeting flow that takes the reset values
+after Test-Logic-Reset must pulse tap_trst_n to get them. Macros 0 and 1
+are the configuration tags (256x34), 2 and 3 the configuration data, 4 to 7
+the walk cache and 8 and 9 the stage-2 cache (256x128). Their instance names
+are listed in the specification, section "Test access".
+
+BIST
+~~~~
+
+The BIST runs March C- on core_clk over the selected macros in parallel, so
+one macro or all ten take the same time. Its procedure:
+
+1. Out of core reset, with test_mode 0, load the IJTAG instruction and open
+   SIB_BIST.
+2. Shift the 15-bit path with run at 1 and the select bits of the macros to
+   test in each BIST register, and SIB_BIST kept at 1. Update-DR starts the
+   test on the rise of a run bit.
+3. Wait in Run-Test/Idle for 3,850 core_clk cycles and 4 tap_tck cycles
+   (4.28 us and 80 ns), longer if walks, commands or the sweep after reset
+   are still in progress, because the BIST first waits for the core to go
+   idle.
+4. Shift the path again with the same values, which restarts nothing, and
+   read done and the fail bits. A selected macro passes with done 1 and fail
+   0. While done is 0, repeat this step.
+5. Shift the run bits to 0, which clears done and leaves the caches swept.
+
+The 3,850 cycles are counted from the RTL of the controller. Element 0 (w0)
+and element 5 (r0) take one cycle a word, and elements 1 to 4 take three
+(read, compare, write), so the march takes 256 + 4 x 768 + 256 = 3,584
+cycles for its 2,560 accesses. Four cycles drain the last compare, the
+caches are then swept in 256 cycles, and synchronization and the handshake
+take the rest. While the BIST runs, tbu_req_ready is held low.
+
+On route-7 the IJTAG run of the netlist reached every segment at the
+lengths above, read IDCODE 0x14A10001, passed BIST on each of the ten macros
+and set the fail bit of macro 6 alone for a stuck bit injected there
+(``make ijtag-sim``).
+
+Four copies
+-----------
+
+The four copies are the same block, from one set of views. Nothing differs
+between them. There is no strap or port that tells them apart, the IDCODE is
+0x14A10001 in each, and the IDR register gives the same value in each.
+Software tells them apart by their address on the fabric, and the SoC's
+IJTAG network by their place in it, so the ICL above is instanced four
+times. Each copy needs a core_rst_n of its own, shared with the AXI4
+interconnect port of that copy, and a place on the bump map with a VDD bump
+on its centre. The clocks and scan clocks may be shared. With shared scan
+clocks the four copies shift in step, 48.7 mW at full rate, and each scan
+clock phase switches a quarter of the flops of all four at once.
+
+Estimates and checks for the top
+--------------------------------
+
+- The SRAM macros have typical timing views only, taken with 10% derate
+  each way at every corner, so paths through the macros are estimates. So
+  is their power, the specification's figure for an active macro, and with
+  it the workload power and the IR drop. The macros' own grid and the spread
+  of their current are not modelled.
+- Hold inside the block reads 4 to 6 ps worse when a top times the block
+  flat. Sign-off read +7.1 ps at FF in both modes, and the Halong-TCU plan
+  gives the margin that the block keeps for this. A flat top run checks hold
+  inside each copy again.
+- The hand-off SPEF is the router's extraction, not sign-off's. OpenSTA on
+  the hand-off netlist, SPEF and func constraints of route-7 read SS setup
+  +52.0 ps and FF hold +6.5 ps.
+- The port budgets of the hand-off constraints name the reference register
+  chosen when they were written, and a top run on another extraction may
+  find another mean.
+- Shift mode has no timing model. Capture, the scan clock multiplexers
+  switching under test_mode, and the exit through tap_trst_n are not timed
+  or simulated.
+- The DRC deck ran on 77 of the 384 windows of the die and left 87,787
+  markers of the 13 rules that stock blocks also break unjudged. ASAP7 has no
+  LVS deck, so sign-off traced metal and vias to the cell pins and extracted
+  no device ("First SIGNOFF PASS"). The top's runs on the merged layout are
+  the first full ones.
+- The IR drop was computed for copies in R0 with a VDD bump on the centre.
