@@ -293,10 +293,11 @@ Margins for integration
 -----------------------
 
 The SoC times its four copies of the block flat, with the block's netlist
-and parasitics inside its own. Flat timing of a block in a top has read hold
+and parasitics inside its own. Integration expects flat timing to read hold
 inside the block 4 to 6 ps worse than the block alone, because the top's
 extraction and clock arrival at the block's clock ports differ from the
-block's own. We keep margins in the block for that, on top of the
+block's own. That figure was seen on other blocks in this kit and was not
+measured on this one. We keep margins in the block for that, on top of the
 specification's uncertainties, which the top applies again.
 
 - Hold: 10 ps at FF in both modes, after extraction: the 6 ps of the worst
