@@ -66,8 +66,8 @@ METRICS_OPENROAD   := taskset -c $(METRICS_CORES) openroad -no_init -threads 1 -
 SIGNOFF_PARASITICS ?=
 metrics_spef        = $(if $(SIGNOFF_PARASITICS),$(SIGNOFF_PARASITICS)/$(1).spef,$(METRICS_DIR)/rcx.spef)
 
-.PHONY: slvt-share hold-buffers utilization port-skew port-skew-SS port-skew-FF ir-shift \
-        slvt-share-bad hold-buffers-bad utilization-bad port-skew-bad ir-shift-bad
+.PHONY: slvt-share hold-buffers utilization spare-cells port-skew port-skew-SS port-skew-FF ir-shift \
+        slvt-share-bad hold-buffers-bad utilization-bad spare-cells-bad port-skew-bad ir-shift-bad
 
 # Extracted again only when the DEF is newer than the SPEF.
 $(METRICS_DIR)/rcx.spef: FORCE
@@ -86,6 +86,13 @@ slvt-share hold-buffers:
 utilization:
 	@mkdir -p $(METRICS_DIR)
 	set -o pipefail; $(PYTHON) scripts/layout_metrics.py $@ $(METRICS_DEF) --netlist $(SYNTH_NETLIST) \
+	  | tee $(METRICS_DIR)/$@.txt
+
+METRICS_CHAINS ?= $(BUILD)/layout/scan_chains.json
+
+spare-cells:
+	@mkdir -p $(METRICS_DIR)
+	set -o pipefail; $(PYTHON) scripts/layout_metrics.py $@ $(METRICS_DEF) --chains $(METRICS_CHAINS) \
 	  | tee $(METRICS_DIR)/$@.txt
 
 port-skew: port-skew-SS port-skew-FF
@@ -117,6 +124,16 @@ utilization-bad:
 	! $(PYTHON) scripts/layout_metrics.py utilization tests/cases/utilization_bad/routed.def \
 	    --netlist tests/cases/utilization_bad/netlist.v > $(METRICS_DIR)/utilization_bad.txt
 	@grep '^result: MISS' $(METRICS_DIR)/utilization_bad.txt
+
+# One spare inverter is wired to logic, and one spare flop is stitched into
+# chain 0 and shares its tie with a working flop's scan enable.
+spare-cells-bad:
+	@mkdir -p $(METRICS_DIR)
+	! $(PYTHON) scripts/layout_metrics.py spare-cells tests/cases/spare_cells_bad/routed.def \
+	    --chains tests/cases/spare_cells_bad/scan_chains.json > $(METRICS_DIR)/spare_cells_bad.txt
+	@grep '^result: MISS' $(METRICS_DIR)/spare_cells_bad.txt
+	@grep -q 'spare_a_inv_0/A: input on logic_out' $(METRICS_DIR)/spare_cells_bad.txt
+	@grep -q 'spare_a_sdfh_0: on scan chain 0' $(METRICS_DIR)/spare_cells_bad.txt
 
 # One TBU port register's clock leaf gets 40 times its capacitance.
 port-skew-bad: $(call metrics_spef,SS)
@@ -207,7 +224,8 @@ SIGNOFF_CORES  ?= $(LAYOUT_CORES)
 SIGNOFF_FLAGS  ?=
 PROJECT_CHECKS := check-floorplan check-floorplan-bad check-floorplan-moved scan-shift scan-shift-bad ijtag-sim ijtag-sim-bad \
                   reset-x reset-x-bad slvt-share slvt-share-bad hold-buffers hold-buffers-bad \
-                  utilization utilization-bad port-skew port-skew-bad ir-shift ir-shift-bad
+                  utilization utilization-bad spare-cells spare-cells-bad port-skew port-skew-bad \
+                  ir-shift ir-shift-bad
 
 .PHONY: signoff release project-checks
 

@@ -428,6 +428,123 @@ idle and holds tbu_req_ready low while it runs. Start and status cross
 between tap_tck and core_clk by handshake. The register layouts are in the
 Halong-TCU interface specification, section "Test access".
 
+Spare cells
+-----------
+
+A fix after tape-out should cost metal masks only, so the base layers
+carry spare cells in clusters. We put them where fixes are likely to land:
+the lookup stages in the strip under the caches, the walkers, AR arbiter
+and command processor in the east margin, and the port registers at the
+west and east edges, where a late change of the SoC's interface timing
+would be mended by a register or a gate beside the port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - Cell
+     - Strip cluster
+     - Port cluster
+     - Use
+   * - SDFHx1
+     - 2
+     - 8
+     - A register or a retiming stage. The scan flop of the design, so a
+       later test insertion can stitch it.
+   * - NAND2x1, NOR2x1
+     - 8 each
+     - 4 each
+     - Any small function, with the inverters
+   * - INVx2
+     - 8
+     - 4
+     - Polarity, the select of a multiplexer
+   * - BUFx2
+     - 4
+     - 2
+     - A hold or repeater fix
+   * - AO22x1
+     - 4
+     - 2
+     - A 2:1 multiplexer with a spare inverter on its select, because the
+       kit has no multiplexer cell
+   * - ICGx1
+     - 1
+     - 0
+     - A clock gate for a register bank
+   * - TIELOx1
+     - 1
+     - 1
+     - Holds every input of the cluster low
+
+A strip cluster is 35 cells and 3.72 um2, a port cluster 24 cells and
+4.30 um2, ties included. The count follows from the floorplan:
+
+- The strip below the band halo is 225.3 x 65.5 um. A grid of about 20 um
+  pitch gives 11 x 3 = 33 clusters, so every cell of the strip is within
+  about 20 um of one.
+- The east margin above the strip is 25.4 x 86.8 um, which the same pitch
+  divides into 4 clusters.
+- The port registers of each interface (the registers that the TBU and
+  AXI4 ports reach or are driven from) are counted in tiles of 25 um. A
+  tile with 16 or more of them gets a port cluster, which gives 7 for the
+  TBU and 7 for AXI4 in the current placement. Six TBU clusters lie along
+  the west edge and six AXI4 clusters along the east edge. One of each
+  lands in the strip, where registers that a port reaches through logic
+  gather.
+
+That is 51 clusters, 1,682 cells and 197.8 um2, or 2.3% of the routed cell
+area without spares, fill and taps. We aim for 2% to 3% of that area, and
+the spare check holds the layout to this range.
+
+The stage after scan stitching makes the clusters. Each cluster goes to
+the emptiest bin, 16 rows square, of the nine around its grid point or
+around the median of its port registers. Detailed placement then legalizes
+it with the rest. Bins that touch a macro or its halo take no cluster, so
+the channels between macro pairs have no spares.
+
+Inputs and clocks:
+
+- Every input of a cluster is on the cluster's own low tie. The tie and its
+  net are dont_touch, so the tie repair of detailed placement, which gives
+  every other tie load a tie of its own, leaves them whole.
+- The spare flops' D, SI and SE are on the tie, so they are on no scan
+  chain and capture 0 in both modes.
+- The spare flops' clock pin is on the functional group clock of the
+  nearest scan flop, after the group clock multiplexer (core_clk_group0
+  to 3). The tree builder then balances them like any register, so a fix
+  that takes one gets a clock leaf within the tree's skew, which a
+  metal-only change could not build. A clock pin tied low would also make
+  an unclocked register, which the timer's setup check reports and
+  sign-off's constrained check refuses. The cost is 186 more clock sinks,
+  2% of the tree's 9,234.
+- The spare gates, clock gates and ties are dont_touch, so repair and the
+  tree builder leave them. The spare flops are not, because the tree
+  builder must move their clock pins to its leaves and stops at a
+  dont_touch flop. They lie on no timing path, since D is constant and QN
+  is open, so repair has no reason to touch them.
+- The spare clock gates have their clock pin tied low like their other
+  inputs. A fix that uses one moves its clock pin to a leaf anyway.
+
+Every spare is named ``spare_<cluster>_<cell>_<n>``, each tie
+``spare_<cluster>_tie`` and its net ``spare_<cluster>_low``, because a
+written netlist can't hold a cell and a net of one name. The clusters are ``strip_<row>_<column>``,
+``east_<row>_0``, ``tbu_<n>`` and ``axi_<n>``. The layout figures count the
+spares apart:
+
+- The SLVT share counts the logic cells without spares and lists the
+  spares on a line of their own.
+- The hold-buffer share leaves the spares out of both the buffers and the
+  cell area that it divides by, so a spare buffer is never a hold buffer.
+- Utilization keeps its starting figure, the synthesized cells and macros
+  over the core, which sized the outline at the freeze. The layout figure
+  leaves the spares out, and they are shown as their own share of the core.
+- The floorplan check counts the scan flops without the spares on the
+  chains, and fails if a spare flop is on one.
+
+A spare that a fix takes into use must leave the ``spare_`` names, because
+the spare check fails on a spare whose output drives a net.
+
 Ordering rules
 --------------
 

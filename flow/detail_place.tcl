@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] config.tcl]
 set results $::env(RESULTS_DIR)
 
-read_db $results/4_stitch.odb
+read_db $results/4_spare.odb
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }

@@ -372,9 +372,12 @@ def check_chains(check, design, cells):
                      "chain %d shifts on scan_clk_%d alone (%s)" % (index, group, ",".join(sorted(map(str, clocks)))))
         lengths[index] = len(flops)
         seen.update(flops)
-    scan_flops = {n for n in design.components if is_scan(n)}
+    spare_flops = {n for n in design.components if is_scan(n) and n.startswith("spare_")}
+    scan_flops = {n for n in design.components if is_scan(n)} - spare_flops
     check.expect(scan_flops and seen == scan_flops,
                  "every scan flop on one chain (%d of %d)" % (len(seen & scan_flops), len(scan_flops)))
+    check.expect(not seen & spare_flops,
+                 "no spare flop on a chain (%d of %d spares)" % (len(seen & spare_flops), len(spare_flops)))
     if lengths and max(lengths.values()) > 0:
         spread = (max(lengths.values()) - min(lengths.values())) / max(lengths.values())
         check.expect(spread <= CHAIN_BALANCE, "chains balanced within 1%% (%d to %d flops)" %

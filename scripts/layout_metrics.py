@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Cell figures of a placed or routed DEF: SLVT share, hold-buffer area and utilization."""
+"""Cell figures of a placed or routed DEF: SLVT share, hold-buffer area, utilization and spare cells."""
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -11,6 +12,7 @@ SLVT_LIMIT_PCT = 35.0
 HOLD_LIMIT_PCT = 8.0
 UTILIZATION_TARGET_PCT = 54.0
 UTILIZATION_TOLERANCE_PCT = 1.0
+SPARE_SHARE_PCT = (2.0, 3.0)
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 LEFS = [os.path.join(PLATFORM, "lef", name) for name in (
@@ -28,18 +30,34 @@ HOLD_NAME = re.compile(r"^hold(_eco)?\d+$")
 DELAY_MASTER = re.compile(r"^(HB\d|DLY)")
 SLVT_MASTER = re.compile(r"_SL$")
 
+# Spare cells for metal-only changes, counted apart from the logic. Each
+# cluster ties its inputs low and clocks its flops on the group clock.
+SPARE_NAME = re.compile(r"^spare_")
+SPARE_FAMILIES = {
+    "scan flop": r"^SDFH",
+    "NAND2": r"^NAND2x",
+    "NOR2": r"^NOR2x",
+    "inverter": r"^INVx",
+    "buffer": r"^BUFx",
+    "AO22 (2:1 multiplexer)": r"^AO22x",
+    "clock gate": r"^ICGx",
+    "tie": r"^TIE(LO|HI)x",
+}
+TIE_MASTER = re.compile(r"^TIE(LO|HI)x")
+
 
 class Failure(Exception):
     pass
 
 
 class Master:
-    def __init__(self, name, kind, width, height):
+    def __init__(self, name, kind, width, height, pins):
         self.name = name
         self.kind = kind
         self.area = width * height
         self.width = width
         self.height = height
+        self.pins = pins
 
 
 def read_lefs(paths):
@@ -56,7 +74,15 @@ def read_lefs(paths):
             kind = re.search(r"^\s*CLASS ([\w ]+?)\s*;", body, re.M)
             if not size or not kind:
                 raise Failure(f"{path}: {name} has no SIZE or CLASS")
-            masters[name] = Master(name, classify(name, kind.group(1)), float(size.group(1)), float(size.group(2)))
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1\b", body, re.S | re.M):
+                direction = re.search(r"DIRECTION (\w+)", pin.group(2))
+                use = re.search(r"USE (\w+)", pin.group(2))
+                if use and use.group(1) in ("POWER", "GROUND"):
+                    continue
+                pins[pin.group(1)] = direction.group(1) if direction else "INOUT"
+            masters[name] = Master(name, classify(name, kind.group(1)), float(size.group(1)), float(size.group(2)),
+                                   pins)
             found += 1
         if not found:
             raise Failure(f"{path}: no MACRO found")
@@ -144,17 +170,24 @@ def unescape(name):
     return name.replace("\\", "")
 
 
+def kind_of(name, cell):
+    """The cell's kind, with spare logic cells as a kind of their own."""
+    if cell.kind == "logic" and SPARE_NAME.match(name):
+        return "spare"
+    return cell.kind
+
+
 def census(design, masters):
     """Count and area of the components by kind."""
     count, area = Counter(), Counter()
     missing = Counter()
-    for _, master, _ in design.components:
+    for name, master, _ in design.components:
         cell = masters.get(master)
         if cell is None:
             missing[master] += 1
             continue
-        count[cell.kind] += 1
-        area[cell.kind] += cell.area
+        count[kind_of(name, cell)] += 1
+        area[kind_of(name, cell)] += cell.area
     if missing:
         raise Failure(f"{design.path}: no LEF for {', '.join(sorted(missing)[:5])}")
     if not count["logic"]:
@@ -174,20 +207,20 @@ def slvt_share(args, masters):
     design = Design(args.def_file)
     count, _ = census(design, masters)
     slvt = Counter()
-    for _, master, _ in design.components:
+    for name, master, _ in design.components:
         if SLVT_MASTER.search(master):
-            slvt[masters[master].kind] += 1
+            slvt[kind_of(name, masters[master])] += 1
 
     logic = count["logic"]
     share = 100.0 * slvt["logic"] / logic
-    physical = ("fill", "tap", "decap")
+    physical = ("spare", "fill", "tap", "decap")
     every = logic + sum(count[kind] for kind in physical)
     every_slvt = slvt["logic"] + sum(slvt[kind] for kind in physical)
     lines = [
         f"SLVT share of cells, {design.path}",
         "",
         f"{'cells':<44} {'count':>8} {'SLVT':>8} {'share':>7}",
-        f"{'logic cells, without fill, taps and decaps':<44} {logic:>8} {slvt['logic']:>8} {share:>6.1f}%",
+        f"{'logic cells, no spares, fill, taps, decaps':<44} {logic:>8} {slvt['logic']:>8} {share:>6.1f}%",
     ]
     for kind in physical:
         lines.append(f"{kind + ' cells':<44} {count[kind]:>8} {slvt[kind]:>8}")
@@ -195,8 +228,8 @@ def slvt_share(args, masters):
         f"{'all standard cells':<44} {every:>8} {every_slvt:>8} {100.0 * every_slvt / every:>6.1f}%",
         f"{'macros, not counted':<44} {count['macro']:>8}",
         "",
-        "The limit applies to the logic cells, as the stage reports count them. Fill, taps",
-        "and decaps hold no logic and are reported only.",
+        "The limit applies to the logic cells. Spare cells, fill, taps and decaps do no",
+        "work in the design and are reported only.",
     ]
     return verdict(f"{share:.1f}%", f"at most {SLVT_LIMIT_PCT:.0f}%", share <= SLVT_LIMIT_PCT, "\n".join(lines))
 
@@ -215,6 +248,8 @@ def hold_buffers(args, masters):
         named = HOLD_NAME.match(name)
         if named and cell.kind != "logic":
             raise Failure(f"{design.path}: {name} is a {cell.kind} cell ({master})")
+        if kind_of(name, cell) == "spare":
+            continue
         if named or DELAY_MASTER.match(master):
             hold[master] += 1
             hold_area += cell.area
@@ -227,8 +262,9 @@ def hold_buffers(args, masters):
         f"hold buffers (instances hold<N>, and delay cells)  {sum(hold.values()):>8}",
         f"of which delay cells under other names           {delay_cells:>8}",
         f"hold-buffer area (um2)                           {hold_area:>10.1f}",
-        f"logic cell area without fill and taps (um2)      {logic_area:>10.1f}",
+        f"logic cell area without spares, fill, taps (um2) {logic_area:>10.1f}",
         f"share                                            {share:>9.2f}%",
+        f"spare cells, in neither figure (um2)             {area['spare']:>10.1f}",
         "",
         "masters:",
     ]
@@ -269,6 +305,7 @@ def utilization(args, masters):
 
     starting = 100.0 * (synth_area + area["macro"]) / core_area
     placed = 100.0 * (area["logic"] + area["macro"]) / core_area
+    spares = 100.0 * area["spare"] / core_area
     every = 100.0 * sum(area.values()) / core_area
     lines = [
         f"Utilization, {design.path}",
@@ -277,32 +314,175 @@ def utilization(args, masters):
         f"macros: {count['macro']}, {area['macro']:.1f} um2",
         f"synthesized cells ({args.netlist}): {sum(n for m, n in synthesized.items() if masters[m].kind == 'logic')}, "
         f"{synth_area:.1f} um2",
-        f"cells in the layout without fill, taps and decaps: {count['logic']}, {area['logic']:.1f} um2",
+        f"cells in the layout without spares, fill, taps and decaps: {count['logic']}, {area['logic']:.1f} um2",
+        f"spare cells: {count['spare']}, {area['spare']:.1f} um2",
         "",
         f"{'starting, synthesized cells and macros over core':<52} {starting:>6.2f}%",
         f"{'layout, its cells and macros over core':<52} {placed:>6.2f}%",
-        f"{'layout with taps, decaps and fill':<52} {every:>6.2f}%",
+        f"{'spare cells over core':<52} {spares:>6.2f}%",
+        f"{'layout with spares, taps, decaps and fill':<52} {every:>6.2f}%",
         "",
         "The limit applies to the starting figure, which sized the core. The layout",
-        "figures show what the flow has added since and have no limit.",
+        "figures show what the flow has added since and have no limit. Spare cells",
+        "are left out of the layout figure and shown on their own line.",
     ]
     passed = abs(starting - UTILIZATION_TARGET_PCT) <= UTILIZATION_TOLERANCE_PCT
     return verdict(f"{starting:.2f}%", f"{UTILIZATION_TARGET_PCT:.0f}% +/- {UTILIZATION_TOLERANCE_PCT:.0f}",
                    passed, "\n".join(lines))
 
 
+# SPARE CELLS
+
+def read_nets(path):
+    """Pins and use of every net in a DEF's NETS section."""
+    nets = {}
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error.strerror}")
+    with handle:
+        section = False
+        name = None
+        for line in handle:
+            if not section:
+                section = line.startswith("NETS ")
+                continue
+            if line.startswith("END NETS"):
+                return nets
+            entry = re.match(r"\s*- (\S+)(.*)", line)
+            if entry and name is None:
+                name, rest = entry.groups()
+                nets[name] = {"pins": [], "use": "SIGNAL"}
+                header = True
+            elif name is None:
+                raise Failure(f"{path}: cannot parse net line '{line.strip()[:80]}'")
+            else:
+                rest = line
+            if header:
+                body = rest.split("+", 1)
+                nets[name]["pins"] += [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", body[0])]
+                header = len(body) == 1
+            use = re.search(r"\+ USE (\w+)", rest)
+            if use:
+                nets[name]["use"] = use.group(1)
+            if rest.rstrip().endswith(";"):
+                name = None
+    raise Failure(f"{path}: no NETS section")
+
+
+def spare_cells(args, masters):
+    design = Design(args.def_file)
+    count, area = census(design, masters)
+    nets = read_nets(args.def_file)
+    try:
+        with open(args.chains) as handle:
+            chains = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise Failure(f"cannot read the scan chains {args.chains}: {error}")
+    chained = {}
+    for chain in chains:
+        for flop in chain["flops"]:
+            chained[unescape(flop)] = chain["chain"]
+
+    spares = {name: master for name, master, _ in design.components
+              if SPARE_NAME.match(name) and masters[master].kind == "logic"}
+    if not spares:
+        raise Failure(f"{design.path}: no spare cells (no component named spare_*)")
+    pin_net = {}
+    for net, entry in nets.items():
+        for inst, pin in entry["pins"]:
+            pin_net[(inst, pin)] = net
+    drivers = {}
+    component_master = {name: master for name, master, _ in design.components}
+    for net, entry in nets.items():
+        for inst, pin in entry["pins"]:
+            if inst == "PIN":
+                continue
+            cell = masters.get(component_master.get(inst))
+            if cell and cell.pins.get(pin) == "OUTPUT":
+                drivers[net] = (inst, component_master[inst])
+
+    faults = []
+    families = Counter()
+    kinds = Counter()
+    for name, master in sorted(spares.items()):
+        cell = masters[master]
+        kinds[master] += 1
+        family = next((f for f, pattern in SPARE_FAMILIES.items() if re.match(pattern, master)), None)
+        if family is None:
+            faults.append(f"{name}: {master} is no spare type of the plan")
+            continue
+        families[family] += 1
+        if name in chained:
+            faults.append(f"{name}: on scan chain {chained[name]}")
+        for pin, direction in sorted(cell.pins.items()):
+            net = pin_net.get((name, pin))
+            if direction == "OUTPUT":
+                if family == "tie":
+                    loads = [p for p in nets[net]["pins"] if p != (name, pin)] if net else []
+                    foreign = [f"{i}/{p}" for i, p in loads if not SPARE_NAME.match(i)]
+                    if foreign:
+                        faults.append(f"{name}/{pin}: the spare tie also holds {foreign[0]}")
+                elif net is not None and len(nets[net]["pins"]) > 1:
+                    faults.append(f"{name}/{pin}: output drives {net}")
+                continue
+            if net is None:
+                faults.append(f"{name}/{pin}: input unconnected")
+                continue
+            driver = drivers.get(net)
+            if family == "scan flop" and pin == "CLK":
+                if nets[net]["use"] != "CLOCK" or driver is None or TIE_MASTER.match(driver[1]):
+                    faults.append(f"{name}/{pin}: clock pin on {net}, which is no clock net")
+            elif driver is None or not TIE_MASTER.match(driver[1]):
+                faults.append(f"{name}/{pin}: input on {net}, driven by "
+                              f"{driver[0] + ' (' + driver[1] + ')' if driver else 'no cell'}, not a tie")
+
+    missing = [family for family in SPARE_FAMILIES if not families[family]]
+    for family in missing:
+        faults.append(f"no spare {family}")
+    share = 100.0 * area["spare"] / area["logic"]
+    low, high = SPARE_SHARE_PCT
+    in_range = low <= share <= high
+    lines = [
+        f"Spare cells, {design.path}",
+        "",
+        f"{'master':<28} {'count':>6} {'area um2':>9}",
+    ]
+    for master, number in sorted(kinds.items()):
+        lines.append(f"{master:<28} {number:>6} {number * masters[master].area:>9.2f}")
+    lines += [
+        f"{'all spare cells':<28} {len(spares):>6} {area['spare']:>9.2f}",
+        "",
+        f"logic cells without spares, fill and taps: {count['logic']}, {area['logic']:.1f} um2",
+        f"spare share of that area: {share:.2f}%",
+        f"spare scan flops on a chain of {args.chains}: "
+        f"{sum(1 for name in spares if name in chained)} of {families['scan flop']}",
+        "",
+        f"faults: {len(faults)}",
+    ]
+    lines += [f"  {fault}" for fault in faults[:200]]
+    if len(faults) > 200:
+        lines.append(f"  ... and {len(faults) - 200} more")
+    return verdict(f"{share:.2f}% of cell area, {len(faults)} faults",
+                   f"{low:.0f}-{high:.0f}%, every input tied, every flop clocked and off the chains",
+                   in_range and not faults, "\n".join(lines))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("figure", choices=("slvt-share", "hold-buffers", "utilization"))
+    parser.add_argument("figure", choices=("slvt-share", "hold-buffers", "utilization", "spare-cells"))
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--lef", nargs="+", default=LEFS, help="cell and macro LEFs")
     parser.add_argument("--netlist", default="build/synth/halong_tcu.v",
                         help="synthesized netlist, for the starting utilization")
+    parser.add_argument("--chains", default="build/layout/scan_chains.json",
+                        help="scan chains of the layout, for the spare cells")
     args = parser.parse_args()
 
     try:
         masters = read_lefs(args.lef)
-        figure = {"slvt-share": slvt_share, "hold-buffers": hold_buffers, "utilization": utilization}[args.figure]
+        figure = {"slvt-share": slvt_share, "hold-buffers": hold_buffers, "utilization": utilization,
+                  "spare-cells": spare_cells}[args.figure]
         return figure(args, masters)
     except Failure as error:
         print(f"ERROR: {error}", file=sys.stderr)

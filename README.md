@@ -42,6 +42,7 @@ kit's abstract SRAM views or the specification's SRAM power.
 | SLVT cells | 35% at most | 6.2% | route-7, `make slvt-share` |
 | hold buffers | under 8% of cell area | 4.58% | route-7, `make hold-buffers` |
 | utilization as the plan counts it | 54% at the start | 54.01% | route-7, `make utilization` |
+| spare cells | 2% to 3% of cell area, inputs tied, flops clocked and off the chains | 1,682 spares in 51 clusters, 2.35% | `make spare-cells` on a build with the spare stage, not yet a recorded run |
 | macro clock ahead of its registers | 35 ps at FF | 43.9 ps least, macro by macro in `make port-skew` | route-7 |
 | port registers of one interface | within 30 ps of their mean | 17.0 ps at SS (AXI4), 11.0 ps at FF (TBU) | route-7, `make port-skew` |
 | outline | 3:2, 54% starting utilization | 234.9 x 156.6 um die, 54.01% | place-2 onward |
@@ -69,14 +70,17 @@ Closed:
   synthesized and placed netlists with the RTL.
 - The flow from floorplan to GDS: pins, taps, power grid, scan swap, global
   placement, stagger groups, group clock multiplexers, chain stitching,
-  clock tree with the macros clocked ahead, routing, the ECO stage, fill and
-  the GDS merge (`make final`).
+  spare cells for metal-only fixes (Halong-TCU plan, "Spare cells"), clock
+  tree with the macros clocked ahead, routing, the ECO stage, fill and the
+  GDS merge (`make final`).
 - Sign-off configuration: crossing entries, the scan and clock multiplexer
   holds for the netlist comparisons, structure allowances, the bump feed
   points, and the recorded figures (`runs/signoff.csv`).
 - The project's own checks of the routed design, each with a bad case that
   must fail: scan shift, IJTAG and BIST, four-state reset, SLVT share,
-  hold buffers, utilization, port skew and macro advance, shift-mode IR.
+  hold buffers, utilization, spare cells, port skew and macro advance,
+  shift-mode IR. Instances named `spare_*` are spare cells, and the
+  figures count them apart.
 - Hand-off views (`make handoff`): LEF, Liberty for SS and FF, netlist,
   SPEF, SDC by mode, GDS.
 - Coverage in CI.
@@ -124,8 +128,8 @@ bench's nine runs), `make model` (the Murphi models), `make synth`, `make
 floorplan`, `make ir`, `make place`, `make final` (clock tree, routing, ECO,
 fill and GDS), `make handoff`, `make layout-picture`, `make routed-picture`,
 and each project check by name (`scan-shift`, `ijtag-sim`, `reset-x`,
-`slvt-share`, `hold-buffers`, `utilization`, `port-skew`, `ir-shift`, each
-with a `-bad` twin).
+`slvt-share`, `hold-buffers`, `utilization`, `spare-cells`, `port-skew`,
+`ir-shift`, each with a `-bad` twin).
 
 Build results go to `build/`, which may be a link to a cache folder. Each
 stage saves its database and is redone when the content of its inputs
