@@ -10,7 +10,8 @@ define place_stage
 	set -o pipefail; $(PLACE_ENV) $(PLACE_ROUTER) $(1) 2>&1 | tee $(PLACE_DIR)/logs/$(2).log
 endef
 
-.PHONY: scan-swap global-place scan-stitch place layout-picture check-floorplan check-floorplan-bad check-floorplan-moved
+.PHONY: scan-swap global-place scan-stitch place-spares place layout-picture check-floorplan check-floorplan-bad \
+        check-floorplan-moved
 
 # STAGES
 
@@ -23,7 +24,10 @@ $(PLACE_DIR)/3_gplace.odb: $(call stamp,global_place,$(PLACE_DIR)/2_scan.odb flo
 $(PLACE_DIR)/4_stitch.odb: $(call stamp,scan_stitch,$(PLACE_DIR)/3_gplace.odb $(PLACE_DIR)/floorplan_facts.json flow/scan_stitch.tcl $(PLACE_SETTING))
 	$(call place_stage,flow/scan_stitch.tcl,4_stitch)
 
-$(PLACE_DIR)/5_place.odb: $(call stamp,detail_place,$(PLACE_DIR)/4_stitch.odb flow/detail_place.tcl $(FUNC_SDC) $(PLACE_SETTING))
+$(PLACE_DIR)/4_spare.odb: $(call stamp,spare_cells,$(PLACE_DIR)/4_stitch.odb $(PLACE_DIR)/floorplan_facts.json flow/spare_cells.tcl $(PLACE_SETTING))
+	$(call place_stage,flow/spare_cells.tcl,4_spare)
+
+$(PLACE_DIR)/5_place.odb: $(call stamp,detail_place,$(PLACE_DIR)/4_spare.odb flow/detail_place.tcl $(FUNC_SDC) $(PLACE_SETTING))
 	$(call place_stage,flow/detail_place.tcl,5_place)
 
 $(PLACE_DIR)/3_gplace.def: $(PLACE_DIR)/3_gplace.odb ;
@@ -33,6 +37,7 @@ $(PLACE_DIR)/5_place.def $(PLACE_DIR)/5_place.v: $(PLACE_DIR)/5_place.odb ;
 scan-swap: $(PLACE_DIR)/2_scan.odb
 global-place: $(PLACE_DIR)/4_stitch.def
 scan-stitch: $(PLACE_DIR)/4_stitch.def
+place-spares: $(PLACE_DIR)/4_spare.odb
 place: $(PLACE_DIR)/5_place.def
 
 # PICTURE
