@@ -100,7 +100,10 @@
       "+test=resets",
       "+test=registers",
       "+test=tap",
-      "+test=burst"
+      "+test=burst",
+      "+test=bist_stuck +sram_stuck=u_walk_cache.u_way2.u_macro +sram_stuck_addr=77 +sram_stuck_bit=93",
+      "+test=bist_traffic",
+      "+test=scan_wait"
     ]
   },
   "spec": "doc/interface.rst",

@@ -81,7 +81,7 @@ First review
        removal against tap_tck.
      - ``make reset-x``, the four-state reset run with tap_tck held, on the
        RTL and the routed netlist; +test=resets (test_mode after tap_trst_n
-       alone).
+       alone, and tap_trst_n with tap_tck still in Shift-DR and Update-DR).
    * - R7
      - The manager drives NONSEQ on the first edge after HRESETn rises while a
        two-flop synchronizer still holds the AHB interface in reset. The
@@ -290,8 +290,14 @@ bench and placement runs.
      - Every cache port now serves the sweep, new requests, the scan, fills
        and walker steps in that order, and a fill is served only while no
        scan step waits.
-     - Reading of the RTL only. No directed bench case drives a supply of
-       fills against a scan; +test=inval covers the fault flood of S4.
+     - +test=scan_wait. INV_STREAM scans the configuration cache under a
+       fault flood, first with one descriptor fill pending and then with a
+       fill every 16 cycles. Each SYNC must complete within 5,258 cycles of
+       the write of CMDQ_PROD (256 sets at the plan's 18 cycles per slot, a
+       compare cycle each, two write slots and 100 cycles around), and the
+       pending fill must be found cached after it. The RTL takes 2,984
+       cycles. A copy with fills served ahead of the scan takes 5,431 and
+       fails, by a margin of 3% only.
    * - D2
      - A BIST request while traffic ran: the registered tbu_req_ready could
        accept a request in the first cycle of bist_active, and a command
@@ -301,8 +307,15 @@ bench and placement runs.
      - The BIST holds requests and new commands from the moment it is
        requested until it is done, and waits for the core and the queue to
        drain before it switches the macros.
-     - +test=tap (BIST on all ten macros). No case starts a BIST under
-       traffic.
+     - +test=bist_traffic. BIST of all ten macros is requested while twelve
+       walks wait 4,000 cycles for memory and an INV_VMID and SYNC are in
+       progress, then BIST of the stage-2 macros alone with a command
+       submitted after the request. While SR.BIST_ACTIVE is 1 no read may be
+       outstanding or start, no request may be accepted and CMDQ_CONS may not
+       move, and done may come no sooner than 2,560 cycles after the last
+       read. Tables changed before each test must show in the translations
+       after it, so the sweep must clear the caches that the test left
+       alone. +test=tap (BIST on all ten macros).
    * - D3
      - core_rst_n, used inside the TBU and AXI4 handshakes to force the
        ports low, reached the AR address registers through 13 to 16 levels

@@ -30,11 +30,15 @@ sources.VSS = [["M9", 11.206, 24.760], ["M9", 11.206, 30.160], ["M9", 11.206, 35
 
 # MACROS
 
+# The models stick one cell on the plusargs +sram_stuck (an instance path
+# suffix), +sram_stuck_addr, +sram_stuck_bit and +sram_stuck_value.
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.v"]
 
 # SCAN
 

@@ -63,7 +63,7 @@ Closed:
   clocking (`doc/plan.rst`) and the review table (`doc/design_review.rst`).
 - Murphi models of the ordering rules (`make model`, outside CI).
 - The Python reference model (`model/`) and the self-checking bench
-  (`tb/`), with nine runs.
+  (`tb/`), with twelve runs.
 - The RTL at full size, NUM_WALKERS = 12, chosen from the walker sizing
   runs (`runs/walker_sizing.rst`), frozen at cb683f7.
 - Constraints by mode (`constraints/`), synthesis, and equivalence of the
@@ -87,19 +87,40 @@ Closed:
 
 Open:
 
-- Two mutants survive in sign-off's draw. Mutant 18 is a BIST compare
-  stuck at no-fail in one walk cache macro: no healthy macro can make it
-  fail. A bench test that forced a stuck read bit on each macro in turn
-  caught it, but it reached the macro models by `bind`, which sign-off's
-  design check refuses as a bench reaching inside the design, so it was
-  taken out. A macro model with a fault input of its own is the way left.
-  Mutant 101 (control) inverts the next value of a walker's walk-cache hit
-  flag, and is equivalent while the hit lands in phase 4 of the lookup and
-  is read in phase 6: the inverted sequence gives the same value at the only
-  read, and a copy of the RTL with the inversion passed all nine runs with
-  the flag equal at all 964 decisions of that walker.
-- tap_trst_n is taken by the crossing check on its written reason, without
-  verification, and the crossing check does not search shift mode.
+- One mutant survives in sign-off's draw. Mutant 101 (control) inverts the
+  next value of a walker's walk-cache hit flag, and is equivalent while the
+  hit lands in phase 4 of the lookup and is read in phase 6: the inverted
+  sequence gives the same value at the only read, and a copy of the RTL with
+  the inversion passed all nine runs of the time with the flag equal at all
+  964 decisions of that walker. Mutant 18 (a BIST compare stuck at no-fail
+  in walk cache way 2) is now caught by +test=bist_stuck, through the macro
+  models' stuck cell, which sign-off now takes as the models of both macros.
+- +test=bist_stuck sticks a cell in that one macro only, because the bench
+  is at sign-off's limit of twelve runs. A compare stuck at no-fail in any
+  other macro would pass the bench, and `make ijtag-sim` injects a fault only
+  in macro 6, and in macro 1 by hand.
+- tap_trst_n is taken by the crossing check on its written reason, and the
+  crossing check does not search shift mode. +test=resets stands in for it
+  in simulation. tap_trst_n falls with tap_tck still, once in Shift-DR and
+  once in Update-DR, with test_mode set, both SIBs open and a vector shifted
+  in that would set test_mode and every run bit. Translations then run with
+  tap_trst_n still low, and after its release with tap_tms high the first
+  scan reads IDCODE, SCAN_CFG and the BIST registers read 0 and no BIST
+  starts. The SIBs' own clear cannot be told at the ports from the close
+  that Test-Logic-Reset makes on the first tap_tck edge. These cases went
+  into +test=resets rather than a run of their own, for the limit of twelve.
+- The bound of +test=scan_wait (18 cycles per slot) is the plan's, and the
+  specification gives none. The fault flood holds the configuration port
+  for about 87% of the cycles, because each starvation hold leaves two or
+  three free cycles, so serving fills ahead of the scan (review row D1)
+  costs little, and a copy of the RTL with that order failed the bound by
+  3% only.
+- The three new runs (+test=bist_stuck, +test=bist_traffic,
+  +test=scan_wait) and the new cases of +test=resets have not yet been run
+  on the synthesized and routed netlists. That waits for the next whole
+  sign-off. The +sram_stuck path matches the netlists' escaped instance
+  names as the simulator prints them, which was checked on a small case
+  only.
 - The macros' power and timing are the specification's figures and the
   kit's typical-only views, so power, IR drop and paths through the macros
   are estimates.
@@ -124,7 +145,7 @@ with its bad case.
 views, runs the whole sign-off into `build/signoff/full`, and beside it the
 project's own checks with their bad cases (`build/signoff/project_checks.log`).
 It takes about 45 minutes on 15 cores. Other targets: `make bench` (the
-bench's nine runs), `make model` (the Murphi models), `make synth`, `make
+bench's twelve runs), `make model` (the Murphi models), `make synth`, `make
 floorplan`, `make ir`, `make place`, `make final` (clock tree, routing, ECO,
 fill and GDS), `make handoff`, `make layout-picture`, `make routed-picture`,
 and each project check by name (`scan-shift`, `ijtag-sim`, `reset-x`,
