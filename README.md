@@ -91,7 +91,7 @@ Open:
   next value of a walker's walk-cache hit flag, and is equivalent while the
   hit lands in phase 4 of the lookup and is read in phase 6: the inverted
   sequence gives the same value at the only read, and a copy of the RTL with
-  the inversion passed all nine runs of the time with the flag equal at all
+  the inversion passed the nine runs that the bench then had, with the flag equal at all
   964 decisions of that walker. Mutant 18 (a BIST compare stuck at no-fail
   in walk cache way 2) is now caught by +test=bist_stuck, through the macro
   models' stuck cell, which sign-off now takes as the models of both macros.
