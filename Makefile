@@ -217,6 +217,103 @@ ijtag-sim-bad: $(IJTAG_NETLIST)
 	grep -q '^MISS clean: BIST_WALK length' $(IJTAG_DIR)/bad/ijtag.rpt
 	@echo "IJTAG check rejects the bad case: $$(grep -c '^MISS' $(IJTAG_DIR)/bad/ijtag.rpt) items missed"
 
+# MODEL CHECK
+# The ports of the hand-off timing models against the routed netlist with
+# its parasitics, in each mode at SS and FF, both in the same timer. A model
+# may read a slack up to MODEL_CHECK_OPTIMISM ps better or
+# MODEL_CHECK_PESSIMISM ps worse than the flat netlist. The run record
+# "Hand-off set and model check of route-7" gives the reasons.
+MODEL_CHECK_DIR        := $(HANDOFF_DIR)/model_check
+MODEL_CHECK_BAD_DIR    := $(BUILD)/model_check_bad
+MODEL_CHECK_RUNS       := func_ss func_ff shift_ss shift_ff
+MODEL_CHECK_CORES      ?= $(METRICS_CORES)
+MODEL_CHECK_STA        := taskset -c $(MODEL_CHECK_CORES) sta -no_init -no_splash -exit
+MODEL_CHECK_OPTIMISM   := 3
+MODEL_CHECK_PESSIMISM  := 10
+MODEL_CHECK_LIMITS     := --optimism $(MODEL_CHECK_OPTIMISM) --pessimism $(MODEL_CHECK_PESSIMISM)
+
+# Ports that the constraints bound by set_max_delay -ignore_clock_latency. A
+# model holds them only as checks with its clock latency inside, so they are
+# listed and not judged.
+MODEL_CHECK_EXCLUDE := --exclude 'func:tap_trst_n' --exclude 'func:scan_in*' --exclude 'func:scan_out*' \
+                       --exclude 'shift:tap_trst_n' --exclude 'shift:tbu_*' --exclude 'shift:axi_*' \
+                       --exclude 'shift:ahb_*' --exclude 'shift:irq' --exclude 'shift:core_rst_n' \
+                       --exclude 'shift:fab_rst_n' \
+                       --exclude-reason 'bounded by set_max_delay -ignore_clock_latency, which a model holds only as a check with its clock latency inside'
+
+.PHONY: model-check model-check-bad
+
+$(MODEL_CHECK_DIR)/model_top.v: $(HANDOFF_DIR)/$(TOP).v scripts/model_check.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/model_check.py top --netlist $< --cell $(TOP) --out $@
+
+# The flat run also writes the top's constraints for the model run.
+$(MODEL_CHECK_DIR)/flat_%.tsv: $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef \
+                               scripts/model_check.tcl
+	@mkdir -p $(@D)
+	MODEL_CHECK_VIEW=flat MODEL_CHECK_RUN=$* HANDOFF_DIR=$(HANDOFF_DIR) MODEL_CHECK_SDC=$(@D)/top_$*.sdc \
+	  MODEL_CHECK_OUT=$@.new $(MODEL_CHECK_STA) scripts/model_check.tcl > $(@D)/flat_$*.log 2>&1 \
+	  || { tail -n 20 $(@D)/flat_$*.log; exit 1; }
+	mv $@.new $@
+
+$(MODEL_CHECK_DIR)/model_%.tsv: $(MODEL_CHECK_DIR)/flat_%.tsv $(HANDOFF_DIR)/$(TOP)_%.lib $(MODEL_CHECK_DIR)/model_top.v
+	MODEL_CHECK_VIEW=model MODEL_CHECK_RUN=$* HANDOFF_DIR=$(HANDOFF_DIR) MODEL_CHECK_LIB=$(HANDOFF_DIR)/$(TOP)_$*.lib \
+	  MODEL_CHECK_TOP=$(@D)/model_top.v MODEL_CHECK_SDC=$(@D)/top_$*.sdc MODEL_CHECK_OUT=$@.new \
+	  $(MODEL_CHECK_STA) scripts/model_check.tcl > $(@D)/model_$*.log 2>&1 || { tail -n 20 $(@D)/model_$*.log; exit 1; }
+	mv $@.new $@
+
+model-check: $(foreach view,flat model,$(addprefix $(MODEL_CHECK_DIR)/$(view)_,$(addsuffix .tsv,$(MODEL_CHECK_RUNS))))
+	$(PYTHON) scripts/model_check.py compare --dir $(MODEL_CHECK_DIR) --runs $(MODEL_CHECK_RUNS) \
+	    $(MODEL_CHECK_LIMITS) $(MODEL_CHECK_EXCLUDE) \
+	    --out $(MODEL_CHECK_DIR)/report.txt --details $(MODEL_CHECK_DIR)/differences.tsv
+
+# The SS func model with the clock-to-output arcs of axi_arvalid 2% faster.
+# The check must fail on that port alone: a pass means it has gone blind.
+model-check-bad: $(MODEL_CHECK_DIR)/flat_func_ss.tsv $(MODEL_CHECK_DIR)/model_top.v
+	@mkdir -p $(MODEL_CHECK_BAD_DIR)
+	$(PYTHON) tests/cases/model_check_bad/scale_arc.py --lib $(HANDOFF_DIR)/$(TOP)_func_ss.lib \
+	    --pin axi_arvalid --factor 0.98 --out $(MODEL_CHECK_BAD_DIR)/$(TOP)_func_ss.lib
+	MODEL_CHECK_VIEW=model MODEL_CHECK_RUN=func_ss HANDOFF_DIR=$(HANDOFF_DIR) \
+	  MODEL_CHECK_LIB=$(MODEL_CHECK_BAD_DIR)/$(TOP)_func_ss.lib MODEL_CHECK_TOP=$(MODEL_CHECK_DIR)/model_top.v \
+	  MODEL_CHECK_SDC=$(MODEL_CHECK_DIR)/top_func_ss.sdc MODEL_CHECK_OUT=$(MODEL_CHECK_BAD_DIR)/model_func_ss.tsv \
+	  $(MODEL_CHECK_STA) scripts/model_check.tcl > $(MODEL_CHECK_BAD_DIR)/model_func_ss.log 2>&1
+	! $(PYTHON) scripts/model_check.py compare --dir $(MODEL_CHECK_BAD_DIR) --flat-dir $(MODEL_CHECK_DIR) \
+	    --runs func_ss $(MODEL_CHECK_LIMITS) $(MODEL_CHECK_EXCLUDE) \
+	    --out $(MODEL_CHECK_BAD_DIR)/report.txt --details $(MODEL_CHECK_BAD_DIR)/differences.tsv > /dev/null
+	grep -q '^MISS func_ss axi_arvalid output max' $(MODEL_CHECK_BAD_DIR)/report.txt
+	test -z "$$(grep '^MISS' $(MODEL_CHECK_BAD_DIR)/report.txt | grep -v '^MISS func_ss axi_arvalid ')"
+	@echo "model check rejects the bad model: $$(grep -c '^MISS' $(MODEL_CHECK_BAD_DIR)/report.txt) misses, all on axi_arvalid"
+
+# HAND-OFF SET
+# The views of tools/handoff.mk, the results of the sign-off run and the
+# project checks that judged this layout, the model check, and a manifest
+# that names the run.
+HANDOFF_RUN     ?=
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full
+HANDOFF_CHECKS  ?= $(BUILD)
+HANDOFF_RESULTS := $(HANDOFF_DIR)/results
+
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+ifeq ($(strip $(HANDOFF_RUN)),)
+$(error name the run of the hand-off set: make handoff HANDOFF_RUN=name)
+endif
+endif
+
+.PHONY: handoff handoff-results
+
+# The manifest is written last, so a set without one is not complete. The
+# results of an earlier run are replaced only once the new ones are all found.
+handoff-results: handoff-views
+	rm -rf $(HANDOFF_DIR)/MANIFEST.csv $(HANDOFF_RESULTS).new
+	$(PYTHON) scripts/handoff_results.py --signoff $(HANDOFF_SIGNOFF) --checks $(HANDOFF_CHECKS) \
+	    --def $(HANDOFF_DIR)/$(TOP).def --gds $(HANDOFF_DIR)/$(TOP).gds --netlist $(HANDOFF_DIR)/$(TOP).v \
+	    --layout-netlist $(HANDOFF_FROM)/final.v --out $(HANDOFF_RESULTS).new
+	rm -rf $(HANDOFF_RESULTS)
+	mv $(HANDOFF_RESULTS).new $(HANDOFF_RESULTS)
+
+handoff: handoff-views handoff-results model-check
+	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --run $(HANDOFF_RUN) --out $(HANDOFF_DIR)/MANIFEST.csv
+
 # SIGN-OFF
 # Rebuilds what changed, then runs the whole sign-off and, beside it, the
 # project's own checks of the routed design with their bad cases.
@@ -229,7 +326,7 @@ PROJECT_CHECKS := check-floorplan check-floorplan-bad check-floorplan-moved scan
 
 .PHONY: signoff release project-checks
 
-signoff: final handoff
+signoff: final handoff-views
 	@mkdir -p $(BUILD)/signoff
 	$(MAKE) -k project-checks > $(BUILD)/signoff/project_checks.log 2>&1 & checks=$$!; \
 	status=0; \

@@ -42,3 +42,5 @@ Records:
 - The RTL freeze and the outline: "RTL freeze".
 - ``make signoff`` from a fresh clone, signoff-3: "First SIGNOFF PASS".
 - The early sign-off of the constraints: "Early sign-off of the constraints".
+- The hand-off set of route-7 and the check of its timing models: "Hand-off
+  set and model check of route-7".

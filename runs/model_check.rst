@@ -1,0 +1,221 @@
+Hand-off set and model check of route-7
+=======================================
+
+The hand-off set of route-7 was built with ``make handoff HANDOFF_RUN=route-7``
+on commit ``51f02e2`` with the hand-off changes not yet committed, so its
+manifest gives that commit and a modified tree. The build folder was seeded
+with route-7's layout and synthesis, and no layout stage ran again. The
+results were taken from the route-7 build that had passed sign-off and the
+project checks (``HANDOFF_SIGNOFF`` and ``HANDOFF_CHECKS`` named its
+folders). Its sign-off report names route-7's ``final.def`` and
+``final.gds`` by sha256, and the set's copies have the same digests::
+
+    judged      build/layout/final.def sha256 8c2215f73304f1ea5f7234beddd832462d888cc8063ec62d7576205269246135
+    judged      build/layout/final.gds sha256 5f467861ec8d3a6034cb221b04e5dd2838852de277af71a173d7afafe5aa0e92
+
+That build was then taken over by a sign-off run of a later layout, which
+replaced route-7's sign-off folder and project reports. The model check was
+run once more after that, and ``make handoff`` could no longer find its
+sources, as it should. The ``results/`` of the set were therefore put back
+from a copy that the same results step had written from route-7's run, whose
+19 files have the digests that the first complete manifest gave them, and
+the last manifest was written by ``scripts/handoff_manifest.py`` alone.
+
+The set holds the GDS, the abstract LEF, the routed netlist, one SPEF for
+all corners, the SDC of each mode, a Liberty model for func and shift at SS
+and FF, the routed database and its DEF, the sign-off results, the model
+check and the manifest. Sign-off's own SS, TT and FF extractions of route-7
+are one file byte for byte, so one SPEF is handed off.
+
+Model check
+-----------
+
+``make model-check`` times the block's ports twice for each mode and
+corner, both times in OpenSTA. The flat run links the routed netlist with its
+SPEF and reads the copies of the constraints that the model was written
+from. The model run links a top (``model_top.v``) whose only instance is the
+model cell, each port wired to a top port of the same name, and reads the
+constraints of the flat run that name only ports and clocks: clocks and
+their uncertainty, port delays, loads, the case value of scan_en and the
+port exceptions, without the derates. For each input we take the worst
+setup and hold slack over the paths from it, and for each output the worst
+over the paths to it, with its arrival after the launching edge.
+
+The port budgets are taken from the clock at the port, because the model
+has no register inside to refer to. The slacks are therefore not sign-off's,
+and input hold slacks near -270 ps at SS are the clock latency, which both
+runs see alike.
+
+The derates of the delay arcs
+-----------------------------
+
+The first run failed. The models as the router wrote them had the block's
+derates in their port checks but not in their clock-to-output arcs, so every
+output read about 5% early for setup and as much late for hold. The Liberty
+session now scales those arcs by the block's cell and net derates (1.05 late,
+0.95 early). Func mode at SS, worst difference of each interface's outputs:
+
+==========  ======  ==========  ==========
+interface   check   as written  scaled
+==========  ======  ==========  ==========
+TBU         setup   +28.61 ps   -3.63 ps
+TBU         hold    +26.79 ps   -8.27 ps
+AXI4        setup   +35.38 ps   +0.71 ps
+AXI4        hold    +34.20 ps   +0.94 ps
+AHB-Lite    setup   +13.24 ps   +2.51 ps
+AHB-Lite    hold    +10.00 ps   -0.17 ps
+tap_tdo     setup   +14.26 ps   -0.33 ps
+tap_tdo     hold    +13.74 ps   -0.16 ps
+misses              382         0
+==========  ======  ==========  ==========
+
+A difference is the model's slack less the flat slack, so a positive one is
+a model that reads better than the netlist. The 382 misses were the setup
+and hold of all 191 outputs.
+
+Results
+-------
+
+Worst difference of each interface, model against flat, in ps:
+
+=========  ================  ========  ========  ========  ========
+interface  check             func SS   func FF   shift SS  shift FF
+=========  ================  ========  ========  ========  ========
+TBU        input setup       -7.56     -4.41
+TBU        input hold        -4.70     -3.38
+TBU        output setup      -3.63     -2.57
+TBU        output hold       -8.27     -3.30
+AXI4       input setup       -0.70     -0.16
+AXI4       input hold        -4.68     -3.05
+AXI4       output setup      +0.71     -0.46
+AXI4       output hold       +0.94     +0.75
+AHB-Lite   input setup       -0.35     -0.18
+AHB-Lite   input hold        -5.32     -2.67
+AHB-Lite   output setup      +2.51     +2.20
+AHB-Lite   output hold       -0.17     -0.06
+resets     input setup       -0.17     -0.06
+resets     input hold        +0.86     +0.37
+TAP        input setup       -0.11     +0.05     -0.11     +0.05
+TAP        input hold        -5.52     -2.90     -5.52     -2.90
+TAP        output setup      -0.33     -0.10     -0.33     -0.10
+TAP        output hold       -0.16     -0.10     -0.16     -0.10
+scan       input setup                           +2.64     +1.05
+scan       input hold                            +0.18     +0.10
+scan       output setup                          -0.40     -0.28
+scan       output hold                           +0.85     +0.21
+=========  ================  ========  ========  ========  ========
+
+Of the 2,060 port checks judged, 2,016 differ by 1 ps or less. The check
+passes::
+
+    func mode, SS: 960 port checks judged, 0 missed, 33 set aside
+    func mode, FF: 960 port checks judged, 0 missed, 33 set aside
+    shift mode, SS: 70 port checks judged, 0 missed, 483 set aside
+    shift mode, FF: 70 port checks judged, 0 missed, 483 set aside
+    result: PASS
+
+The larger differences come from the two timers and not from the models.
+Flat runs in the router itself, with the same constraints, agreed with the
+models within 0.71 ps at every judged port, in both modes at both corners
+(in shift mode with scan_en held as the block's constraints hold it, see
+below). OpenSTA and the router read the same netlist and SPEF up to 7.9 ps
+apart (the hold of tbu_req_ready) and 7.6 ps (the setup of tbu_rsp_ready).
+Of the 44 checks that differ by more than 1 ps, 20 read worse with the
+model, by up to 8.27 ps, and 24 read better, by up to 2.64 ps: irq at both
+corners, five AXI4 input holds at SS by 1.0 to 1.1 ps, and the scan inputs
+in shift mode.
+
+Limits
+------
+
+A model may read a slack at most 3 ps better or 10 ps worse than the flat
+netlist. Only the better direction can hide a miss at the top, so it is held
+under half of the 8 ps hold uncertainty that the constraints give every
+clock. A worse reading only costs the top margin, and 10 ps is a third of
+the 30 ps setup uncertainty of core_clk. The largest values seen are +2.64
+ps (scan_in[1], shift SS) and -8.27 ps (tbu_req_ready, func SS), both close
+to their limits. On a later layout a miss of under a few ps should first be
+compared with the router's flat timing, as above, before the model is
+blamed.
+
+Set aside
+---------
+
+The ports that the constraints bound by ``set_max_delay
+-ignore_clock_latency`` are listed and not judged. A model holds such a
+bound only as a check against its clock pin, with the clock latency inside,
+so its reading is off by about that latency:
+
+=======================  =====  ==================  ==================
+ports                    mode   SS                  FF
+=======================  =====  ==================  ==================
+tap_trst_n               both   +107.9 ps           +67.9 ps
+scan_in                  func   +18.3 to +87.3 ps   +9.4 to +44.5 ps
+scan_out                 func   -89.3 to -353.2 ps  -57.1 to -208.6 ps
+functional inputs        shift  +226.7 to +339.8 ps  +129.5 to +186.4 ps
+functional outputs       shift  -261.7 to -299.6 ps  -148.9 to -165.3 ps
+=======================  =====  ==================  ==================
+
+The inputs read better with the model, so the top must bound them itself.
+For tap_trst_n, the top's own path must stay under 1.1 ns less the block's
+part, 79.2 ps at SS in the flat run. The scan ports in func mode and the
+functional ports in shift mode take no part in that mode.
+
+In shift mode OpenSTA passes no rising edge through a clock gate whose SE is
+held at 1, so the chains that begin or end behind a gate had no path in the
+flat run (scan_in 8, 9, 12 and 15, scan_out 0, 8, 9 and 14). Once it has
+written the top's constraints, the flat run now holds scan_en at 1 on the
+9,136 scan flops alone and leaves it free on the 156 gates, and all 16
+chains are timed. The gates' clock arcs are then taken for either value of
+SE, which in the router's own flat run makes the scan inputs' setup up to
+1.95 ps worse at SS (0.87 ps at FF) than with scan_en held. That is most of
+the +2.64 ps of scan_in[1].
+
+Bad case
+--------
+
+``make model-check-bad`` reads the func SS model with the four clock-to-output
+tables of axi_arvalid scaled by 0.98, and passes only if the check fails on
+that port alone::
+
+    axi        register to output, setup      73      +15.25  axi_arvalid                -148.36   -133.11
+    axi        register to output, hold       73      -11.70  axi_arvalid                 623.01    611.31
+    MISS func_ss axi_arvalid output max: model -133.11 ps, flat -148.36 ps, difference +15.25 ps
+    MISS func_ss axi_arvalid output min: model 611.31 ps, flat 623.01 ps, difference -11.70 ps
+    result: MISS
+    model check rejects the bad model: 2 misses, all on axi_arvalid
+
+The results step was also seen to fail. Without a sign-off folder it stops
+at ``no sign-off report at build/signoff/full/report.json``, without the
+project checks it names the three missing reports, and an earlier sign-off
+run of route-7 that had failed was refused with ``verdict FAIL, not PASS``.
+
+Run times
+---------
+
+On three cores, ``make handoff-views`` took 2 min 31 s from an empty folder,
+and the four model sessions alone took 1 min 13 s side by side. Each flat
+OpenSTA run took about 5.5 min on one core, 45 s of it to read the netlist
+and SPEF and most of the rest in the searches for each port. The model runs
+take a second each, and the whole model check took 12 to 13 min with its
+four flat runs side by side. With everything else up to date, the results
+and the manifest took 3 s.
+
+Not compared
+------------
+
+- Paths inside the block, the clock pins' pulse width and period checks,
+  and the clock tree latency arcs of the models.
+- Any input slew or output load other than the ones the models were written
+  at: ports without a driver and 5 fF loads.
+- The TT corner, which has no model.
+- The arcs from core_rst_n to the four handshake outputs, which the top's
+  constraints make false as the block's do.
+- 75 checks in func mode and 511 in shift mode with no path in either run:
+  scan_en under its case value, the constant AXI4 outputs, the unread
+  inputs, and in shift mode the hold side of the functional ports, which
+  have only a maximum delay there.
+- The SPEF is the router's extraction and not sign-off's, so the flat run is
+  not sign-off's timing either.
+- The results step checks the scan shift report against the netlist's sha1,
+  but the IJTAG and shift IR reports only by date against the netlist.

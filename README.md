@@ -50,6 +50,7 @@ kit's abstract SRAM views or the specification's SRAM power.
 | static IR drop, shift | 3% at 1.25 times shift power | 0.47% VDD, 0.52% VSS at 1.25 times 12.2 mW (estimate) | route-7, `make ir-shift` |
 | scan | 16 chains within 1%, one scan clock each | 16 chains of 571 flops; shift simulation passes on all 16 | route-7, `make scan-shift` |
 | BIST and IJTAG | every segment, BIST on each macro | 4 segments, 10 macros pass, an injected stuck bit caught | route-7, `make ijtag-sim` |
+| hand-off timing models | within 3 ps better and 10 ps worse than the flat netlist | +2.64 ps and -8.27 ps at worst, func and shift at SS and FF | route-7, `make model-check` |
 | control outputs after reset, tap_tck still | known | known, RTL and routed netlist | route-7, `make reset-x` |
 | pin sides, macro band, taps | as planned | floorplan check, 67 of 67 items | route-7, `make check-floorplan` |
 | routing layers | signals to M7 | M2 to M7, no overflow, 0 router violations, DRC and LVS pass | signoff-2 |
@@ -81,8 +82,11 @@ Closed:
   hold buffers, utilization, spare cells, port skew and macro advance,
   shift-mode IR. Instances named `spare_*` are spare cells, and the
   figures count them apart.
-- Hand-off views (`make handoff`): LEF, Liberty for SS and FF, netlist,
-  SPEF, SDC by mode, GDS.
+- The hand-off set (`make handoff`): GDS, abstract LEF, Liberty for func
+  and shift at SS and FF, netlist, SPEF, SDC by mode, the routed database
+  and its DEF, the results of sign-off and of the project checks, and a
+  manifest, with the model check of the Liberty against the flat netlist
+  (`runs/model_check.rst`).
 - Coverage in CI.
 
 Open:
@@ -129,6 +133,11 @@ Open:
   kit's RVT models for the LVT and SLVT cells.
 - The hand-off timing models keep arcs from core_rst_n to the four
   handshake outputs that the constraints make false (`tools/README.rst`).
+- The timing models hold the bounds of `set_max_delay -ignore_clock_latency`
+  (tap_trst_n, the scan ports in func mode and the functional ports in
+  shift mode) only with the clock latency inside, so the top reads those
+  inputs up to 340 ps looser than the block and must bound them itself
+  (`runs/model_check.rst`).
 
 ## Use
 
@@ -147,10 +156,31 @@ project's own checks with their bad cases (`build/signoff/project_checks.log`).
 It takes about 45 minutes on 15 cores. Other targets: `make bench` (the
 bench's twelve runs), `make model` (the Murphi models), `make synth`, `make
 floorplan`, `make ir`, `make place`, `make final` (clock tree, routing, ECO,
-fill and GDS), `make handoff`, `make layout-picture`, `make routed-picture`,
-and each project check by name (`scan-shift`, `ijtag-sim`, `reset-x`,
-`slvt-share`, `hold-buffers`, `utilization`, `spare-cells`, `port-skew`,
-`ir-shift`, each with a `-bad` twin).
+fill and GDS), `make handoff-views`, `make layout-picture`, `make
+routed-picture`, and each project check by name (`scan-shift`, `ijtag-sim`,
+`reset-x`, `slvt-share`, `hold-buffers`, `utilization`, `spare-cells`,
+`port-skew`, `ir-shift`, `model-check`, each with a `-bad` twin).
+
+The hand-off set for chip integration is built once the layout has passed
+sign-off and the project checks:
+
+    make handoff HANDOFF_RUN=route-7
+
+It fills `build/handoff/` with the GDS, the abstract LEF, the netlist, the
+SPEF, the SDC of each mode, a Liberty model for each mode at SS and FF, and
+the routed database with its DEF. The sign-off reports of timing and IR drop
+are copied into `results/` from `HANDOFF_SIGNOFF` (`build/signoff/full` by
+default), with the shift-mode IR, IJTAG and scan shift reports from the
+project checks' folders under `HANDOFF_CHECKS` (`build` by default). The
+step stops if a report is missing or failed, or if the sign-off run judged
+another DEF or GDS. `make model-check` then compares the models with the
+routed netlist, and `MANIFEST.csv` names each file with its size, sha256,
+contents, the run and the commit, and whether the tree was clean. The
+manifest gives the commit at the time it is written, and it refuses a file
+that it cannot describe, so a `build/handoff/` that still holds the models
+under their former names (`halong_tcu_ss.lib`, `halong_tcu_ff.lib`) must be
+emptied first. The tools and the
+cores of these steps are in `tools/README.rst`.
 
 Build results go to `build/`, which may be a link to a cache folder. Each
 stage saves its database and is redone when the content of its inputs
@@ -160,9 +190,9 @@ changes.
 
 The project needs the installed `signoff` command, which is its sign-off;
 Verilator; Python 3; OpenROAD for pictures, the layout metrics and the
-shift-mode IR check; rumur for `make model`; and the
-synthesis, place-and-route, simulation and equivalence tools named in
-`tools/README.rst`, which also says which tool runs each step.
+shift-mode IR check; OpenSTA for the model check; rumur for `make model`;
+and the synthesis, place-and-route, simulation and equivalence tools named
+in `tools/README.rst`, which also says which tool runs each step.
 
 ## Layout of the repository
 
