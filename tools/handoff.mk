@@ -14,8 +14,6 @@ define handoff_session
 	set -o pipefail; $(HANDOFF_ENV) $(3) $(HANDOFF_ROUTER) $(1) 2>&1 | tee $(HANDOFF_DIR)/logs/$(2).log
 endef
 
-.PHONY: handoff
-
 # ABSTRACT, PARASITICS AND CONSTRAINTS
 
 $(HANDOFF_DIR)/$(TOP).lef: $(call stamp,handoff_views,$(HANDOFF_FROM)/final.odb flow/handoff_views.tcl \
@@ -25,17 +23,26 @@ $(HANDOFF_DIR)/$(TOP).lef: $(call stamp,handoff_views,$(HANDOFF_FROM)/final.odb 
 $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc: $(HANDOFF_DIR)/$(TOP).lef ;
 
 # TIMING MODELS
-# One session for each corner.
+# One session for each mode and corner.
 
-$(HANDOFF_DIR)/$(TOP)_ss.lib: $(call stamp,handoff_ss,$(HANDOFF_FROM)/final.odb $(HANDOFF_DIR)/$(TOP).spef \
-                              flow/handoff_liberty.tcl $(HANDOFF_SDC) $(HANDOFF_SETTING))
-	$(call handoff_session,flow/handoff_liberty.tcl,liberty_ss,HANDOFF_CORNER=SS)
+HANDOFF_MODEL_INPUTS := $(HANDOFF_FROM)/final.odb $(HANDOFF_DIR)/$(TOP).spef flow/handoff_liberty.tcl \
+                        $(HANDOFF_SDC) $(HANDOFF_SETTING)
 
-$(HANDOFF_DIR)/$(TOP)_ff.lib: $(call stamp,handoff_ff,$(HANDOFF_FROM)/final.odb $(HANDOFF_DIR)/$(TOP).spef \
-                              flow/handoff_liberty.tcl $(HANDOFF_SDC) $(HANDOFF_SETTING))
-	$(call handoff_session,flow/handoff_liberty.tcl,liberty_ff,HANDOFF_CORNER=FF)
+$(HANDOFF_DIR)/$(TOP)_func_ss.lib: $(call stamp,handoff_func_ss,$(HANDOFF_MODEL_INPUTS))
+	$(call handoff_session,flow/handoff_liberty.tcl,liberty_func_ss,HANDOFF_MODE=func HANDOFF_CORNER=SS)
+
+$(HANDOFF_DIR)/$(TOP)_func_ff.lib: $(call stamp,handoff_func_ff,$(HANDOFF_MODEL_INPUTS))
+	$(call handoff_session,flow/handoff_liberty.tcl,liberty_func_ff,HANDOFF_MODE=func HANDOFF_CORNER=FF)
+
+$(HANDOFF_DIR)/$(TOP)_shift_ss.lib: $(call stamp,handoff_shift_ss,$(HANDOFF_MODEL_INPUTS))
+	$(call handoff_session,flow/handoff_liberty.tcl,liberty_shift_ss,HANDOFF_MODE=shift HANDOFF_CORNER=SS)
+
+$(HANDOFF_DIR)/$(TOP)_shift_ff.lib: $(call stamp,handoff_shift_ff,$(HANDOFF_MODEL_INPUTS))
+	$(call handoff_session,flow/handoff_liberty.tcl,liberty_shift_ff,HANDOFF_MODE=shift HANDOFF_CORNER=FF)
 
 # NETLIST AND LAYOUT
+# The routed database is the router's own format, and the DEF beside it is
+# for tools that can't read it.
 
 $(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_FROM)/final.v
 	@mkdir -p $(@D)
@@ -45,4 +52,17 @@ $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_FROM)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-handoff: $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .spef _func.sdc _shift.sdc _ss.lib _ff.lib .v .gds)
+$(HANDOFF_DIR)/$(TOP).def: $(HANDOFF_FROM)/final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).odb: $(HANDOFF_FROM)/final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: handoff-views
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .spef _func.sdc _shift.sdc \
+                 _func_ss.lib _func_ff.lib _shift_ss.lib _shift_ff.lib .v .gds .def .odb)
+
+handoff-views: $(HANDOFF_VIEWS)
