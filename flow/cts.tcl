@@ -124,6 +124,36 @@ foreach name $macro_names {
     set fast $next
     incr levels
   }
+
+  # Still short at the top of its branch: the wire from the branch's root to
+  # the macro is then the largest delay left. Try the feed part of the way
+  # along that wire, and on the other copies of the group's multiplexer,
+  # and keep the best.
+  if {$fast < $advance_target && [regexp {core_clk_group\d+_mux$} [[$input getNet] getName] group]} {
+    set best [list $fast [$input getNet] [$feed getLocation]]
+    set macro_box [[$block findInst $buffer] getBBox]
+    set macro_x [expr {([$macro_box xMin] + [$macro_box xMax]) / 2.0 / $dbu}]
+    set macro_y [expr {([$macro_box yMin] + [$macro_box yMax]) / 2.0 / $dbu}]
+    foreach net [$block getNets] {
+      if {![string match *$group [$net getName]] || [$net getFirstOutput] eq "NULL"} continue
+      lassign [driver_location $net] root_x root_y
+      foreach share {0.0 0.25 0.5 0.75} {
+        $input disconnect
+        $input connect $net
+        move_to $feed [list [expr {$root_x + $share * ($macro_x - $root_x)}] [expr {$root_y + $share * ($macro_y - $root_y)}]]
+        estimate_parasitics -placement
+        set next [macro_advance $name func_fast]
+        if {$next > [lindex $best 0]} {
+          set best [list $next $net [$feed getLocation]]
+        }
+      }
+    }
+    lassign $best fast net place
+    $input disconnect
+    $input connect $net
+    $feed setLocation {*}$place
+    estimate_parasitics -placement
+  }
   puts [format "Macro %s: %d levels up on %s, advance %.1f ps at FF, %.1f ps at SS" $name $levels \
     [[$input getNet] getName] $fast [macro_advance $name func_slow]]
   incr index
