@@ -1,16 +1,16 @@
 name,figure,value
 halong_tcu,bench_issue_latency_cycles,7
 halong_tcu,bench_walk_interval_cycles,6.15
-halong_tcu,cell_area_um2,8449.4
+halong_tcu,cell_area_um2,8737.55
 halong_tcu,core_area_um2,34306.9
 halong_tcu,die_area_um2,36785.3
 halong_tcu,excepted_endpoints,1344
 halong_tcu,exceptions,19
-halong_tcu,hold_slack_ns,0.007099
+halong_tcu,hold_slack_ns,0.010706
 halong_tcu,max_delays_ns,1.1
 halong_tcu,period_ns,1.111
-halong_tcu,power_mw,76.0741
-halong_tcu,setup_slack_ns,0.04596
+halong_tcu,power_mw,76.4764
+halong_tcu,setup_slack_ns,0.040645
 halong_tcu,synth_cells,45146
 halong_tcu,timed_endpoints,40018
-halong_tcu,wire_length_um,793045
+halong_tcu,wire_length_um,757364
