@@ -45,10 +45,7 @@ place: $(PLACE_DIR)/5_place.def
 $(PLACE_DIR)/5_place.png: $(PLACE_DIR)/5_place.def flow/place_image.tcl
 	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(PLACE_DIR) LAYOUT_IMAGE=$@ openroad -no_init -exit flow/place_image.tcl
 
-doc/layout.png: $(PLACE_DIR)/5_place.png scripts/shrink_png.py
-	$(PYTHON) scripts/shrink_png.py $< $@
-
-layout-picture: doc/layout.png
+layout-picture: $(PLACE_DIR)/5_place.png
 
 # CHECKS
 
