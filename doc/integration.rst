@@ -8,31 +8,40 @@ The ports and their behaviour are given in the Halong-TCU interface
 specification, and the reasons for the outline, budgets and clocking in the
 Halong-TCU plan.
 
-Layout figures here come from run route-7, the layout that ``make final``
-builds from commit 7542f41, and they are to be taken again on the closing
-route. Sign-off figures come from signoff-2, the whole sign-off of route-7,
-unless a row names another run.
+Layout figures here come from run route-10, the layout that ``make final``
+builds from commit fad4e26 onward, unless a figure names another run.
+Whole sign-off figures come from signoff-5, which judged route-9, the same
+flow before the macro clock feed was mended ("Closure for hand-off").
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views that the top takes, from the routed
-block. How each is written is told in "Tools", section "Hand-off views".
+``make handoff`` writes the hand-off set from the routed block, once the
+layout has passed sign-off and the project checks. ``MANIFEST.csv`` names
+every file with its size, digest, the run and the commit that made it. How
+each view is written is told in "Tools", section "Hand-off views".
 
-=================================================  ========================================================
-file                                               contents
-=================================================  ========================================================
-``halong_tcu.lef``                                 abstract, every layer blocked, signal pins at the edges,
-                                                   VDD and VSS on M9
-``halong_tcu.v``                                   routed netlist
-``halong_tcu.gds``                                 layout, with the SRAM cells left empty because the kit
-                                                   has no SRAM layout, so the top merges the SRAM GDS
-``halong_tcu.spef``                                parasitics of the router's extraction, one file for SS
-                                                   and FF
-``halong_tcu_ss.lib``, ``halong_tcu_ff.lib``       timing models in func mode, with the block's derates
-``halong_tcu_func.sdc``, ``halong_tcu_shift.sdc``  constraints of both modes, written with the routed
-                                                   parasitics
-=================================================  ========================================================
+==================================================  ========================================================
+file                                                contents
+==================================================  ========================================================
+``halong_tcu.lef``                                  abstract, every layer blocked, signal pins at the edges,
+                                                    VDD and VSS on M9
+``halong_tcu.v``                                    routed netlist
+``halong_tcu.def``, ``halong_tcu.odb``              routed database and its DEF
+``halong_tcu.gds``                                  layout, with the SRAM cells left empty because the kit
+                                                    has no SRAM layout, so the top merges the SRAM GDS
+``halong_tcu.spef``                                 parasitics of the router's extraction, one file for SS
+                                                    and FF
+``halong_tcu_MODE_CORNER.lib``                      timing models of func and shift at ss and ff, with the
+                                                    block's derates on their delay arcs
+``halong_tcu_func.sdc``, ``halong_tcu_shift.sdc``   constraints of both modes, written with the routed
+                                                    parasitics
+``results/``                                        sign-off timing by mode and corner, IR drop per rail
+                                                    for both workloads, the IJTAG and BIST netlist
+                                                    simulation and the scan shift simulation
+``model_check/``                                    the models timed against the flat netlist and
+                                                    parasitics ("Hand-off set and model check")
+==================================================  ========================================================
 
 Ports
 -----
@@ -120,8 +129,8 @@ output at SS) and captures into one (20 ps setup), that is about 650 ps
 towards the block and 700 ps back. Because the minimum is 0, the TBU's clock
 to output and the repeaters together must also outlast any lead that the
 TBU's clock has over the block's port registers. Inside the block the port
-registers of each interface lie within 8.9 ps (TBU), 17.0 ps (AXI4) and
-0.9 ps (AHB) of their mean at SS (route-7, ``make port-skew``).
+registers of each interface lie within 24.2 ps (TBU), 14.9 ps (AXI4) and
+1.0 ps (AHB) of their mean at SS (route-10, ``make port-skew``).
 
 Clocks
 ------
@@ -136,14 +145,14 @@ synchronizer or a handshake with its data held stable, and each is bounded
 by 1.1 ns of maximum delay with no hold check.
 
 =============  ========  ===========  ===========  ==========================================
-clock          period    uncertainty  mode         reaches (route-7)
+clock          period    uncertainty  mode         reaches (route-10)
                          setup/hold
 =============  ========  ===========  ===========  ==========================================
-core_clk       1.111 ns  30 / 8 ps    func         9,038 registers and the 10 macros
+core_clk       1.111 ns  30 / 8 ps    func         9,224 registers and the 10 macros
 fab_clk        2.0 ns    60 / 8 ps    func         98 registers
 tap_tck        20 ns     30 / 8 ps    func, shift  96 registers, tap_tdo on the falling edge
-scan_clk_0..3  5.0 ns    30 / 8 ps    shift        2,284 registers each and the macros of
-                                                   the group
+scan_clk_0..3  5.0 ns    30 / 8 ps    shift        2,310 to 2,352 registers each and the
+                                                   macros of the group
 =============  ========  ===========  ===========  ==========================================
 
 The scan clocks are 200 MHz with a 50% duty cycle, and group g rises at
@@ -159,8 +168,8 @@ edge, is valid 8 ns before the next rising one.
 
 The top balances each clock at the block's port with the insertion delay
 below, from the port to the register and macro clock pins. The macros are
-clocked 74 to 101 ps ahead of the registers that drive them at SS on purpose
-(44 to 58 ps at FF), so their earlier arrival is not skew for the top to
+clocked 78 to 109 ps ahead of the registers that drive them at SS on purpose
+(41 to 55 ps at FF), so their earlier arrival is not skew for the top to
 repair. Each arrival is midway between the early and late arrival of the
 5% derates. ``make clock-insertion`` writes the tables
 (``build/metrics/clock_insertion_SS.txt`` and ``_FF.txt``) from the routed
@@ -170,18 +179,19 @@ DEF, extracted again.
 clock       mode   registers at SS (ps)   macros at SS    registers at FF (ps)   macros at FF
                    min / mean / max       (ps)            min / mean / max       (ps)
 ==========  =====  =====================  ==============  =====================  ==============
-core_clk    func   323.0 / 338.8 / 365.1  237.2 to 266.0  184.0 / 193.4 / 205.3  137.7 to 149.4
-fab_clk     func   113.7 / 114.6 / 115.5  none            64.4 / 64.9 / 65.6     none
-tap_tck     both   143.4 / 143.9 / 149.8  none            80.1 / 81.1 / 82.4     none
-scan_clk_0  shift  279.9 / 292.5 / 307.7  191.9 to 212.5  155.5 / 162.8 / 171.9  105.5 to 117.3
-scan_clk_1  shift  272.6 / 299.4 / 322.0  221.8 to 222.9  151.7 / 161.5 / 175.9  118.5 to 119.8
-scan_clk_2  shift  269.3 / 282.9 / 305.0  199.8 to 202.9  146.6 / 154.4 / 169.1  109.1 to 111.2
-scan_clk_3  shift  261.5 / 275.3 / 299.1  196.9 to 200.0  143.3 / 151.0 / 164.8  104.7 to 106.7
+core_clk    func   295.2 / 309.5 / 341.4  209.7 to 253.3  167.8 / 176.8 / 189.1  122.6 to 139.0
+fab_clk     func   105.8 / 106.6 / 107.6  none            59.7 / 60.3 / 60.9     none
+tap_tck     both   144.3 / 144.9 / 150.3  none            81.1 / 81.6 / 82.7     none
+scan_clk_0  shift  238.8 / 254.9 / 287.0  175.1 to 198.9  134.4 / 143.9 / 157.4  100.0 to 107.3
+scan_clk_1  shift  267.1 / 274.4 / 290.3  169.9 to 193.4  148.6 / 154.3 / 160.7  98.8 to 112.9
+scan_clk_2  shift  255.1 / 264.4 / 275.1  187.4 to 188.7  138.5 / 145.8 / 155.1  103.8 to 104.6
+scan_clk_3  shift  264.2 / 274.6 / 295.0  201.3 to 202.7  145.2 / 151.0 / 163.4  108.8 to 110.0
 ==========  =====  =====================  ==============  =====================  ==============
 
-The mean arrivals in the sign-off report of route-7 are 1 to 6 ps later at
-SS (345.0 ps for core_clk), from the extraction of sign-off. The scan clock groups
-hold four, two, two and two macros, west to east.
+These come from the flow's extraction of route-10. Sign-off's extraction
+gave a core_clk mean of 313.3 ps at SS on route-9 (signoff-5). The registers
+include the 186 spare flops, which are clocked like the rest. The scan
+clock groups hold four, two, two and two macros, west to east.
 
 Resets
 ------
@@ -253,7 +263,7 @@ copy, under the copy's instance name.
      - both
      - Selects the functional or the scan clock at the group multiplexers.
        test_mode is an internal net, named by the driver pin of net
-       ``test_mode`` in the hand-off netlist (``_047259_/Y`` on route-7),
+       ``test_mode`` in the hand-off netlist (``_047259_/Y`` on route-10),
        which changes with each build.
    * - 1.1 ns maximum delay, no hold, between fab_clk and the core half of
        the register bridge, both ways
@@ -283,8 +293,9 @@ copy, under the copy's instance name.
 
 The hand-off constraints also drive the inputs with the RVT BUFx4 and load
 the outputs with 5 fF, which the top replaces with the real drivers and
-loads. Shift mode has no timing model, and scan_in, scan_en and the scan
-clocks have no arcs in the func models.
+loads. Each mode has its own models: scan_in, scan_en and the scan clocks
+have arcs only in the shift models, and the functional ports only in the
+func models.
 
 A top that times shift mode with the kit's Liberty as it stands loses the
 rising scan clock behind the clock gates. With SE held at 1, the condition
@@ -329,16 +340,16 @@ bumps to its cells at 1.25 times its power, which is 2.4% (16.8 mV of
 =============================  ===============  ===============  =====================
 case                           power            drop VDD / VSS   run
 =============================  ===============  ===============  =====================
-walk workload, peak            76.07 mW         1.39% / 1.01%    signoff-2b
+walk workload, peak            76.48 mW         1.39% / 0.93%    signoff-5
                                (macros 64.78)
-walk workload at 1.25 times    95.09 mW         1.74% / 1.26%    scaled from the above
-full-rate shift, random fill   12.17 mW         0.38% / 0.41%    route-7,
+walk workload at 1.25 times    95.60 mW         1.74% / 1.16%    scaled from the above
+full-rate shift, random fill   12.27 mW         0.39% / 0.40%    route-10,
                                (macros 1.0)                      ``make ir-shift``
-shift at 1.25 times            15.21 mW         0.47% / 0.52%    route-7,
+shift at 1.25 times            15.33 mW         0.48% / 0.50%    route-10,
                                                                  ``make ir-shift``
 =============================  ===============  ===============  =====================
 
-Leakage is 1.41 mW of the workload figure. Both powers and drops are
+Leakage is 1.43 mW of the workload figure. Both powers and drops are
 estimates, see "Estimates and checks for the top".
 
 Test
@@ -504,9 +515,10 @@ Estimates and checks for the top
   is their power, the specification's figure for an active macro, and with
   it the workload power and the IR drop. The macros' own grid and the spread
   of their current are not modelled.
-- Hold inside the block reads 4 to 6 ps worse when a top times the block
-  flat. Sign-off read +7.1 ps at FF in both modes, and the Halong-TCU plan
-  gives the margin that the block keeps for this. A flat top run checks hold
+- Integration expects hold inside the block to read 4 to 6 ps worse when a
+  top times the block flat. The block keeps 10 ps at FF for it (Halong-TCU
+  plan, "Margins for integration"), and sign-off's slack check read
+  +10.9 ps at FF in both modes on route-10. A flat top run checks hold
   inside each copy again.
 - The hand-off SPEF is the router's extraction, not sign-off's. OpenSTA on
   the hand-off netlist, SPEF and func constraints of route-7 read SS setup
@@ -514,11 +526,11 @@ Estimates and checks for the top
 - The port budgets of the hand-off constraints name the reference register
   chosen when they were written, and a top run on another extraction may
   find another mean.
-- Shift mode has no timing model. Capture, the scan clock multiplexers
-  switching under test_mode, and the exit through tap_trst_n are not timed
-  or simulated.
-- The DRC deck ran on 77 of the 384 windows of the die and left 87,787
-  markers of the 13 rules that stock blocks also break unjudged. ASAP7 has no
+- Capture, the scan clock multiplexers switching under test_mode, and the
+  exit through tap_trst_n are not timed or simulated.
+- The DRC deck ran on 77 of the 384 windows of the die and left 85,244
+  markers of the 15 rules that stock blocks also break unjudged (route-9,
+  signoff-5). ASAP7 has no
   LVS deck, so sign-off traced metal and vias to the cell pins and extracted
   no device ("First SIGNOFF PASS"). The top's runs on the merged layout are
   the first full ones.

@@ -2,7 +2,8 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit ``cb683f7``: the files that ``design.json``
-lists, and ``design.json`` itself, have not changed since. From here on a
+lists have not changed since. ``design.json`` itself has changed in its
+bench section only, where three runs were added (commit ``7d4074e``). From here on a
 change to them is an ECO, made as the specification asks, with a patch and
 a sign-off configuration of its own.
 

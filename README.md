@@ -11,133 +11,136 @@ AHB-Lite, and a 1149.1 TAP with an IJTAG network gives access to the scan
 configuration and the memory BIST. The block is built flat in ASAP7 for
 900 MHz, with full scan.
 
-![Placed layout, run place-2](doc/layout.png)
+![Routed layout, run route-10](doc/layout_routed.png)
 
-The picture is the placed design of run place-2: the macro band along the
-north edge, in lookup order from the configuration cache's tags in the
-west to the stage-2 cache in the east, and the logic below it. The routed
-design of run route-7 is in `doc/layout_routed.png`.
+The picture is the routed design of run route-10: the macro
+band along the north edge, in lookup order from the configuration cache's
+tags in the west to the stage-2 cache in the east, and the logic below it,
+with the M5 to M7 wires.
 
-The RTL is frozen at commit cb683f7, with a die of 234.9 x 156.6 um
-(36,785.3 um2) and a core of 225.288 x 152.280 um (34,306.9 um2), the
-outline that 54% starting utilization gives (`runs/rtl_freeze.rst`).
+The RTL is frozen at commit cb683f7. The outline is frozen with it, and
+since then the die of 234.9 x 156.6 um (36,785.3 um2) and the core of
+225.288 x 152.280 um (34,306.9 um2) are settings of the flow, which the
+floorplan check holds (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
-Figures come from the run named in each row; the runs are listed in
-`runs/runs.rst`. route-7 is the layout that `make final` builds from commit
-7542f41 onward, and signoff-2 is the whole sign-off run on it
-(`runs/signoff_route7.rst`). "Estimate" marks a figure that rests on the
-kit's abstract SRAM views or the specification's SRAM power.
+The layout is route-10, which `make final` builds from commit fad4e26
+onward (`runs/closure.rst`). Its timing was judged by sign-off's design,
+bench, gatesim and slack checks and its metrics by the project's checks in
+the working tree. route-9, the same flow before the macro clock feed was
+mended, passed the whole sign-off (signoff-5). The runs are listed in
+`runs/runs.rst`. "Estimate" marks a figure that rests on the kit's
+typical-only SRAM views or on the specification's SRAM power.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV | met, 1.111 ns | +46.0 ps | signoff-2 |
-| hold at SS and FF, func and shift | met | +7.1 ps at FF in both modes | signoff-2 |
-| size | about 50,000 cells | 45,090 logic cells synthesized, 58,285 cells routed | signoff-2 |
-| walk interval | 9.5 cycles at most | 6.15 cycles (12 walkers; 74/N = 6.17 specified) | signoff-2, bench +test=workload |
-| issue latency | 8 cycles at most | 7 cycles | signoff-2, bench +test=workload |
-| coverage | 90% of lines and branches | 99.1% of lines, 97.5% of branches | signoff-2 |
-| mutants | 85% over all modules, 70% in control | 96.7%, 95.0% | signoff-2 |
-| SLVT cells | 35% at most | 6.2% | route-7, `make slvt-share` |
-| hold buffers | under 8% of cell area | 4.58% | route-7, `make hold-buffers` |
-| utilization as the plan counts it | 54% at the start | 54.01% | route-7, `make utilization` |
-| spare cells | 2% to 3% of cell area, inputs tied, flops clocked and off the chains | 1,682 spares in 51 clusters, 2.35% | `make spare-cells` on a build with the spare stage, not yet a recorded run |
-| macro clock ahead of its registers | 35 ps at FF | 43.9 ps least, macro by macro in `make port-skew` | route-7 |
-| port registers of one interface | within 30 ps of their mean | 17.0 ps at SS (AXI4), 11.0 ps at FF (TBU) | route-7, `make port-skew` |
-| outline | 3:2, 54% starting utilization | 234.9 x 156.6 um die, 54.01% | place-2 onward |
-| static IR drop, workload | 2.4% at workload power (3% at 1.25 times) | 1.39% VDD, 1.01% VSS at 76.1 mW, fed at the bumps (estimate) | signoff-2b |
-| static IR drop, shift | 3% at 1.25 times shift power | 0.47% VDD, 0.52% VSS at 1.25 times 12.2 mW (estimate) | route-7, `make ir-shift` |
-| scan | 16 chains within 1%, one scan clock each | 16 chains of 571 flops; shift simulation passes on all 16 | route-7, `make scan-shift` |
-| BIST and IJTAG | every segment, BIST on each macro | 4 segments, 10 macros pass, an injected stuck bit caught | route-7, `make ijtag-sim` |
-| hand-off timing models | within 3 ps better and 10 ps worse than the flat netlist | +2.64 ps and -8.27 ps at worst, func and shift at SS and FF | route-7, `make model-check` |
-| control outputs after reset, tap_tck still | known | known, RTL and routed netlist | route-7, `make reset-x` |
-| pin sides, macro band, taps | as planned | floorplan check, 67 of 67 items | route-7, `make check-floorplan` |
-| routing layers | signals to M7 | M2 to M7, no overflow, 0 router violations, DRC and LVS pass | signoff-2 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, and the 18 project checks pass, from `make signoff` in a fresh clone (`runs/signoff_pass.rst`) | signoff-4, 545147b (signoff-3, cd92976, the same) |
+| core_clk setup at SS, 5% OCV | met, 1.111 ns; the plan keeps 20 ps | +35.1 ps | route-10, sign-off slack |
+| hold at SS and FF, func and shift | met; the plan keeps 10 ps at FF | +10.9 ps at FF in both modes, +24.4 ps at SS | route-10, sign-off slack |
+| size | about 50,000 cells | 45,090 logic cells synthesized; 59,560 routed, with 1,682 spare cells besides | signoff-5, route-10 `make spare-cells` |
+| walk interval | 9.5 cycles at most | 6.15 cycles (12 walkers; 74/N = 6.17 specified) | route-10, sign-off bench |
+| issue latency | 8 cycles at most | 7 cycles | route-10, sign-off bench |
+| coverage | 90% of lines and branches | 99.0% of lines, 97.5% of branches | CI on b642a8c |
+| mutants | 85% over all modules, 70% in control | 100%, 95.0% | CI on b642a8c |
+| die area | 36,785.4 um2 at most, the frozen outline | 36,785.3 um2 | signoff-5 |
+| SLVT cells | 35% at most | 7.2% | route-10, `make slvt-share` |
+| hold buffers | under 8% of cell area | 6.10% | route-10, `make hold-buffers` |
+| utilization as the plan counts it | 54% at the start | 54.01% | route-10, `make utilization` |
+| spare cells | 2% to 3% of cell area, inputs tied, flops clocked and off the chains | 1,682 in 51 clusters, 2.32% of cell area | route-10, `make spare-cells` |
+| macro clock ahead of its registers | 35 ps at FF | 41.0 ps least, macro by macro | route-10, `make port-skew` |
+| port registers of one interface | within 30 ps of their mean | 24.2 ps at SS (TBU), 8.9 ps at FF (AXI4) | route-10, `make port-skew` |
+| static IR drop, workload | 2.4% at workload power (3% at 1.25 times) | 1.39% at 76.5 mW, fed at the bumps (estimate) | signoff-5 |
+| static IR drop, shift | 3% at 1.25 times shift power | 0.48% VDD, 0.50% VSS at 1.25 times 12.3 mW (estimate) | route-10, `make ir-shift` |
+| scan | 16 chains within 1%, one scan clock each | 16 chains of 571 flops; the shift simulation passes on all 16 | signoff-5, `make scan-shift` |
+| BIST and IJTAG | every segment, BIST on each macro | 4 segments, 10 macros pass, an injected stuck bit caught | signoff-5, `make ijtag-sim` |
+| control outputs after reset, tap_tck still | known | known, on the RTL and the routed netlist | signoff-5, `make reset-x` |
+| pin sides, macro band, taps, outline | as planned | floorplan check, 70 of 70 items, and a moved outline fails it | route-10, `make check-floorplan` |
+| routing layers | signals to M7 | M2 to M7, no overflow, 0 router violations, DRC and LVS pass | signoff-5 |
+| hand-off timing models | within 3 ps better and 10 ps worse than the flat netlist | +2.64 ps and -8.27 ps at worst | route-7, `make model-check` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on route-9 | signoff-5 |
 
 ## Status
 
 Closed:
 
-- The specification (`doc/interface.rst`), the plan with its floorplan and
-  clocking (`doc/plan.rst`) and the review table (`doc/design_review.rst`).
+- The specification (`doc/interface.rst`), the plan with its floorplan,
+  clocking and integration margins (`doc/plan.rst`), the review table
+  (`doc/design_review.rst`) and the integration notes
+  (`doc/integration.rst`).
 - Murphi models of the ordering rules (`make model`, outside CI).
 - The Python reference model (`model/`) and the self-checking bench
-  (`tb/`), with twelve runs.
+  (`tb/`), with twelve runs, among them BIST with a stuck macro cell, BIST
+  requested in mid-traffic (review row D2) and a fill waiting on a scan
+  within its bound (D1).
 - The RTL at full size, NUM_WALKERS = 12, chosen from the walker sizing
-  runs (`runs/walker_sizing.rst`), frozen at cb683f7.
+  runs (`runs/walker_sizing.rst`), frozen at cb683f7 with its outline.
 - Constraints by mode (`constraints/`), synthesis, and equivalence of the
   synthesized and placed netlists with the RTL.
-- The flow from floorplan to GDS: pins, taps, power grid, scan swap, global
-  placement, stagger groups, group clock multiplexers, chain stitching,
-  spare cells for metal-only fixes (Halong-TCU plan, "Spare cells"), clock
-  tree with the macros clocked ahead, routing, the ECO stage, fill and the
-  GDS merge (`make final`).
+- The flow from floorplan to GDS: the frozen outline, pins, taps, power
+  grid, scan swap, global placement, stagger groups, group clock
+  multiplexers, chain stitching, spare cells for metal-only fixes
+  (Halong-TCU plan, "Spare cells"), clock tree with the macros clocked
+  ahead, routing with repair to the integration margins, the ECO stage,
+  fill and the GDS merge (`make final`).
 - Sign-off configuration: crossing entries, the scan and clock multiplexer
   holds for the netlist comparisons, structure allowances, the bump feed
-  points, and the recorded figures (`runs/signoff.csv`).
+  points, the macros' simulation models, and the recorded figures
+  (`runs/signoff.csv`).
 - The project's own checks of the routed design, each with a bad case that
-  must fail: scan shift, IJTAG and BIST, four-state reset, SLVT share,
-  hold buffers, utilization, spare cells, port skew and macro advance,
-  shift-mode IR. Instances named `spare_*` are spare cells, and the
-  figures count them apart.
+  must fail: floorplan and outline, scan shift, IJTAG and BIST, four-state
+  reset, SLVT share, hold buffers, utilization, spare cells, port skew and
+  macro advance, shift-mode IR. Instances named `spare_*` are spare cells,
+  and the figures count them apart.
 - The hand-off set (`make handoff`): GDS, abstract LEF, Liberty for func
   and shift at SS and FF, netlist, SPEF, SDC by mode, the routed database
   and its DEF, the results of sign-off and of the project checks, and a
   manifest, with the model check of the Liberty against the flat netlist
   (`runs/model_check.rst`).
-- Coverage in CI.
+- Coverage and mutants in CI.
 
-Open:
+Open, each with its reason:
 
 - One mutant survives in sign-off's draw. Mutant 101 (control) inverts the
   next value of a walker's walk-cache hit flag, and is equivalent while the
   hit lands in phase 4 of the lookup and is read in phase 6: the inverted
-  sequence gives the same value at the only read, and a copy of the RTL with
-  the inversion passed the nine runs that the bench then had, with the flag equal at all
-  964 decisions of that walker. Mutant 18 (a BIST compare stuck at no-fail
-  in walk cache way 2) is now caught by +test=bist_stuck, through the macro
-  models' stuck cell, which sign-off now takes as the models of both macros.
-- +test=bist_stuck sticks a cell in that one macro only, because the bench
-  is at sign-off's limit of twelve runs. A compare stuck at no-fail in any
-  other macro would pass the bench, and `make ijtag-sim` injects a fault only
-  in macro 6, and in macro 1 by hand.
+  sequence gives the same value at the only read, and a copy of the RTL
+  with the inversion passed the nine runs that the bench then had, with the
+  flag equal at all 964 decisions of that walker.
+- +test=bist_stuck sticks a cell in walk cache way 2 only, because the
+  bench is at sign-off's limit of twelve runs. A compare stuck at no-fail
+  in another macro would pass the bench. `make ijtag-sim` injects a fault
+  in macro 6 only.
 - tap_trst_n is taken by the crossing check on its written reason, and the
-  crossing check does not search shift mode. +test=resets stands in for it
-  in simulation. tap_trst_n falls with tap_tck still, once in Shift-DR and
-  once in Update-DR, with test_mode set, both SIBs open and a vector shifted
-  in that would set test_mode and every run bit. Translations then run with
-  tap_trst_n still low, and after its release with tap_tms high the first
-  scan reads IDCODE, SCAN_CFG and the BIST registers read 0 and no BIST
-  starts. The SIBs' own clear cannot be told at the ports from the close
-  that Test-Logic-Reset makes on the first tap_tck edge. These cases went
-  into +test=resets rather than a run of their own, for the limit of twelve.
-- The bound of +test=scan_wait (18 cycles per slot) is the plan's, and the
+  crossing check does not search shift mode. +test=resets stands in for the
+  crossing check of tap_trst_n here: tap_trst_n falls with tap_tck still,
+  once in Shift-DR and once in Update-DR, with test_mode set, both SIBs
+  open and a vector shifted in that would set test_mode and every run bit.
+  Translations then run with tap_trst_n still low, and after its release
+  with tap_tms high the first scan reads IDCODE, SCAN_CFG and the BIST
+  registers read 0 and no BIST starts. The SIBs' own clear cannot be told
+  at the ports from the close that Test-Logic-Reset makes on the first
+  tap_tck edge.
+- The bound of +test=scan_wait (18 cycles a slot) is the plan's, and the
   specification gives none. The fault flood holds the configuration port
-  for about 87% of the cycles, because each starvation hold leaves two or
-  three free cycles, so serving fills ahead of the scan (review row D1)
-  costs little, and a copy of the RTL with that order failed the bound by
-  3% only.
-- The three new runs (+test=bist_stuck, +test=bist_traffic,
-  +test=scan_wait) and the new cases of +test=resets have not yet been run
-  on the synthesized and routed netlists. That waits for the next whole
-  sign-off. The +sram_stuck path matches the netlists' escaped instance
-  names as the simulator prints them, which was checked on a small case
-  only.
+  for about 87% of the cycles, so serving fills ahead of the scan (the
+  order that review row D1 found) costs little, and a copy of the RTL with
+  that order failed the bound by 3% only.
 - The macros' power and timing are the specification's figures and the
   kit's typical-only views, so power, IR drop and paths through the macros
-  are estimates.
+  are estimates. The DRC deck runs on a sample of the die's windows, and
+  ASAP7's LVS traces metal only.
 - The netlist simulations run without delays. The scan shift run starts
   from random values rather than X, and the IJTAG and reset runs take the
   kit's RVT models for the LVT and SLVT cells.
+- The flat-timing figure behind the 10 ps hold margin (4 to 6 ps worse at
+  a top) is integration's expectation and was not measured on this block.
 - The hand-off timing models keep arcs from core_rst_n to the four
-  handshake outputs that the constraints make false (`tools/README.rst`).
-- The timing models hold the bounds of `set_max_delay -ignore_clock_latency`
-  (tap_trst_n, the scan ports in func mode and the functional ports in
-  shift mode) only with the clock latency inside, so the top reads those
-  inputs up to 340 ps looser than the block and must bound them itself
-  (`runs/model_check.rst`).
+  handshake outputs that the constraints make false, and they hold the
+  bounds of `set_max_delay -ignore_clock_latency` (tap_trst_n, the scan
+  ports in func mode and the functional ports in shift mode) only with the
+  clock latency inside, so the top must bound those ports itself
+  (`runs/model_check.rst`, `doc/integration.rst`).
+- No spares stand in the macro channels.
 
 ## Use
 
@@ -153,7 +156,10 @@ with its bad case.
 `make signoff` rebuilds what changed, from synthesis to GDS and the hand-off
 views, runs the whole sign-off into `build/signoff/full`, and beside it the
 project's own checks with their bad cases (`build/signoff/project_checks.log`).
-It takes about 45 minutes on 15 cores. Other targets: `make bench` (the
+`make release` does the same with the release bars, under which nothing may
+stand open. Either takes about 50 minutes on 15 cores. The layout is built
+at eight threads (THREADS), the count that made the recorded layout, and
+pinned runs take their cores from what the machine has. Other targets: `make bench` (the
 bench's twelve runs), `make model` (the Murphi models), `make synth`, `make
 floorplan`, `make ir`, `make place`, `make final` (clock tree, routing, ECO,
 fill and GDS), `make handoff-views`, `make layout-picture`, `make
@@ -164,7 +170,7 @@ routed-picture`, and each project check by name (`scan-shift`, `ijtag-sim`,
 The hand-off set for chip integration is built once the layout has passed
 sign-off and the project checks:
 
-    make handoff HANDOFF_RUN=route-7
+    make handoff HANDOFF_RUN=signoff-6
 
 It fills `build/handoff/` with the GDS, the abstract LEF, the netlist, the
 SPEF, the SDC of each mode, a Liberty model for each mode at SS and FF, and
@@ -179,8 +185,8 @@ contents, the run and the commit, and whether the tree was clean. The
 manifest gives the commit at the time it is written, and it refuses a file
 that it cannot describe, so a `build/handoff/` that still holds the models
 under their former names (`halong_tcu_ss.lib`, `halong_tcu_ff.lib`) must be
-emptied first. The tools and the
-cores of these steps are in `tools/README.rst`.
+emptied first. The tools and the cores of these steps are in
+`tools/README.rst`.
 
 Build results go to `build/`, which may be a link to a cache folder. Each
 stage saves its database and is redone when the content of its inputs
@@ -207,5 +213,5 @@ in `tools/README.rst`, which also says which tool runs each step.
 | `scripts/` | Python analysis and checks |
 | `signoff/` | the sign-off configuration and the specification's limits |
 | `tools/` | tool-specific make includes, scripts and notes |
-| `doc/` | specification, plan, review, layout picture |
+| `doc/` | specification, plan, review, integration notes, layout picture |
 | `runs/` | the table of runs and their records |
