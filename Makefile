@@ -311,8 +311,15 @@ handoff-results: handoff-views
 	rm -rf $(HANDOFF_RESULTS)
 	mv $(HANDOFF_RESULTS).new $(HANDOFF_RESULTS)
 
-handoff: handoff-views handoff-results model-check
-	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --run $(HANDOFF_RUN) --out $(HANDOFF_DIR)/MANIFEST.csv
+# A miss of the model check still gives the set and its manifest, with the
+# check's report inside, and then fails the target.
+handoff: handoff-views handoff-results
+	rm -f $(MODEL_CHECK_DIR)/report.txt; status=0; $(MAKE) model-check || status=$$?; \
+	test -f $(MODEL_CHECK_DIR)/report.txt || { echo "the model check wrote no report"; exit 1; }; \
+	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --run $(HANDOFF_RUN) --out $(HANDOFF_DIR)/MANIFEST.csv \
+	  || exit 1; \
+	if [ $$status -ne 0 ]; then echo "hand-off set written, but the model check missed: $(MODEL_CHECK_DIR)/report.txt"; fi; \
+	exit $$status
 
 # SIGN-OFF
 # Rebuilds what changed, then runs the whole sign-off and, beside it, the

@@ -8,10 +8,10 @@ The ports and their behaviour are given in the Halong-TCU interface
 specification, and the reasons for the outline, budgets and clocking in the
 Halong-TCU plan.
 
-Layout figures here come from run route-10, the layout that ``make final``
-builds from commit fad4e26 onward, unless a figure names another run.
-Whole sign-off figures come from signoff-5, which judged route-9, the same
-flow before the macro clock feed was mended ("Closure for hand-off").
+Layout figures here come from run route-10, the layout of release 1.0,
+which ``make final`` builds from commit fad4e26 onward. Sign-off figures
+come from signoff-6, the release run on it ("Release 1.0"), unless a figure
+names another run.
 
 Hand-off views
 --------------
@@ -189,7 +189,7 @@ scan_clk_3  shift  264.2 / 274.6 / 295.0  201.3 to 202.7  145.2 / 151.0 / 163.4 
 ==========  =====  =====================  ==============  =====================  ==============
 
 These come from the flow's extraction of route-10. Sign-off's extraction
-gave a core_clk mean of 313.3 ps at SS on route-9 (signoff-5). The registers
+gave a core_clk mean of 314.9 ps at SS (signoff-6). The registers
 include the 186 spare flops, which are clocked like the rest. The scan
 clock groups hold four, two, two and two macros, west to east.
 
@@ -210,7 +210,7 @@ core_rst_n   Walkers, pipeline, command queue and registers return to their rese
              low. AHB accesses end with ERROR. Reads outstanding are forgotten, so
              the AXI4 interconnect port must be reset with it. After the release
              the caches are swept in 256 cycles (259 in the scan shift run on
-             route-7) and tbu_req_ready stays low until the sweep ends.
+             route-10) and tbu_req_ready stays low until the sweep ends.
 fab_rst_n    The AHB-Lite interface and the fabric half of the register bridge
              reset, and translation goes on. A transfer in flight is dropped. An
              address phase on the first fab_clk edge after the release is taken.
@@ -340,16 +340,16 @@ bumps to its cells at 1.25 times its power, which is 2.4% (16.8 mV of
 =============================  ===============  ===============  =====================
 case                           power            drop VDD / VSS   run
 =============================  ===============  ===============  =====================
-walk workload, peak            76.48 mW         1.39% / 0.93%    signoff-5
-                               (macros 64.78)
-walk workload at 1.25 times    95.60 mW         1.74% / 1.16%    scaled from the above
+walk workload, peak            76.24 mW         1.39% / 0.93%    signoff-6
+                               (macros 64.64)
+walk workload at 1.25 times    95.30 mW         1.74% / 1.16%    scaled from the above
 full-rate shift, random fill   12.27 mW         0.39% / 0.40%    route-10,
                                (macros 1.0)                      ``make ir-shift``
 shift at 1.25 times            15.33 mW         0.48% / 0.50%    route-10,
                                                                  ``make ir-shift``
 =============================  ===============  ===============  =====================
 
-Leakage is 1.43 mW of the workload figure. Both powers and drops are
+Leakage is 1.42 mW of the workload figure. Both powers and drops are
 estimates, see "Estimates and checks for the top".
 
 Test
@@ -361,7 +361,7 @@ wide. Its boundaries follow the seams between macro pairs in the band and
 step below it so that the counts come out equal. A group holds the core_clk
 and fab_clk flops of its region, and a chain that holds both passes from one
 domain to the other once, through a gate with scan_en (five chains on
-route-7). The kit's scan flop has an inverted output only, so each chain
+route-7 to route-10, whose chains are the same). The kit's scan flop has an inverted output only, so each chain
 gives at scan_out the complement of the bit that entered scan_in 571
 shifts earlier. A load takes 571 shifts, 2.86 us at 200 MHz.
 
@@ -389,7 +389,7 @@ not among the hand-off views.
   neither constrained nor simulated.
 - To leave test mode, core_rst_n and fab_rst_n are asserted with core_clk and
   fab_clk running, SCAN_CFG is cleared through the network, and then both
-  resets are released. The scan shift run on route-7 held both resets for 20
+  resets are released. The scan shift run on route-10 (signoff-6) held both resets for 20
   core_clk cycles after test_mode fell and released fab_rst_n before
   core_rst_n. The outputs stayed 0 and the first translation after it was
   correct. The scan clocks are best held low meanwhile, because glitches at
@@ -488,7 +488,7 @@ cycles for its 2,560 accesses. Four cycles drain the last compare, the
 caches are then swept in 256 cycles, and synchronization and the handshake
 take the rest. While the BIST runs, tbu_req_ready is held low.
 
-On route-7 the IJTAG run of the netlist reached every segment at the
+On route-10 (signoff-6) the IJTAG run of the netlist reached every segment at the
 lengths above, read IDCODE 0x14A10001, passed BIST on each of the ten macros
 and set the fail bit of macro 6 alone for a stuck bit injected there
 (``make ijtag-sim``).
@@ -520,6 +520,13 @@ Estimates and checks for the top
   plan, "Margins for integration"), and sign-off's slack check read
   +10.9 ps at FF in both modes on route-10. A flat top run checks hold
   inside each copy again.
+- The timing models agree with the router's flat timing of the block
+  within +2.1 and -0.6 ps at every port. OpenSTA reads the same netlist and
+  SPEF up to 4 ps differently, and the models then read up to 4.02 ps
+  better at the input hold of the AXI4 read channel and of scan_in 4 to 7
+  at SS ("Hand-off set and model check of route-7", section "Release
+  1.0"). A top timed in OpenSTA with the models allows 4 ps at the block's
+  port holds at SS.
 - The hand-off SPEF is the router's extraction, not sign-off's. OpenSTA on
   the hand-off netlist, SPEF and func constraints of route-7 read SS setup
   +52.0 ps and FF hold +6.5 ps.
@@ -528,9 +535,9 @@ Estimates and checks for the top
   find another mean.
 - Capture, the scan clock multiplexers switching under test_mode, and the
   exit through tap_trst_n are not timed or simulated.
-- The DRC deck ran on 77 of the 384 windows of the die and left 85,244
-  markers of the 15 rules that stock blocks also break unjudged (route-9,
-  signoff-5). ASAP7 has no
+- The DRC deck ran on 77 of the 384 windows of the die and left 86,588
+  markers of the 15 rules that stock blocks also break unjudged
+  (signoff-6). ASAP7 has no
   LVS deck, so sign-off traced metal and vias to the cell pins and extracted
   no device ("First SIGNOFF PASS"). The top's runs on the merged layout are
   the first full ones.

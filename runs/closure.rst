@@ -100,7 +100,9 @@ route-7's figures are those of signoff-3 and its metrics. route-8 was judged
 by sign-off's slack check alone, route-9 by signoff-5, and route-10 by the
 design, bench, gatesim and slack checks before the release run. Setup at SS
 fell by 11 ps from route-8 to route-10 as the macros were clocked further
-ahead. It stays above the plan's 20 ps.
+ahead. It stays above the plan's 20 ps. The release run, signoff-6, then
+judged route-10 in full from a fresh clone, with the same setup and hold
+("Release 1.0").
 
 Worst paths
 -----------

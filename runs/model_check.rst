@@ -146,15 +146,15 @@ The ports that the constraints bound by ``set_max_delay
 bound only as a check against its clock pin, with the clock latency inside,
 so its reading is off by about that latency:
 
-=======================  =====  ==================  ==================
-ports                    mode   SS                  FF
-=======================  =====  ==================  ==================
-tap_trst_n               both   +107.9 ps           +67.9 ps
-scan_in                  func   +18.3 to +87.3 ps   +9.4 to +44.5 ps
-scan_out                 func   -89.3 to -353.2 ps  -57.1 to -208.6 ps
+=======================  =====  ===================  ===================
+ports                    mode   SS                   FF
+=======================  =====  ===================  ===================
+tap_trst_n               both   +107.9 ps            +67.9 ps
+scan_in                  func   +18.3 to +87.3 ps    +9.4 to +44.5 ps
+scan_out                 func   -89.3 to -353.2 ps   -57.1 to -208.6 ps
 functional inputs        shift  +226.7 to +339.8 ps  +129.5 to +186.4 ps
 functional outputs       shift  -261.7 to -299.6 ps  -148.9 to -165.3 ps
-=======================  =====  ==================  ==================
+=======================  =====  ===================  ===================
 
 The inputs read better with the model, so the top must bound them itself.
 For tap_trst_n, the top's own path must stay under 1.1 ns less the block's
@@ -219,3 +219,47 @@ Not compared
   not sign-off's timing either.
 - The results step checks the scan shift report against the netlist's sha1,
   but the IJTAG and shift IR reports only by date against the netlist.
+
+Release 1.0
+-----------
+
+On route-10, the layout of release 1.0, ``make handoff HANDOFF_RUN=signoff-6``
+ran in the fresh clone of ``19ba745`` after the release run, with the four
+flat runs side by side on seven cores (5 min 36 s). The model check missed::
+
+    func mode, SS: 960 port checks judged, 15 missed, 33 set aside
+    func mode, FF: 960 port checks judged, 0 missed, 33 set aside
+    shift mode, SS: 70 port checks judged, 6 missed, 483 set aside
+    shift mode, FF: 70 port checks judged, 0 missed, 483 set aside
+    result: MISS
+
+All 21 misses are a model that reads better than OpenSTA's flat timing, by
+3.00 to 4.02 ps against the limit of 3 ps. They are the input hold of the
+AXI4 read data channel at SS (axi_rdata, axi_rid, axi_rlast, axi_rresp,
+axi_rvalid, up to +3.38 ps), the setup of one TBU response output
+(tbu_rsp_payload[15], +3.00 ps), and in shift mode at SS the hold of
+scan_in 4 to 7 (up to +4.02 ps) and the setup of scan_out[6] (+3.52 ps).
+The worst readings the other way are -7.50 ps (tbu_rsp_ready setup, func
+SS) and -5.73 ps (tap_tms hold).
+
+To tell the model from the timers, the same four flat runs were made once
+by hand in the router, on the same netlist, SPEF and constraints, and
+compared with the same models and limits (not a make target). Every one of
+the 2,060 judged checks then lies within +2.10 and -0.58 ps, 2,047 of them
+within 1 ps, and the check passes. The models are faithful to the timer
+that wrote them. OpenSTA reads the block's own netlist and SPEF up to 4 ps
+differently at these ports, so a top timed in OpenSTA with the models
+should allow 4 ps at the block's port holds at SS. The check stays as it
+is, with OpenSTA as its reference, and its miss is listed in the README.
+
+The hand-off set was written all the same. ``make handoff`` as committed in
+``19ba745`` stopped at the miss before the manifest, so the manifest was
+written by ``scripts/handoff_manifest.py`` in the clean clone (75 files of
+run signoff-6, commit ``19ba74502dd7``, tree clean). The make target now
+writes the set and its manifest with the check's report inside, and then
+fails.
+
+``make model-check-bad`` fails on route-10 as it must, with both misses on
+axi_arvalid (+16.84 and -10.94 ps). Its second test, that no other port
+misses, cannot hold while the base check itself misses, so that line of
+the target failed too.

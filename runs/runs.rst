@@ -26,10 +26,10 @@ route-4        c93d31c  GDS            +41.3       0           +5.9   0         
 route-6        c93d31c  GDS            +36.8       0           +7.4   0         0      8,449.4
 route-7        7542f41  GDS, ECO       +36.8       0           +7.4   0         0      8,449.4
 eco-trial      7542f41  ECO at 10 ps   +39.6       0           +12.9  0         0      8,549.1
-               hold margin
-route-8       c41e355  GDS, ECO       +39.8       0           +11.0  0         0      8,519.9
-route-9       26e5434  GDS, ECO       +45.5       0           +11.1  0         0      8,539.8
-route-10      fad4e26  GDS, ECO       +33.0       0           +11.1  0         0      8,515.5
+                        hold margin
+route-8        c41e355  GDS, ECO       +39.8       0           +11.0  0         0      8,519.9
+route-9        26e5434  GDS, ECO       +45.5       0           +11.1  0         0      8,539.8
+route-10       fad4e26  GDS, ECO       +33.0       0           +11.1  0         0      8,515.5
 =============  =======  =============  ==========  ==========  =====  ========  =====  ===========
 
 Records:
@@ -42,8 +42,9 @@ Records:
 - route-7, its sign-off runs and eco-trial: "Sign-off of route-7" and
   "ECO trial".
 - route-8 to route-10, the frozen outline, the integration margins and the
-  spare cells, with the sign-off runs signoff-5 and signoff-6: "Closure for
-  hand-off".
+  spare cells, with the sign-off run signoff-5: "Closure for hand-off".
+- ``make release`` from a fresh clone of release 1.0, signoff-6, and its
+  hand-off set: "Release 1.0".
 - The project's own checks of route-7: "Project checks on route-7".
 - The RTL freeze and the outline: "RTL freeze".
 - ``make signoff`` from a fresh clone, signoff-3: "First SIGNOFF PASS".

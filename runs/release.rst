@@ -1,0 +1,99 @@
+Release 1.0
+===========
+
+Release 1.0 is commit ``19ba745``. ``make release``, which is ``make
+signoff`` with the release bars (``--release``, under which nothing may
+stand open), ran in a fresh clone of it with an empty build folder (run
+signoff-6). It rebuilt synthesis to GDS at eight threads in about five
+minutes, and ``final.def`` and ``final.v`` came out byte for byte those of
+route-10 in the working tree (md5 ``d5f4bcc5`` and ``fc60387a``). It then
+wrote the hand-off views and ran the whole sign-off and, beside it, the
+project's checks with their bad cases.
+
+Sign-off took 35 minutes and gave::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  structure    7 of 7 items passed, 72 s
+    PASS  equiv        6 of 6 items passed, 172 s
+    PASS  crossings    8 of 8 items passed, 184 s
+    PASS  lvs          7 of 7 items passed, 314 s
+    PASS  bench        21 of 21 items passed, 585 s
+    PASS  coverage     3 of 3 items passed, 636 s
+    PASS  rtl          6 of 6 items passed, 641 s
+    PASS  slack        42 of 42 items passed, 790 s
+    PASS  gatesim      24 of 24 items passed, 1269 s
+    PASS  drc          3 of 3 items passed, 1542 s
+    PASS  mutants      2 of 2 items passed, 1686 s
+    PASS  ir           2 of 2 items passed, 1761 s
+    PASS  clocks       28 of 28 items passed, 2081 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS halong_tcu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The die-area goal of the frozen outline is among the goals::
+
+    die_area_um2  36785 (at most 36785)
+
+The project's checks, one after another on the same layout::
+
+    PROJECT CHECK PASS check-floorplan          PROJECT CHECK PASS check-floorplan-bad
+    PROJECT CHECK PASS check-floorplan-moved    PROJECT CHECK PASS scan-shift
+    PROJECT CHECK PASS scan-shift-bad           PROJECT CHECK PASS ijtag-sim
+    PROJECT CHECK PASS ijtag-sim-bad            PROJECT CHECK PASS reset-x
+    PROJECT CHECK PASS reset-x-bad              PROJECT CHECK PASS slvt-share
+    PROJECT CHECK PASS slvt-share-bad           PROJECT CHECK PASS hold-buffers
+    PROJECT CHECK PASS hold-buffers-bad         PROJECT CHECK PASS utilization
+    PROJECT CHECK PASS utilization-bad          PROJECT CHECK PASS spare-cells
+    PROJECT CHECK PASS spare-cells-bad          PROJECT CHECK PASS port-skew
+    PROJECT CHECK PASS port-skew-bad            PROJECT CHECK PASS ir-shift
+    PROJECT CHECK PASS ir-shift-bad
+
+=================================  ===================================
+figure                             signoff-6
+=================================  ===================================
+setup slack, func SS               +35.1 ps
+hold slack, FF, func and shift     +10.9 ps
+hold slack, SS                     +24.4 ps
+port skew (sign-off)               28.4 ps
+clock latency / skew, core_clk SS  315 / 48 ps
+IR drop, VDD / VSS                 1.39% / 0.93% at 76.2 mW (estimate)
+IR drop in shift, 1.25 times       0.48% / 0.50% at 15.3 mW (estimate)
+coverage, lines / branches         99.0% / 97.5%
+mutants, all / control             100% / 95.0%
+die area                           36,785.3 um2
+cells (sign-off's count)           61,242, of which 1,682 spares
+cell area (sign-off's count)       8,713.3 um2, spares included
+wire length                        758,792 um
+=================================  ===================================
+
+What this run leaves out, as its notes say:
+
+- The DRC deck ran on 77 of the 384 windows, and 86,588 markers in the 15
+  rules that stock blocks also break were not judged. ASAP7 has no LVS
+  deck: the GDS's metal and vias were traced to the cells' pins.
+- The macros' timing views are typical only, and their power is the
+  specification's figure, so paths through them, power and IR drop are
+  estimates.
+- tap_trst_n is a crossing taken on its reason, with +test=resets standing
+  in for it. Shift mode was not searched for crossings, and the scan
+  clocks toggle in no bench run; the scan shift simulation covers the
+  chains.
+- Mutant 101 survives (see the README).
+
+Hand-off set
+------------
+
+``make handoff HANDOFF_RUN=signoff-6`` then ran in the same clone. It wrote
+the views, copied the results of signoff-6 and of the project checks after
+matching the judged DEF and GDS by sha256, and ran the model check, which
+missed by up to 1.02 ps over its 3 ps limit at 21 of 2,060 port checks
+("Hand-off set and model check of route-7", section "Release 1.0"). The
+target as committed stopped there, so the manifest was written by its own
+script in the clean clone::
+
+    build/handoff/MANIFEST.csv: 75 files of run signoff-6, commit 19ba74502dd7, tree clean
+
+The set is in the build folder of that clone and is not committed. It holds
+the GDS, the abstract LEF, the netlist, the SPEF, the SDC of both modes, the
+Liberty of func and shift at SS and FF, the routed database and its DEF,
+the results, the model check and the manifest.

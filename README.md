@@ -11,9 +11,9 @@ AHB-Lite, and a 1149.1 TAP with an IJTAG network gives access to the scan
 configuration and the memory BIST. The block is built flat in ASAP7 for
 900 MHz, with full scan.
 
-![Routed layout, run route-10](doc/layout_routed.png)
+![Routed layout of release 1.0, run route-10](doc/layout_routed.png)
 
-The picture is the routed design of run route-10: the macro
+The picture is the routed design of release 1.0 (run route-10): the macro
 band along the north edge, in lookup order from the configuration cache's
 tags in the west to the stage-2 cache in the east, and the logic below it,
 with the M5 to M7 wires.
@@ -25,41 +25,48 @@ floorplan check holds (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
-The layout is route-10, which `make final` builds from commit fad4e26
-onward (`runs/closure.rst`). Its timing was judged by sign-off's design,
-bench, gatesim and slack checks and its metrics by the project's checks in
-the working tree. route-9, the same flow before the macro clock feed was
-mended, passed the whole sign-off (signoff-5). The runs are listed in
+Release 1.0 is commit 19ba745. Its layout is route-10, which `make final`
+builds from commit fad4e26 onward, and signoff-6 is `make release` (the
+whole sign-off with the release bars, and beside it the project's checks)
+in a fresh clone of 19ba745 (`runs/release.rst`). Every figure below comes
+from signoff-6 unless its row names another run. The runs are listed in
 `runs/runs.rst`. "Estimate" marks a figure that rests on the kit's
 typical-only SRAM views or on the specification's SRAM power.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV | met, 1.111 ns; the plan keeps 20 ps | +35.1 ps | route-10, sign-off slack |
-| hold at SS and FF, func and shift | met; the plan keeps 10 ps at FF | +10.9 ps at FF in both modes, +24.4 ps at SS | route-10, sign-off slack |
-| size | about 50,000 cells | 45,090 logic cells synthesized; 59,560 routed, with 1,682 spare cells besides | signoff-5, route-10 `make spare-cells` |
-| walk interval | 9.5 cycles at most | 6.15 cycles (12 walkers; 74/N = 6.17 specified) | route-10, sign-off bench |
-| issue latency | 8 cycles at most | 7 cycles | route-10, sign-off bench |
-| coverage | 90% of lines and branches | 99.0% of lines, 97.5% of branches | CI on b642a8c |
-| mutants | 85% over all modules, 70% in control | 100%, 95.0% | CI on b642a8c |
-| die area | 36,785.4 um2 at most, the frozen outline | 36,785.3 um2 | signoff-5 |
-| SLVT cells | 35% at most | 7.2% | route-10, `make slvt-share` |
-| hold buffers | under 8% of cell area | 6.10% | route-10, `make hold-buffers` |
-| utilization as the plan counts it | 54% at the start | 54.01% | route-10, `make utilization` |
-| spare cells | 2% to 3% of cell area, inputs tied, flops clocked and off the chains | 1,682 in 51 clusters, 2.32% of cell area | route-10, `make spare-cells` |
-| macro clock ahead of its registers | 35 ps at FF | 41.0 ps least, macro by macro | route-10, `make port-skew` |
-| port registers of one interface | within 30 ps of their mean | 24.2 ps at SS (TBU), 8.9 ps at FF (AXI4) | route-10, `make port-skew` |
-| static IR drop, workload | 2.4% at workload power (3% at 1.25 times) | 1.39% at 76.5 mW, fed at the bumps (estimate) | signoff-5 |
-| static IR drop, shift | 3% at 1.25 times shift power | 0.48% VDD, 0.50% VSS at 1.25 times 12.3 mW (estimate) | route-10, `make ir-shift` |
-| scan | 16 chains within 1%, one scan clock each | 16 chains of 571 flops; the shift simulation passes on all 16 | signoff-5, `make scan-shift` |
-| BIST and IJTAG | every segment, BIST on each macro | 4 segments, 10 macros pass, an injected stuck bit caught | signoff-5, `make ijtag-sim` |
-| control outputs after reset, tap_tck still | known | known, on the RTL and the routed netlist | signoff-5, `make reset-x` |
-| pin sides, macro band, taps, outline | as planned | floorplan check, 70 of 70 items, and a moved outline fails it | route-10, `make check-floorplan` |
-| routing layers | signals to M7 | M2 to M7, no overflow, 0 router violations, DRC and LVS pass | signoff-5 |
-| hand-off timing models | within 3 ps better and 10 ps worse than the flat netlist | +2.64 ps and -8.27 ps at worst | route-7, `make model-check` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on route-9 | signoff-5 |
+| core_clk setup at SS, 5% OCV | met, 1.111 ns; the plan keeps 20 ps | +35.1 ps | signoff-6 |
+| hold at SS and FF, func and shift | met; the plan keeps 10 ps at FF | +10.9 ps at FF in both modes, +24.4 ps at SS | signoff-6 |
+| size | about 50,000 cells | 45,090 logic cells synthesized; 59,560 routed, with 1,682 spare cells besides | signoff-6, `make spare-cells` |
+| walk interval | 9.5 cycles at most | 6.15 cycles (12 walkers; 74/N = 6.17 specified) | signoff-6, bench +test=workload |
+| issue latency | 8 cycles at most | 7 cycles | signoff-6, bench +test=workload |
+| coverage | 90% of lines and branches | 99.0% of lines, 97.5% of branches | signoff-6 |
+| mutants | 85% over all modules, 70% in control | 100%, 95.0% | signoff-6 |
+| die area | 36,785.4 um2 at most, the frozen outline | 36,785.3 um2 | signoff-6 |
+| SLVT cells | 35% at most | 7.2% | signoff-6, `make slvt-share` |
+| hold buffers | under 8% of cell area | 6.10% | signoff-6, `make hold-buffers` |
+| utilization as the plan counts it | 54% at the start | 54.01% | signoff-6, `make utilization` |
+| spare cells | 2% to 3% of cell area, inputs tied, flops clocked and off the chains | 1,682 in 51 clusters, 2.32% of cell area | signoff-6, `make spare-cells` |
+| macro clock ahead of its registers | 35 ps at FF | 41.0 ps least, macro by macro | signoff-6, `make port-skew` |
+| port registers of one interface | within 30 ps of their mean | 24.2 ps at SS (TBU), 8.9 ps at FF (AXI4); sign-off's port skew 28.4 ps | signoff-6, `make port-skew` |
+| static IR drop, workload | 2.4% at workload power (3% at 1.25 times) | 1.39% VDD, 0.93% VSS at 76.2 mW, fed at the bumps (estimate) | signoff-6 |
+| static IR drop, shift | 3% at 1.25 times shift power | 0.48% VDD, 0.50% VSS at 1.25 times 12.3 mW (estimate) | signoff-6, `make ir-shift` |
+| scan | 16 chains within 1%, one scan clock each | 16 chains of 571 flops; the shift simulation passes on all 16 | signoff-6, `make scan-shift` |
+| BIST and IJTAG | every segment, BIST on each macro | 4 segments, 10 macros pass, an injected stuck cell caught | signoff-6, `make ijtag-sim` |
+| control outputs after reset, tap_tck still | known | known, on the RTL and the routed netlist | signoff-6, `make reset-x` |
+| pin sides, macro band, taps, outline | as planned | floorplan check, 70 of 70 items, and a moved outline fails it | signoff-6, `make check-floorplan` |
+| routing layers | signals to M7 | M2 to M7, no overflow, 0 router violations, DRC and LVS pass | signoff-6 |
+| hand-off timing models | within 3 ps better and 10 ps worse than the flat netlist | MISS: 21 of 2,060 port checks read 3.0 to 4.0 ps better than OpenSTA's flat timing; against the router's own flat timing all lie within +2.1 and -0.6 ps | signoff-6, `make model-check` (`runs/model_check.rst`) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks, and the 21 project checks pass | signoff-6, 19ba745 |
 
 ## Status
+
+Release 1.0 (19ba745) is signed off: signoff-6 gave SIGNOFF PASS under the
+release bars in a fresh clone, and the project's checks passed beside it.
+What rests on estimates is the macros' timing (typical-only views with a
+10% derate) and power (the specification's figures), and with them the
+paths through the macros, the power and the IR drop. The items below stay
+open, each with its reason, and none is on sign-off's pending list.
 
 Closed:
 
@@ -141,6 +148,15 @@ Open, each with its reason:
   clock latency inside, so the top must bound those ports itself
   (`runs/model_check.rst`, `doc/integration.rst`).
 - No spares stand in the macro channels.
+- The model check of the hand-off Liberty misses on release 1.0: 21 of its
+  2,060 port checks read 3.0 to 4.02 ps better with the model than with
+  OpenSTA's flat timing of the netlist and SPEF, against a limit of 3 ps
+  (the AXI4 read channel's input hold and scan_in 4 to 7 at SS). Against
+  the router's own flat timing, which wrote the models, every check lies
+  within +2.1 and -0.6 ps, so the models are faithful and the two timers
+  differ. A top timed in OpenSTA should allow 4 ps at the block's port
+  holds at SS (`runs/model_check.rst`). `make handoff` writes the set and
+  its manifest and then fails on this miss.
 
 ## Use
 
@@ -157,10 +173,10 @@ with its bad case.
 views, runs the whole sign-off into `build/signoff/full`, and beside it the
 project's own checks with their bad cases (`build/signoff/project_checks.log`).
 `make release` does the same with the release bars, under which nothing may
-stand open. Either takes about 50 minutes on 15 cores. The layout is built
+stand open. Either takes about 55 minutes on 15 cores. The layout is built
 at eight threads (THREADS), the count that made the recorded layout, and
-pinned runs take their cores from what the machine has. Other targets: `make bench` (the
-bench's twelve runs), `make model` (the Murphi models), `make synth`, `make
+pinned runs take their cores from what the machine has. Other targets:
+`make bench` (the bench's twelve runs), `make model` (the Murphi models), `make synth`, `make
 floorplan`, `make ir`, `make place`, `make final` (clock tree, routing, ECO,
 fill and GDS), `make handoff-views`, `make layout-picture`, `make
 routed-picture`, and each project check by name (`scan-shift`, `ijtag-sim`,
@@ -180,7 +196,9 @@ default), with the shift-mode IR, IJTAG and scan shift reports from the
 project checks' folders under `HANDOFF_CHECKS` (`build` by default). The
 step stops if a report is missing or failed, or if the sign-off run judged
 another DEF or GDS. `make model-check` then compares the models with the
-routed netlist, and `MANIFEST.csv` names each file with its size, sha256,
+routed netlist. Its report goes into the set whatever its result, and the
+target fails after writing the manifest if the check missed. `MANIFEST.csv`
+names each file with its size, sha256,
 contents, the run and the commit, and whether the tree was clean. The
 manifest gives the commit at the time it is written, and it refuses a file
 that it cannot describe, so a `build/handoff/` that still holds the models
