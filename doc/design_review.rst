@@ -132,8 +132,8 @@ First review
        checked macro by macro.
      - The chain check (one scan clock per chain, balance within 1%),
        ``make scan-shift`` (each scan clock alone shifts only its group's
-       chains) and the macro lead at FF in ``make port-skew`` (43.9 ps least
-       on route-7).
+       chains) and the macro lead at FF in ``make port-skew`` (41.0 ps least
+       on route-10, release 1.0).
    * - R12
      - A 10 um channel with 2 um halos leaves 6 um rows, which the stock tap
        placement skips, so every channel cell breaks the tap distance rule.
