@@ -498,11 +498,12 @@ as 0.
    * - 0x000
      - IDR
      - RO
-     - [7:0] number of walkers, [15:8] 0x10, the interface version.
+     - [7:0] number of walkers, [15:8] 0x11, the interface version.
    * - 0x004
      - CR
      - RW
      - [0] EN, translation enable. [1] CMDQ_EN, command queue enable.
+       [2] WALK_CACHE_DIS, walk cache disable (see Caches).
        [7:4] AxCACHE, [10:8] AxPROT and [15:12] AxQOS of every read.
    * - 0x008
      - SR
@@ -619,7 +620,7 @@ Performance
 -----------
 
 These figures hold with a memory that answers each read 64 core_clk cycles
-after its AR handshake.
+after its AR handshake, and with CR.WALK_CACHE_DIS at 0.
 
 .. list-table::
    :header-rows: 1
@@ -681,6 +682,28 @@ entries with VMID and S2TTB, so contexts that share an ASID or VMID but
 not their tables never share entries. Stream table entries and context
 descriptors that fault are not cached.
 
+While CR.WALK_CACHE_DIS is 1, every lookup in the walk cache misses, so
+each walk reads every stage-1 level from memory down to its leaf, each
+table address behind its stage-2 translation. The bit changes nothing
+else:
+
+- Fills are still written, so the walk cache keeps filling while the bit is
+  set.
+- Invalidations and SYNC act on the walk cache exactly as with the bit at 0.
+  Entries filled while the bit was set are removed by the invalidations that
+  match them.
+- The configuration cache and the stage-2 cache are used as before.
+
+A lookup uses the value of the bit in its compare cycle. A write to CR
+takes effect on the core_clk edge that acknowledges it, before its AHB
+response, so every lookup that starts after the response sees the new
+value. A walk in flight while CR is written may hit on some levels and miss
+on later ones, in any order. Its result is the same either way.
+
+Clearing the bit needs no invalidation, but entries filled while it was
+set are used again from then on. As at every time, a table that software
+changed without an invalidation may give the old or the new entry.
+
 Invalidation and sync
 ---------------------
 
@@ -729,6 +752,12 @@ Where requests meet
    * - A write to CMDQ_PROD during a command
      - The running command completes, then the queue goes on up to the new
        index.
+   * - A write to CR.WALK_CACHE_DIS during walks
+     - Each lookup uses the bit as it stands in its compare cycle. Walks in
+       flight may mix hits and misses, and their results do not change.
+   * - An invalidation or SYNC while CR.WALK_CACHE_DIS is 1
+     - As with the bit at 0. Matching entries are removed from the walk
+       cache, including those filled while the bit was set.
 
 Resets
 ------
@@ -777,7 +806,8 @@ driven from a register on the falling edge of tap_tck.
    * - IDCODE
      - 0b0001
      - 32-bit IDCODE, the default after reset. Its value is the IDCODE
-       parameter of halong_tcu.
+       parameter of halong_tcu, 0x24A1_0001 by default. Bits [31:28] are
+       the version (see Interface versions).
    * - IJTAG
      - 0b1000
      - The IJTAG network, see below.
@@ -843,3 +873,24 @@ While test_mode is 1, tbu_req_ready, tbu_rsp_valid, axi_arvalid,
 axi_rready and irq are held at 0. To leave test mode, core_rst_n and
 fab_rst_n are asserted, test_mode is cleared, and then both resets are
 released.
+
+Interface versions
+------------------
+
+IDR[15:8] gives the interface version and IDCODE[31:28] the version of the
+block, so that software and a tester tell the releases apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - IDR[15:8]
+     - IDCODE[31:28]
+     - Change
+   * - 0x10
+     - 1
+     - First release.
+   * - 0x11
+     - 2
+     - CR[2] WALK_CACHE_DIS added, reset 0. With the bit at 0 the block
+       behaves as version 0x10.
