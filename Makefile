@@ -45,6 +45,7 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/place.mk
 include tools/route.mk
+include tools/eco.mk
 include tools/handoff.mk
 include tools/sim.mk
 include murphi/model.mk
