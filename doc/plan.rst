@@ -545,6 +545,85 @@ spares apart:
 A spare that a fix takes into use must leave the ``spare_`` names, because
 the spare check fails on a spare whose output drives a net.
 
+ECO 1: walk cache disable
+-------------------------
+
+Interface version 0x11 (see the specification, "Interface versions") is
+made on the routed layout of release 1.0 as a metal-only change. Every
+cell keeps its master, place and orientation. The change takes 13 spare
+cells from three clusters, renames them for their function, and
+reconnects nets on M1 to M5. The RTL change is a patch to release 1.0's
+sources, and its synthesis is the reference for equivalence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Function
+     - Netlist point
+     - Spares
+   * - WALK_CACHE_DIS
+     - A spare SDFHx1 in the strip cluster beside the register file,
+       renamed to the RTL's register u_regs.cfg_walk_cache_dis. It is on
+       group 0's clock leaf, as are the CR registers.
+     - SDFHx1
+   * - Load of the bit
+     - D = AO22(CR enable, rst_n and wdata_q[2], bit, not CR enable). The
+       enable and its complement are taken from the load AO32 of
+       cfg_enable, and rst_n from the AND2 that gates cmdq_en's data.
+     - AO22, NOR2, two INVx2
+   * - CR[2] read-back
+     - An AO22 ORs (CR decode and bit) into the read value at A1 of
+       rdata_q[2]'s load AO32, behind the AO32's reset and enable terms.
+     - AO22
+   * - IDR[8]
+     - An AO22 ORs the IDR decode into A1 of rdata_q[8]'s load AO32. The
+       decode is the address-only term that the read value of rdata_q[2]
+       already has, since IDR[2] is a constant 1.
+     - AO22
+   * - Walk cache
+     - rsp_hit's D is ANDed with NAND(key_valid_q, bit). A lookup's hit is
+       cleared, and a held value stays as it is.
+     - two NAND2, INVx2
+   * - IDCODE[31:28]
+     - Capture is NOR(hold, shift) of the IDCODE register. Bit 28 captures
+       NOR(its load term, capture) and bit 29 its D or capture.
+     - two NOR2, AO22
+   * - Scan
+     - The register joins chain 2 of group 0 between u_cmdq.burst_q[0] and
+       u_regs.cmdq_base[10], both on its clock leaf. Chain 2 holds 572
+       flops, the others 571.
+     - none
+
+The points were chosen as follows:
+
+- Each change sits on the D side of the register that the RTL changes, in
+  the same cycle, so equivalence is proved register by register and no
+  pipeline stage is added.
+- The register sits beside the register file, where its load, read-back
+  and hold loop lie, so a single net crosses the die: the bit to the walk
+  cache gate, about 110 um.
+- The walk cache gate acts at rsp_hit's D and not on the way-hit tree. The
+  key_valid_q pins of rsp_hit's AO332 lie on a net routed up to M7, and
+  changing them would have changed M6 and M7. The gate adds a NAND2, an
+  inverter and about 45 um of wire to the hit path, which had 109 ps of
+  setup slack at SS in route-10's sign-off extraction.
+- The tapped nets (rst_n, the CR enable, the read values, the scan enable)
+  are routed no higher than M5, so M6 to M9 and V5 to V8 keep every shape.
+- Synthesis folded the IDCODE constant into each bit's load gate, so there
+  is no tie to move. Bits 28 and 29 are mended with gates on the capture
+  term, and the inverter that fed bit 28 is left without a load.
+
+The changed nets are routed in a scratch session of the router that holds
+every other wire as a fixed shape, so nothing else moves. Nets on the
+other pins of a changed cell, or of a cell beside it in its row, are routed
+again as well, within M2 to M5. With their wires held, the router found no
+way into two adjacent pins of a new gate without end-of-line spacing
+markers. The routes are then spliced into the DEF of route-10.
+
+The block's pins, abstract, clocks and port timing do not change, and the
+top needs nothing new.
+
 Ordering rules
 --------------
 
