@@ -688,7 +688,9 @@ table address behind its stage-2 translation. The bit changes nothing
 else:
 
 - Fills are still written, so the walk cache keeps filling while the bit is
-  set.
+  set. As with the bit at 0, a fill may be dropped (see Where requests
+  meet), so only on an otherwise idle block does a walk fill every level
+  that it read.
 - Invalidations and SYNC act on the walk cache exactly as with the bit at 0.
   Entries filled while the bit was set are removed by the invalidations that
   match them.
@@ -696,9 +698,11 @@ else:
 
 A lookup uses the value of the bit in its compare cycle. A write to CR
 takes effect on the core_clk edge that acknowledges it, before its AHB
-response, so every lookup that starts after the response sees the new
-value. A walk in flight while CR is written may hit on some levels and miss
-on later ones, in any order. Its result is the same either way.
+response. So a request accepted after the AHB response of the write that
+sets the bit reads every stage-1 level from memory, and one accepted
+earlier may read any subset of them. A walk in flight while CR is written
+may hit on some levels and miss on later ones, in any order. Its result is
+the same either way.
 
 Clearing the bit needs no invalidation, but entries filled while it was
 set are used again from then on. As at every time, a table that software

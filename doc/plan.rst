@@ -477,7 +477,7 @@ would be mended by a register or a gate beside the port.
      - 1
      - Holds every input of the cluster low
 
-A strip cluster is 35 cells and 3.72 um2, a port cluster 24 cells and
+A strip cluster is 36 cells and 3.72 um2, a port cluster 25 cells and
 4.30 um2, ties included. The count follows from the floorplan:
 
 - The strip below the band halo is 225.3 x 65.5 um. A grid of about 20 um
@@ -592,7 +592,9 @@ sources, and its synthesis is the reference for equivalence.
    * - Scan
      - The register joins chain 2 of group 0 between u_cmdq.burst_q[0] and
        u_regs.cmdq_base[10], both on its clock leaf. Chain 2 holds 572
-       flops, the others 571.
+       flops and the others 571. SDFHx1 has only QN, so chain 2 now has an
+       even number of inverting stages and no longer inverts, and its
+       patterns are made again from the ECO netlist.
      - none
 
 The points were chosen as follows:
@@ -608,8 +610,11 @@ The points were chosen as follows:
   changing them would have changed M6 and M7. The gate adds a NAND2, an
   inverter and about 45 um of wire to the hit path, which had 109 ps of
   setup slack at SS in route-10's sign-off extraction.
-- The tapped nets (rst_n, the CR enable, the read values, the scan enable)
-  are routed no higher than M5, so M6 to M9 and V5 to V8 keep every shape.
+- Every net that the change reconnects was routed no higher than M5 in
+  route-10, and the new routes are held to M2 to M5, so M6 to M9 and V5 to
+  V8 keep every shape. The table below gives each tapped net's top layer.
+  key_valid_q is taken from its buffered copy beside the other response
+  registers, which lies on M1 to M3, and not from the AO332's own net.
 - Synthesis folded the IDCODE constant into each bit's load gate, so there
   is no tie to move. Bits 28 and 29 are mended with gates on the capture
   term, and the inverter that fed bit 28 is left without a load.
@@ -621,8 +626,48 @@ again as well, within M2 to M5. With their wires held, the router found no
 way into two adjacent pins of a new gate without end-of-line spacing
 markers. The routes are then spliced into the DEF of route-10.
 
-The block's pins, abstract, clocks and port timing do not change, and the
-top needs nothing new.
+The block's pins, abstract, clocks and port timing do not change. The top
+takes the new GDS, netlist, parasitics and timing models, the new chain
+description and the new IDCODE, and its LVS and flat timing are run again
+on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Tapped net in route-10
+     - Top layer
+     - Function
+   * - enable and its complement of the CR bank
+     - M4
+     - load of the bit
+   * - rst_n into cmdq_en's data gate
+     - M5
+     - load of the bit
+   * - wdata_q[2] (QN)
+     - M4
+     - load of the bit
+   * - CR and IDR address decodes
+     - M4
+     - read-back and IDR[8]
+   * - read values of rdata_q[2] and rdata_q[8]
+     - M5
+     - read-back and IDR[8]
+   * - buffered key_valid_q
+     - M3
+     - walk cache gate
+   * - AO332 output at rsp_hit's D
+     - M5
+     - walk cache gate
+   * - IDCODE hold, shift and load terms
+     - M4
+     - IDCODE[29:28]
+   * - scan link and scan enable
+     - M5
+     - scan
+   * - the three clusters' low ties
+     - M4
+     - spare inputs
 
 Ordering rules
 --------------
