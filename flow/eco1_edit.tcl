@@ -60,19 +60,18 @@ proc center {inst} {
 }
 
 # SPARE CELLS
-# A spare is free while every input is still on its cluster's low tie. A
-# spare taken into use is renamed for its function, and the new register
-# for the RTL's, so the spare check and equivalence see it as logic. The
+# A spare is free while every input is still on its cluster's low tie. The
 # free one of a master nearest to the given cells is taken, by the sum of
 # the distances between centres.
 set used_spares {}
 
-proc take_spare {name master args} {
+proc take_spare {master args} {
   set best ""
   set best_distance 0
   foreach inst [$::block getInsts] {
     if {[[$inst getMaster] getName] ne $master} { continue }
     if {![string match spare_* [$inst getName]]} { continue }
+    if {[lsearch -exact $::used_spares [$inst getName]] >= 0} { continue }
     set free 1
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && ![string equal [[$iterm getMTerm] getName] CLK]} {
@@ -93,11 +92,10 @@ proc take_spare {name master args} {
     }
   }
   if {$best eq ""} { error "no free spare $master" }
-  lappend ::used_spares "[$best getName] $name"
+  lappend ::used_spares [$best getName]
   $best setDoNotTouch 0
-  puts [format "spare %-28s %s at %.2f um from %s, now %s" [$best getName] $master \
-    [expr {double($best_distance) / $::dbu}] [join [lmap near $args {$near getName}] " and "] $name]
-  $best rename $name
+  puts [format "spare %-28s %s at %.2f um from %s" [$best getName] $master \
+    [expr {double($best_distance) / $::dbu}] [join [lmap near $args {$near getName}] " and "]]
   return $best
 }
 
@@ -157,29 +155,35 @@ set rdata8 [find_inst {u_regs.rdata_q\[8\]$_DFFE_PP_}]
 
 # WALK_CACHE_DIS REGISTER
 # Beside the register file, where its load, hold and read-back logic sits.
-# Its one remote load is the gate at the walk cache.
-set bit_reg [take_spare {u_regs.cfg_walk_cache_dis$_DFFE_PP_} SDFHx1_ASAP7_75t_L $cfg_enable]
+# Its one remote load is the gate at the walk cache. It takes the RTL's
+# register name, by which equivalence pairs the registers; the spare
+# gates keep theirs and are listed as used.
+set bit_reg [take_spare SDFHx1_ASAP7_75t_L $cfg_enable]
+set spare_name [$bit_reg getName]
+$bit_reg rename {u_regs.cfg_walk_cache_dis$_DFFE_PP_}
+set used_spares [lsearch -all -inline -not -exact $used_spares $spare_name]
+puts "$spare_name is now [$bit_reg getName]"
 set bit_n [new_net eco1_walk_cache_dis_n]
 set bit [new_net eco1_walk_cache_dis]
 set bit_d [new_net eco1_walk_cache_dis_d]
 set bit_data [new_net eco1_walk_cache_dis_data]
 connect $bit_reg QN $bit_n
 
-set bit_inv [take_spare eco1_walk_cache_dis_inv INVx2_ASAP7_75t_L $bit_reg]
+set bit_inv [take_spare INVx2_ASAP7_75t_L $bit_reg]
 connect $bit_inv A $bit_n
 connect $bit_inv Y $bit
 
 # wdata_q[2] and rst_n, from the register's inverted output
 set core_reset [new_net eco1_core_reset]
-set reset_inv [take_spare eco1_core_reset_inv INVx2_ASAP7_75t_L $bit_reg]
+set reset_inv [take_spare INVx2_ASAP7_75t_L $bit_reg]
 connect $reset_inv A $core_reset_n
 connect $reset_inv Y $core_reset
-set data_gate [take_spare eco1_walk_cache_dis_data_nor NOR2x1_ASAP7_75t_L $bit_reg]
+set data_gate [take_spare NOR2x1_ASAP7_75t_L $bit_reg]
 connect $data_gate A $core_reset
 connect $data_gate B [pin_net $wdata2 QN]
 connect $data_gate Y $bit_data
 
-set bit_mux [take_spare eco1_walk_cache_dis_mux AO22x1_ASAP7_75t_L $bit_reg]
+set bit_mux [take_spare AO22x1_ASAP7_75t_L $bit_reg]
 connect $bit_mux A1 $cr_load
 connect $bit_mux A2 $bit_data
 connect $bit_mux B1 $bit
@@ -193,7 +197,7 @@ connect $bit_reg D $bit_d
 set read2_mux [expect_master [driver [pin_net $rdata2 D]] AO32x1_*]
 set read2_value [pin_net $read2_mux A1]
 set read2 [new_net eco1_read_value_2]
-set read2_or [take_spare eco1_read_value_2_or AO22x1_ASAP7_75t_L $read2_mux]
+set read2_or [take_spare AO22x1_ASAP7_75t_L $read2_mux]
 connect $read2_or A1 $read2_value
 connect $read2_or A2 $read2_value
 connect $read2_or B1 $cr_decode
@@ -218,7 +222,7 @@ if {$idr_decode eq ""} { error "no IDR decode in rdata_q\[2\]'s read value" }
 set read8_mux [expect_master [driver [pin_net $rdata8 D]] AO32x1_*]
 set read8_value [pin_net $read8_mux A1]
 set read8 [new_net eco1_read_value_8]
-set read8_or [take_spare eco1_read_value_8_or AO22x1_ASAP7_75t_L $read8_mux]
+set read8_or [take_spare AO22x1_ASAP7_75t_L $read8_mux]
 connect $read8_or A1 $read8_value
 connect $read8_or A2 $read8_value
 connect $read8_or B1 $idr_decode
@@ -253,9 +257,9 @@ set hit_load [pin_net $rsp_hit D]
 set hit_allowed [new_net eco1_hit_allowed]
 set hit_cleared [new_net eco1_rsp_hit_n]
 set hit_d [new_net eco1_rsp_hit_d]
-set hit_gate [take_spare eco1_rsp_hit_nand NAND2x1_ASAP7_75t_L $hit_mux $rsp_hit]
-set hit_nand [take_spare eco1_hit_allowed_nand NAND2x1_ASAP7_75t_L $hit_gate]
-set hit_inv [take_spare eco1_rsp_hit_inv INVx2_ASAP7_75t_L $hit_gate]
+set hit_gate [take_spare NAND2x1_ASAP7_75t_L $hit_mux $rsp_hit]
+set hit_nand [take_spare NAND2x1_ASAP7_75t_L $hit_gate]
+set hit_inv [take_spare INVx2_ASAP7_75t_L $hit_gate]
 connect $hit_nand A $key_copy
 connect $hit_nand B $bit
 connect $hit_nand Y $hit_allowed
@@ -281,13 +285,13 @@ if {[pin_net $load28 A1] ne $idcode_hold || [pin_net $load28 B2] ne $idcode_shif
   error "IDCODE bits 28 and 29 do not share their hold and shift"
 }
 set capture [new_net eco1_idcode_capture]
-set capture_gate [take_spare eco1_idcode_capture_nor NOR2x1_ASAP7_75t_L $idcode29]
+set capture_gate [take_spare NOR2x1_ASAP7_75t_L $idcode29]
 connect $capture_gate A $idcode_hold
 connect $capture_gate B $idcode_shift
 connect $capture_gate Y $capture
 
 set idcode28_d [new_net eco1_idcode_28_d]
-set bit28_gate [take_spare eco1_idcode_28_nor NOR2x1_ASAP7_75t_L $idcode28]
+set bit28_gate [take_spare NOR2x1_ASAP7_75t_L $idcode28]
 connect $bit28_gate A [pin_net $load28_inv A]
 connect $bit28_gate B $capture
 connect $bit28_gate Y $idcode28_d
@@ -295,7 +299,7 @@ connect $idcode28 D $idcode28_d
 
 set idcode29_d [new_net eco1_idcode_29_d]
 set old29_d [pin_net $idcode29 D]
-set bit29_or [take_spare eco1_idcode_29_or AO22x1_ASAP7_75t_L $idcode29]
+set bit29_or [take_spare AO22x1_ASAP7_75t_L $idcode29]
 connect $bit29_or A1 $old29_d
 connect $bit29_or A2 $old29_d
 connect $bit29_or B1 $capture
@@ -352,5 +356,5 @@ foreach name $changed_nets {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "ECO 1: [llength $used_spares] spare cells, [llength $changed_nets] nets to route"
+puts "ECO 1: [expr {[llength $used_spares] + 1}] spare cells with the register, [llength $changed_nets] nets to route"
 write_def $results/eco1_edit.def
