@@ -542,8 +542,10 @@ spares apart:
 - The floorplan check counts the scan flops without the spares on the
   chains, and fails if a spare flop is on one.
 
-A spare that a fix takes into use must leave the ``spare_`` names, because
-the spare check fails on a spare whose output drives a net.
+A spare that a fix takes into use is listed as used for the spare check,
+which otherwise fails on a spare whose output drives a net. A spare
+register takes the name of the RTL's register, by which equivalence pairs
+the registers.
 
 ECO 1: walk cache disable
 -------------------------
@@ -551,8 +553,9 @@ ECO 1: walk cache disable
 Interface version 0x11 (see the specification, "Interface versions") is
 made on the routed layout of release 1.0 as a metal-only change. Every
 cell keeps its master, place and orientation. The change takes 13 spare
-cells from three clusters, renames them for their function, and
-reconnects nets on M1 to M5. The RTL change is a patch to release 1.0's
+cells from three clusters and reconnects nets on M1 to M5. The spare
+register is renamed to the RTL's register, and the 12 spare gates keep
+their names. The RTL change is a patch to release 1.0's
 sources, and its synthesis is the reference for equivalence.
 
 .. list-table::
