@@ -22,9 +22,17 @@ SIDE_CORES   ?= $(SIDE_FIRST)-$(shell echo $$(( $(CORE_COUNT) - 1 )))
 LAST_CORE    ?= $(shell echo $$(( $(CORE_COUNT) - 1 )))
 SIGNOFF  := signoff run signoff/$(TOP).toml
 
-RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# $(call design_files,design.json): the RTL files that it lists
+design_files = $(if $(wildcard $(1)),$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)'))['files']))"))
+RTL := $(call design_files,design.json)
 
-.PHONY: all bench model signoff ci ci-function ci-place ci-equiv ci-early ci-floorplan clean
+# The project checks take the RTL, bench, models and cases from the folder of
+# CHECK_DESIGN, which an ECO points at its patched copy of the sources.
+CHECK_DESIGN  ?= design.json
+CHECK_SOURCES := $(filter-out ./,$(dir $(CHECK_DESIGN)))
+CHECK_RTL     := $(call design_files,$(CHECK_DESIGN))
+
+.PHONY: all bench model signoff ci ci-function ci-eco1 ci-place ci-equiv ci-early ci-floorplan clean
 
 all: place
 
@@ -68,7 +76,7 @@ SIGNOFF_PARASITICS ?=
 metrics_spef        = $(if $(SIGNOFF_PARASITICS),$(SIGNOFF_PARASITICS)/$(1).spef,$(METRICS_DIR)/rcx.spef)
 
 .PHONY: slvt-share hold-buffers utilization spare-cells port-skew port-skew-SS port-skew-FF ir-shift \
-        slvt-share-bad hold-buffers-bad utilization-bad spare-cells-bad port-skew-bad ir-shift-bad
+        slvt-share-bad hold-buffers-bad utilization-bad spare-cells-bad spare-cells-used-bad port-skew-bad ir-shift-bad
 
 # Extracted again only when the DEF is newer than the SPEF.
 $(METRICS_DIR)/rcx.spef: FORCE
@@ -84,17 +92,21 @@ slvt-share hold-buffers:
 	@mkdir -p $(METRICS_DIR)
 	set -o pipefail; $(PYTHON) scripts/layout_metrics.py $@ $(METRICS_DEF) | tee $(METRICS_DIR)/$@.txt
 
+METRICS_NETLIST ?= $(SYNTH_NETLIST)
+
 utilization:
 	@mkdir -p $(METRICS_DIR)
-	set -o pipefail; $(PYTHON) scripts/layout_metrics.py $@ $(METRICS_DEF) --netlist $(SYNTH_NETLIST) \
+	set -o pipefail; $(PYTHON) scripts/layout_metrics.py $@ $(METRICS_DEF) --netlist $(METRICS_NETLIST) \
 	  | tee $(METRICS_DIR)/$@.txt
 
 METRICS_CHAINS ?= $(BUILD)/layout/scan_chains.json
+# Spare cells that a metal fix has put to work, one instance a line.
+SPARES_USED    ?=
 
 spare-cells:
 	@mkdir -p $(METRICS_DIR)
 	set -o pipefail; $(PYTHON) scripts/layout_metrics.py $@ $(METRICS_DEF) --chains $(METRICS_CHAINS) \
-	  | tee $(METRICS_DIR)/$@.txt
+	  $(if $(SPARES_USED),--used $(SPARES_USED)) | tee $(METRICS_DIR)/$@.txt
 
 port-skew: port-skew-SS port-skew-FF
 
@@ -117,29 +129,44 @@ ir-shift: $(call metrics_spef,TT)
 
 slvt-share-bad hold-buffers-bad: %-bad:
 	@mkdir -p $(METRICS_DIR)
-	! $(PYTHON) scripts/layout_metrics.py $* tests/cases/$(subst -,_,$*)_bad/routed.def > $(METRICS_DIR)/$*_bad.txt
+	! $(PYTHON) scripts/layout_metrics.py $* $(CHECK_SOURCES)tests/cases/$(subst -,_,$*)_bad/routed.def \
+	    > $(METRICS_DIR)/$*_bad.txt
 	@grep '^result: MISS' $(METRICS_DIR)/$*_bad.txt
 
 utilization-bad:
 	@mkdir -p $(METRICS_DIR)
-	! $(PYTHON) scripts/layout_metrics.py utilization tests/cases/utilization_bad/routed.def \
-	    --netlist tests/cases/utilization_bad/netlist.v > $(METRICS_DIR)/utilization_bad.txt
+	! $(PYTHON) scripts/layout_metrics.py utilization $(CHECK_SOURCES)tests/cases/utilization_bad/routed.def \
+	    --netlist $(CHECK_SOURCES)tests/cases/utilization_bad/netlist.v > $(METRICS_DIR)/utilization_bad.txt
 	@grep '^result: MISS' $(METRICS_DIR)/utilization_bad.txt
 
 # One spare inverter is wired to logic, and one spare flop is stitched into
 # chain 0 and shares its tie with a working flop's scan enable.
 spare-cells-bad:
 	@mkdir -p $(METRICS_DIR)
-	! $(PYTHON) scripts/layout_metrics.py spare-cells tests/cases/spare_cells_bad/routed.def \
-	    --chains tests/cases/spare_cells_bad/scan_chains.json > $(METRICS_DIR)/spare_cells_bad.txt
+	! $(PYTHON) scripts/layout_metrics.py spare-cells $(CHECK_SOURCES)tests/cases/spare_cells_bad/routed.def \
+	    --chains $(CHECK_SOURCES)tests/cases/spare_cells_bad/scan_chains.json > $(METRICS_DIR)/spare_cells_bad.txt
 	@grep '^result: MISS' $(METRICS_DIR)/spare_cells_bad.txt
 	@grep -q 'spare_a_inv_0/A: input on logic_out' $(METRICS_DIR)/spare_cells_bad.txt
 	@grep -q 'spare_a_sdfh_0: on scan chain 0' $(METRICS_DIR)/spare_cells_bad.txt
 
+# The same layout with the wired inverter listed as used, and a spare that the
+# layout lacks. The inverter's input is then accepted, but its output drives
+# nothing, and the flop on the chain is still caught.
+spare-cells-used-bad:
+	@mkdir -p $(METRICS_DIR)
+	! $(PYTHON) scripts/layout_metrics.py spare-cells $(CHECK_SOURCES)tests/cases/spare_cells_bad/routed.def \
+	    --chains $(CHECK_SOURCES)tests/cases/spare_cells_bad/scan_chains.json \
+	    --used $(CHECK_SOURCES)tests/cases/spare_cells_used_bad/spares_used.txt > $(METRICS_DIR)/spare_cells_used_bad.txt
+	@grep '^result: MISS' $(METRICS_DIR)/spare_cells_used_bad.txt
+	@! grep -q 'spare_a_inv_0/A:' $(METRICS_DIR)/spare_cells_used_bad.txt
+	@grep -q 'spare_a_inv_0/Y: listed as used, but the output drives nothing' $(METRICS_DIR)/spare_cells_used_bad.txt
+	@grep -q 'spare_b_nand2_0: listed as used, but no spare cell of the layout' $(METRICS_DIR)/spare_cells_used_bad.txt
+	@grep -q 'spare_a_sdfh_0: on scan chain 0' $(METRICS_DIR)/spare_cells_used_bad.txt
+
 # One TBU port register's clock leaf gets 40 times its capacitance.
 port-skew-bad: $(call metrics_spef,SS)
 	@mkdir -p $(METRICS_DIR)
-	$(PYTHON) tests/cases/port_skew_bad/slow_leaf.py --def $(METRICS_DEF) --spef $< \
+	$(PYTHON) $(CHECK_SOURCES)tests/cases/port_skew_bad/slow_leaf.py --def $(METRICS_DEF) --spef $< \
 	  --register 'u_egress.port_payload_q[24]$$_DFFE_PP_' --out $(METRICS_DIR)/port_skew_bad.spef
 	! METRICS_DEF=$(METRICS_DEF) METRICS_CORNER=SS METRICS_SPEF=$(METRICS_DIR)/port_skew_bad.spef \
 	  $(METRICS_OPENROAD) scripts/port_skew.tcl > $(METRICS_DIR)/port_skew_bad.log 2>&1
@@ -187,34 +214,40 @@ routed-picture: doc/layout_routed.png
 # the check has gone blind.
 .PHONY: scan-shift scan-shift-bad
 
-SCAN_CORES ?= $(SIDE_CORES)
+SCAN_CORES   ?= $(SIDE_CORES)
+SCAN_NETLIST ?= $(BUILD)/layout/final.v
+SCAN_CHAINS  ?= $(BUILD)/layout/scan_chains.json
+SCAN_DIR     ?= $(BUILD)/scan
+SCAN_SOURCES := $(if $(CHECK_SOURCES),--sources $(CHECK_SOURCES))
 
-scan-shift: $(BUILD)/layout/final.v
-	$(PYTHON) scripts/scan_shift.py --netlist $< --chains $(BUILD)/layout/scan_chains.json --out $(BUILD)/scan \
-	    --cores $(SCAN_CORES)
+scan-shift: $(SCAN_NETLIST)
+	$(PYTHON) scripts/scan_shift.py --netlist $< --chains $(SCAN_CHAINS) --out $(SCAN_DIR) \
+	    --cores $(SCAN_CORES) $(SCAN_SOURCES)
 
-scan-shift-bad: $(BUILD)/layout/final.v
-	$(PYTHON) scripts/scan_shift.py --netlist $< --chains $(BUILD)/layout/scan_chains.json --cores $(SCAN_CORES) \
-	    --edit tests/cases/scan_shift_bad/edit.json --out $(BUILD)/scan/bad; test $$? -eq 1
+scan-shift-bad: $(SCAN_NETLIST)
+	$(PYTHON) scripts/scan_shift.py --netlist $< --chains $(SCAN_CHAINS) --cores $(SCAN_CORES) $(SCAN_SOURCES) \
+	    --edit $(CHECK_SOURCES)tests/cases/scan_shift_bad/edit.json --out $(SCAN_DIR)/bad; test $$? -eq 1
 	awk '$$1 == 5 && $$5 == $$4 - 200 && $$6 == $$4 - 200 && $$NF == "MISS" { found = 1 } END { exit !found }' \
-	    $(BUILD)/scan/bad/scan_shift.rpt
-	test $$(awk '$$3 ~ /^scan_clk_/ && $$NF == "PASS"' $(BUILD)/scan/bad/scan_shift.rpt | wc -l) -eq 15
+	    $(SCAN_DIR)/bad/scan_shift.rpt
+	test $$(awk '$$3 ~ /^scan_clk_/ && $$NF == "PASS"' $(SCAN_DIR)/bad/scan_shift.rpt | wc -l) -eq 15
 	@echo "scan shift rejects the bad netlist: chain 5 is 200 flops short"
 
 # IJTAG AND MEMORY BIST ON THE NETLIST
 # The simulator's command line, IJTAG_SIMULATOR, is set in tools/sim.mk.
 IJTAG_NETLIST ?= $(BUILD)/layout/final.v
 IJTAG_DIR     := $(BUILD)/ijtag
+IJTAG_SOURCES := $(if $(CHECK_SOURCES),--sources $(CHECK_SOURCES))
 
 .PHONY: ijtag-sim ijtag-sim-bad
 
 ijtag-sim: $(IJTAG_NETLIST)
-	$(PYTHON) scripts/ijtag_sim.py --netlist $< --simulator "$(IJTAG_SIMULATOR)" --build $(IJTAG_DIR) --out $(IJTAG_DIR)
+	$(PYTHON) scripts/ijtag_sim.py --netlist $< --simulator "$(IJTAG_SIMULATOR)" --build $(IJTAG_DIR) --out $(IJTAG_DIR) \
+	    $(IJTAG_SOURCES)
 
 # The bad case must fail: a pass here means the check has gone blind.
 ijtag-sim-bad: $(IJTAG_NETLIST)
-	! $(PYTHON) scripts/ijtag_sim.py --netlist $< --simulator "$(IJTAG_SIMULATOR)" \
-	    --expect tests/cases/ijtag_bad/expected.json --build $(IJTAG_DIR)/bad --out $(IJTAG_DIR)/bad
+	! $(PYTHON) scripts/ijtag_sim.py --netlist $< --simulator "$(IJTAG_SIMULATOR)" $(IJTAG_SOURCES) \
+	    --expect $(CHECK_SOURCES)tests/cases/ijtag_bad/expected.json --build $(IJTAG_DIR)/bad --out $(IJTAG_DIR)/bad
 	grep -q '^MISS clean: BIST_WALK length' $(IJTAG_DIR)/bad/ijtag.rpt
 	@echo "IJTAG check rejects the bad case: $$(grep -c '^MISS' $(IJTAG_DIR)/bad/ijtag.rpt) items missed"
 
@@ -322,26 +355,131 @@ handoff: handoff-views handoff-results
 	if [ $$status -ne 0 ]; then echo "hand-off set written, but the model check missed: $(MODEL_CHECK_DIR)/report.txt"; fi; \
 	exit $$status
 
+# ECO 1
+# A functional change made on release 1.0's routed database in its spare
+# cells. The RTL and bench changes are patches, applied to a copy of the
+# sources whose design.json names the copy's own files, so that sign-off runs
+# the bench, coverage and mutants on the patched sources.
+ECO1_BUILD   := $(BUILD)/eco1
+ECO1_SRC     := $(ECO1_BUILD)/src
+ECO1_SYNTH   := $(ECO1_BUILD)/synth
+ECO1_LAYOUT  := $(ECO1_BUILD)/layout
+ECO1_PATCHES := eco/eco1_rtl.patch $(filter-out eco/eco1_rtl.patch,$(sort $(wildcard eco/eco1_*.patch)))
+ECO1_SOURCES := design.json $(sort $(shell find rtl tb model tests/cases -type f ! -name '*.pyc'))
+SIGNOFF_ECO1 := signoff run signoff/$(TOP)_eco1.toml
+
+.PHONY: eco1-src eco1-synth eco1-layout eco1-handoff-views project-checks-eco1
+
+# PATCHED SOURCES
+
+$(ECO1_SRC)/design.json: $(call stamp,eco1_src,$(ECO1_SOURCES) $(ECO1_PATCHES) scripts/patched_design.py)
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp --parents $(ECO1_SOURCES) $(ECO1_SRC)
+	for patch in $(ECO1_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 -N -s --no-backup-if-mismatch -r - -d $(ECO1_SRC) -i $(CURDIR)/$$patch || exit 1; \
+	done
+	$(PYTHON) scripts/patched_design.py $(ECO1_SRC)
+
+eco1-src: $(ECO1_SRC)/design.json
+
+# SYNTHESIS
+# The reference netlist of the ECO's equivalence check, by the project's own
+# synthesis of the patched RTL. The copy is rewritten only when its inputs
+# change, so its design.json dates the RTL.
+
+$(ECO1_SYNTH)/halong_tcu.v: RTL = $(call design_files,$(ECO1_SRC)/design.json)
+$(ECO1_SYNTH)/halong_tcu.v: $(ECO1_SRC)/design.json \
+                            $(call stamp,eco1_synth,tools/synth.tcl $(wildcard constraints/*.sdc) scripts/cell_count.py)
+	$(call synthesize,$(ECO1_SYNTH),)
+
+eco1-synth: $(ECO1_SYNTH)/halong_tcu.v
+
+# LAYOUT
+# tools/eco.mk gives eco1-layout, which edits $(BUILD)/layout/final.odb and
+# writes final.def, final.gds, final.v, final.odb, scan_chains.json and
+# spares_used.txt into $(ECO1_LAYOUT).
+
+-include tools/eco.mk
+
+ifeq ($(wildcard tools/eco.mk),)
+eco1-layout:
+	@echo "tools/eco.mk is missing, so the ECO layout can't be built" >&2; exit 1
+endif
+
+eco1-handoff-views:
+	$(MAKE) handoff-views HANDOFF_FROM=$(ECO1_LAYOUT) HANDOFF_DIR=$(ECO1_BUILD)/handoff HANDOFF_STAMP=eco1_handoff
+
+# PROJECT CHECKS
+# Release 1.0's checks on the ECO's layout, with the RTL, bench, models,
+# cases and expected values of the patched copy, each check in a folder under
+# $(ECO1_BUILD). The spares that the ECO put to work count as used.
+ECO1_CHECK_VARS = CHECK_DESIGN=$(ECO1_SRC)/design.json \
+                  FLOORPLAN_CHECK_DEF=$(ECO1_LAYOUT)/final.def FLOORPLAN_CHECK_DIR=$(ECO1_BUILD)/floorplan \
+                  SCAN_NETLIST=$(ECO1_LAYOUT)/final.v SCAN_CHAINS=$(ECO1_LAYOUT)/scan_chains.json \
+                  SCAN_DIR=$(ECO1_BUILD)/scan IJTAG_NETLIST=$(ECO1_LAYOUT)/final.v IJTAG_DIR=$(ECO1_BUILD)/ijtag \
+                  RESET_NETLIST=$(ECO1_LAYOUT)/final.v RESET_DIR=$(ECO1_BUILD)/reset \
+                  METRICS_DEF=$(ECO1_LAYOUT)/final.def METRICS_DIR=$(ECO1_BUILD)/metrics \
+                  METRICS_CHAINS=$(ECO1_LAYOUT)/scan_chains.json METRICS_NETLIST=$(ECO1_SYNTH)/halong_tcu.v \
+                  SPARES_USED=$(ECO1_LAYOUT)/spares_used.txt \
+                  PROJECT_CHECKS="$(PROJECT_CHECKS) spare-cells-used-bad"
+
+project-checks-eco1: $(ECO1_SRC)/design.json $(ECO1_SYNTH)/halong_tcu.v
+	$(MAKE) project-checks $(ECO1_CHECK_VARS)
+
 # SIGN-OFF
-# Rebuilds what changed, then runs the whole sign-off and, beside it, the
-# project's own checks of the routed design with their bad cases.
+# Rebuilds what changed and signs off release 1.0 and then ECO 1, each with
+# the project's own checks of its layout and their bad cases beside it. The
+# levels run one after the other, because the memory of two sign-off runs at
+# once has not been measured.
 SIGNOFF_CORES  ?= $(LAYOUT_CORES)
 SIGNOFF_FLAGS  ?=
+SIGNOFF_TIME   := $(BUILD)/signoff/wall_time.txt
 PROJECT_CHECKS := check-floorplan check-floorplan-bad check-floorplan-moved scan-shift scan-shift-bad ijtag-sim ijtag-sim-bad \
                   reset-x reset-x-bad slvt-share slvt-share-bad hold-buffers hold-buffers-bad \
                   utilization utilization-bad spare-cells spare-cells-bad port-skew port-skew-bad \
                   ir-shift ir-shift-bad
 
-.PHONY: signoff release project-checks
+# make -n still runs a recipe line that holds $(MAKE), so the commands that
+# judge or record are only printed then.
+DRY_RUN := $(if $(findstring n,$(firstword -$(MAKEFLAGS))),echo)
 
-signoff: final handoff-views
+# $(call signoff_level,configuration,out folder,checks target,checks log)
+define signoff_level
 	@mkdir -p $(BUILD)/signoff
-	$(MAKE) -k project-checks > $(BUILD)/signoff/project_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) -k $(3) > $(if $(DRY_RUN),/dev/null,$(4)) 2>&1 & checks=$$!; \
 	status=0; \
-	$(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
-	wait $$checks || { status=1; echo "project checks failed: see $(BUILD)/signoff/project_checks.log"; }; \
-	grep '^PROJECT CHECK' $(BUILD)/signoff/project_checks.log; \
+	$(DRY_RUN) signoff run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(2) || status=1; \
+	wait $$checks || { status=1; echo "project checks failed: see $(4)"; }; \
+	$(DRY_RUN) grep '^PROJECT CHECK' $(4); \
 	exit $$status
+endef
+
+.PHONY: signoff signoff-full signoff-eco1 release project-checks
+
+# The wall time covers the builds and both runs, and is written whatever
+# their result.
+signoff:
+	@mkdir -p $(BUILD)/signoff
+	@started=$$(date +%s); status=0; \
+	$(MAKE) signoff-full || status=1; \
+	$(MAKE) signoff-eco1 || status=1; \
+	seconds=$$(( $$(date +%s) - started )); \
+	if [ -z "$(DRY_RUN)" ]; then \
+	  echo "make signoff$(if $(SIGNOFF_FLAGS), SIGNOFF_FLAGS=$(SIGNOFF_FLAGS)): $$seconds s" \
+	       "($$(( seconds / 60 )) min $$(( seconds % 60 )) s) wall time, exit $$status," \
+	       "started $$(date -u -d @$$started '+%Y-%m-%d %H:%M UTC'), commit $$(git describe --always --dirty 2>/dev/null)," \
+	       "$$(nproc) cores" > $(SIGNOFF_TIME); \
+	  cat $(SIGNOFF_TIME); \
+	fi; \
+	exit $$status
+
+signoff-full: final handoff-views
+	$(call signoff_level,signoff/$(TOP).toml,$(BUILD)/signoff/full,project-checks,$(BUILD)/signoff/project_checks.log)
+
+signoff-eco1: eco1-layout eco1-synth eco1-handoff-views
+	$(call signoff_level,signoff/$(TOP)_eco1.toml,$(BUILD)/signoff/eco1,project-checks-eco1,$(BUILD)/signoff/project_checks_eco1.log)
 
 # The release bars: nothing may stand open.
 release:
@@ -357,7 +495,7 @@ project-checks:
 
 # CI
 
-CI_STEPS := ci-function ci-place ci-equiv ci-early ci-floorplan
+CI_STEPS := ci-function ci-eco1 ci-place ci-equiv ci-early ci-floorplan
 
 ci:
 	$(MAKE) $(CI_STEPS)
@@ -365,6 +503,9 @@ ci:
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
+
+ci-eco1: $(ECO1_SRC)/design.json
+	$(SIGNOFF_ECO1) --only lock,design,bench --out $(BUILD)/signoff/ci-eco1
 
 ci-place:
 	$(MAKE) place

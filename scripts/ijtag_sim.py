@@ -57,16 +57,17 @@ def prepare_netlist(source, target):
     return count
 
 
-def sources(design, folder):
+def sources(design, folder, bench_folder):
     """The design and bench files, and the number of cell names mapped."""
+    bench = [os.path.relpath(os.path.join(bench_folder, name)) for name in BENCH]
     if design == "rtl":
-        with open(os.path.join(ROOT, "design.json")) as handle:
+        with open(os.path.join(bench_folder, "design.json")) as handle:
             rtl = json.load(handle)["files"]
-        return rtl + ["tb/models/icg_cells.v"] + BENCH, 0
+        return rtl + [os.path.relpath(os.path.join(bench_folder, "tb/models/icg_cells.v"))] + bench, 0
     os.makedirs(folder, exist_ok=True)
     prepared = os.path.join(folder, "netlist.v")
     renamed = prepare_netlist(design, prepared)
-    return [prepared] + BENCH + cell_models(), renamed
+    return [prepared] + bench + cell_models(), renamed
 
 
 # RUN AND PARSE
@@ -303,20 +304,24 @@ def write_report(path, header, checks, expect, results, fault):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", default="build/layout/final.v", help="netlist, or rtl for the RTL of design.json")
-    parser.add_argument("--expect", default="tb/ijtag/expected.json")
+    parser.add_argument("--expect", help="expected values (default: tb/ijtag/expected.json under --sources)")
     parser.add_argument("--build", default="build/ijtag", help="folder of the simulated netlist copy")
     parser.add_argument("--out", default="build/ijtag", help="folder of the logs and ijtag.rpt")
     parser.add_argument("--simulator", required=True,
                         help="command that compiles and runs the bench in one call, with the files and plusargs appended")
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--sources", default=ROOT,
+                        help="folder with tb/ and design.json, such as a patched copy of the project's sources")
     args = parser.parse_args()
     os.chdir(ROOT)
+    if args.expect is None:
+        args.expect = os.path.relpath(os.path.join(args.sources, "tb", "ijtag", "expected.json"))
 
     with open(args.expect) as handle:
         expect = json.load(handle)
     if args.netlist != "rtl" and not os.path.exists(args.netlist):
         sys.exit(f"netlist {args.netlist} not found")
-    files, renamed = sources(args.netlist, args.build)
+    files, renamed = sources(args.netlist, args.build, args.sources)
 
     fault = expect["fault"]
     target = next(m for m in expect["macros"] if m["number"] == fault["macro"])
@@ -343,6 +348,8 @@ def main():
         f"simulator     {args.simulator}",
         f"run times     clean run {clean['seconds']:.0f} s, fault run {faulty['seconds']:.0f} s (side by side)",
     ]
+    if os.path.abspath(args.sources) != ROOT:
+        header.insert(4, f"bench         {os.path.relpath(os.path.join(args.sources, BENCH[-1]))}")
     report = os.path.join(args.out, "ijtag.rpt")
     verdict = write_report(report, header, checks, expect, results, fault)
     for line in checks.misses:

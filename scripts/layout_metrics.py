@@ -370,10 +370,22 @@ def read_nets(path):
     raise Failure(f"{path}: no NETS section")
 
 
+def read_used(path):
+    """Spare instances that a metal fix has put to work, one name a line."""
+    if path is None:
+        return set()
+    try:
+        with open(path) as handle:
+            return {unescape(line.strip()) for line in handle if line.strip()}
+    except OSError as error:
+        raise Failure(f"cannot read the used spare cells {path}: {error.strerror}")
+
+
 def spare_cells(args, masters):
     design = Design(args.def_file)
     count, area = census(design, masters)
     nets = read_nets(args.def_file)
+    used = read_used(args.used)
     try:
         with open(args.chains) as handle:
             chains = json.load(handle)
@@ -388,6 +400,7 @@ def spare_cells(args, masters):
               if SPARE_NAME.match(name) and masters[master].kind == "logic"}
     if not spares:
         raise Failure(f"{design.path}: no spare cells (no component named spare_*)")
+    faults = [f"{name}: listed as used, but no spare cell of the layout" for name in sorted(used - set(spares))]
     pin_net = {}
     for net, entry in nets.items():
         for inst, pin in entry["pins"]:
@@ -402,7 +415,6 @@ def spare_cells(args, masters):
             if cell and cell.pins.get(pin) == "OUTPUT":
                 drivers[net] = (inst, component_master[inst])
 
-    faults = []
     families = Counter()
     kinds = Counter()
     for name, master in sorted(spares.items()):
@@ -413,12 +425,15 @@ def spare_cells(args, masters):
             faults.append(f"{name}: {master} is no spare type of the plan")
             continue
         families[family] += 1
-        if name in chained:
+        if name in chained and name not in used:
             faults.append(f"{name}: on scan chain {chained[name]}")
         for pin, direction in sorted(cell.pins.items()):
             net = pin_net.get((name, pin))
             if direction == "OUTPUT":
-                if family == "tie":
+                if name in used:
+                    if family != "tie" and (net is None or len(nets[net]["pins"]) < 2):
+                        faults.append(f"{name}/{pin}: listed as used, but the output drives nothing")
+                elif family == "tie":
                     loads = [p for p in nets[net]["pins"] if p != (name, pin)] if net else []
                     foreign = [f"{i}/{p}" for i, p in loads if not SPARE_NAME.match(i)]
                     if foreign:
@@ -433,6 +448,8 @@ def spare_cells(args, masters):
             if family == "scan flop" and pin == "CLK":
                 if nets[net]["use"] != "CLOCK" or driver is None or TIE_MASTER.match(driver[1]):
                     faults.append(f"{name}/{pin}: clock pin on {net}, which is no clock net")
+            elif name in used:
+                continue
             elif driver is None or not TIE_MASTER.match(driver[1]):
                 faults.append(f"{name}/{pin}: input on {net}, driven by "
                               f"{driver[0] + ' (' + driver[1] + ')' if driver else 'no cell'}, not a tie")
@@ -457,15 +474,26 @@ def spare_cells(args, masters):
         f"spare share of that area: {share:.2f}%",
         f"spare scan flops on a chain of {args.chains}: "
         f"{sum(1 for name in spares if name in chained)} of {families['scan flop']}",
+    ]
+    if args.used is not None:
+        in_use = sorted(used & set(spares))
+        lines += [
+            f"spare cells in use, listed in {args.used}: {len(in_use)}, "
+            f"{sum(masters[spares[name]].area for name in in_use):.2f} um2",
+        ]
+        lines += [f"  {name} ({spares[name]})" for name in in_use]
+    lines += [
         "",
         f"faults: {len(faults)}",
     ]
     lines += [f"  {fault}" for fault in faults[:200]]
     if len(faults) > 200:
         lines.append(f"  ... and {len(faults) - 200} more")
-    return verdict(f"{share:.2f}% of cell area, {len(faults)} faults",
-                   f"{low:.0f}-{high:.0f}%, every input tied, every flop clocked and off the chains",
-                   in_range and not faults, "\n".join(lines))
+    rule = f"{low:.0f}-{high:.0f}%, every input tied, every flop clocked and off the chains"
+    if args.used is not None:
+        rule += ", cells in use excepted"
+    return verdict(f"{share:.2f}% of cell area, {len(faults)} faults", rule, in_range and not faults,
+                   "\n".join(lines))
 
 
 def main():
@@ -477,6 +505,9 @@ def main():
                         help="synthesized netlist, for the starting utilization")
     parser.add_argument("--chains", default="build/layout/scan_chains.json",
                         help="scan chains of the layout, for the spare cells")
+    parser.add_argument("--used", metavar="FILE",
+                        help="spare cells that a metal fix has put to work, one instance a line; their inputs may "
+                             "be driven by logic and they may be on a chain, but each must drive a load")
     args = parser.parse_args()
 
     try:

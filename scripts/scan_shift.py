@@ -12,11 +12,8 @@ import time
 import traceback
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-sys.path.insert(0, os.path.join(ROOT, "model"))
-
-import gen_cases as gc  # noqa: E402
-import halong_model as hm  # noqa: E402
-import scenario as sn  # noqa: E402
+# Folder of the bench, the macro models and the reference model (--sources).
+SOURCES = ROOT
 
 CHAINS = 16
 GROUPS = 4
@@ -97,7 +94,7 @@ def list_problems(chain):
 
 def bench_modules():
     names = set()
-    for path in glob.glob(os.path.join(ROOT, "tb", "models", "*.v")):
+    for path in glob.glob(os.path.join(SOURCES, "tb", "models", "*.v")):
         with open(path) as handle:
             names.update(re.findall(r"^\s*module\s+(\w+)", handle.read(), re.M))
     return names
@@ -239,14 +236,15 @@ def first_translation(seed):
 def build(args, folder, netlist, cells):
     obj = os.path.join(folder, "obj")
     shutil.rmtree(obj, ignore_errors=True)
-    models = sorted(glob.glob(os.path.join(ROOT, "tb", "models", "*.v")))
+    models = sorted(glob.glob(os.path.join(SOURCES, "tb", "models", "*.v")))
+    bench = [os.path.relpath(os.path.join(SOURCES, name)) for name in BENCH]
     # The routed netlist gives one flat model of some 200 MB of C++. On three
     # cores it compiled in 19 minutes at -Os and in 8 at -O1, with twelve
     # output groups, and simulated at the same speed.
     command = ["verilator", "--binary", "--timing", "-j", str(args.jobs), "--output-groups", str(4 * args.jobs),
                "-MAKEFLAGS", f"OPT_FAST={args.opt} OPT_SLOW=-O0", "--x-initial", "unique", "--x-assign", "unique",
                "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--top-module", TOP, "-Mdir", obj, "-o", TOP] + cells + models + [netlist] + BENCH
+               "--top-module", TOP, "-Mdir", obj, "-o", TOP] + cells + models + [netlist] + bench
     code, seconds = run_logged(command, os.path.join(folder, "build.log"), args.build_timeout, args.cores)
     binary = os.path.join(obj, TOP)
     if code != 0 or not os.path.exists(binary):
@@ -353,6 +351,8 @@ def report(path, context, chains, found, checks, figures):
              f"chain list   {context['chains']}"]
     for note in context.get("edits", []):
         lines.append(f"edit         {note}")
+    if "sources" in context:
+        lines.append(f"sources      {context['sources']}")
     lines += [f"simulator    Verilator, {context['simulator']}", f"cell models  {context['cells']}",
               f"seed         {context['seed']}", ""]
     header = (f"{'chain':>5} {'group':>5} {'clock':<{width}} {'listed':>6} {'flush 1':>7} {'flush 0':>7} "
@@ -471,8 +471,18 @@ def main():
                         help="stop core_clk and fab_clk while the chains shift")
     parser.add_argument("--build-timeout", type=int, default=3600)
     parser.add_argument("--sim-timeout", type=int, default=3600)
+    parser.add_argument("--sources", default=ROOT,
+                        help="folder with tb/ and model/, such as a patched copy of the project's sources")
     args = parser.parse_args()
     os.chdir(ROOT)
+
+    global SOURCES, gc, hm, sn
+    SOURCES = os.path.abspath(args.sources)
+    sys.path.insert(0, os.path.join(SOURCES, "model"))
+    import gen_cases as gc
+    import halong_model as hm
+    import scenario as sn
+
     folder = os.path.abspath(args.out)
     os.makedirs(folder, exist_ok=True)
     rpt = os.path.join(folder, "scan_shift.rpt")
@@ -485,6 +495,8 @@ def main():
                 raise Broken(f"{path} not found")
         chains = read_chains(args.chains)
         context = {"netlist": f"{args.netlist} (sha1 {sha1(args.netlist)})", "chains": args.chains, "seed": args.seed}
+        if SOURCES != ROOT:
+            context["sources"] = args.sources
         netlist = os.path.abspath(args.netlist)
         if args.edit:
             netlist, context["edits"] = edited_netlist(netlist, args.edit, chains, folder)

@@ -6,6 +6,9 @@ HANDOFF_ENV      := RESULTS_DIR=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_DIR)
 HANDOFF_ROUTER   := taskset -c $(HANDOFF_CORES) laypnr -threads $(HANDOFF_THREADS) -exit
 HANDOFF_SETTING  := flow/config.tcl
 HANDOFF_SDC      := constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc constraints/$(TOP)_common.sdc
+# Another set of views takes stamps of another name, or the two sets would be
+# redone in turn.
+HANDOFF_STAMP    ?= handoff
 
 # Run one session on the routed block and keep its log.
 # $(call handoff_session,script,log,extra environment)
@@ -16,7 +19,7 @@ endef
 
 # ABSTRACT, PARASITICS AND CONSTRAINTS
 
-$(HANDOFF_DIR)/$(TOP).lef: $(call stamp,handoff_views,$(HANDOFF_FROM)/final.odb flow/handoff_views.tcl \
+$(HANDOFF_DIR)/$(TOP).lef: $(call stamp,$(HANDOFF_STAMP)_views,$(HANDOFF_FROM)/final.odb flow/handoff_views.tcl \
                            $(HANDOFF_SDC) $(HANDOFF_SETTING))
 	$(call handoff_session,flow/handoff_views.tcl,views)
 
@@ -28,16 +31,16 @@ $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_
 HANDOFF_MODEL_INPUTS := $(HANDOFF_FROM)/final.odb $(HANDOFF_DIR)/$(TOP).spef flow/handoff_liberty.tcl \
                         $(HANDOFF_SDC) $(HANDOFF_SETTING)
 
-$(HANDOFF_DIR)/$(TOP)_func_ss.lib: $(call stamp,handoff_func_ss,$(HANDOFF_MODEL_INPUTS))
+$(HANDOFF_DIR)/$(TOP)_func_ss.lib: $(call stamp,$(HANDOFF_STAMP)_func_ss,$(HANDOFF_MODEL_INPUTS))
 	$(call handoff_session,flow/handoff_liberty.tcl,liberty_func_ss,HANDOFF_MODE=func HANDOFF_CORNER=SS)
 
-$(HANDOFF_DIR)/$(TOP)_func_ff.lib: $(call stamp,handoff_func_ff,$(HANDOFF_MODEL_INPUTS))
+$(HANDOFF_DIR)/$(TOP)_func_ff.lib: $(call stamp,$(HANDOFF_STAMP)_func_ff,$(HANDOFF_MODEL_INPUTS))
 	$(call handoff_session,flow/handoff_liberty.tcl,liberty_func_ff,HANDOFF_MODE=func HANDOFF_CORNER=FF)
 
-$(HANDOFF_DIR)/$(TOP)_shift_ss.lib: $(call stamp,handoff_shift_ss,$(HANDOFF_MODEL_INPUTS))
+$(HANDOFF_DIR)/$(TOP)_shift_ss.lib: $(call stamp,$(HANDOFF_STAMP)_shift_ss,$(HANDOFF_MODEL_INPUTS))
 	$(call handoff_session,flow/handoff_liberty.tcl,liberty_shift_ss,HANDOFF_MODE=shift HANDOFF_CORNER=SS)
 
-$(HANDOFF_DIR)/$(TOP)_shift_ff.lib: $(call stamp,handoff_shift_ff,$(HANDOFF_MODEL_INPUTS))
+$(HANDOFF_DIR)/$(TOP)_shift_ff.lib: $(call stamp,$(HANDOFF_STAMP)_shift_ff,$(HANDOFF_MODEL_INPUTS))
 	$(call handoff_session,flow/handoff_liberty.tcl,liberty_shift_ff,HANDOFF_MODE=shift HANDOFF_CORNER=FF)
 
 # NETLIST AND LAYOUT

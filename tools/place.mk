@@ -49,22 +49,27 @@ layout-picture: $(PLACE_DIR)/5_place.png
 
 # CHECKS
 
-check-floorplan: $(PLACE_DIR)/5_place.def
-	$(PYTHON) scripts/check_floorplan.py --def $<
+FLOORPLAN_CHECK_DEF   ?= $(PLACE_DIR)/5_place.def
+FLOORPLAN_CHECK_START ?= $(PLACE_DIR)/1_floorplan.def
+FLOORPLAN_CHECK_DIR   ?= $(PLACE_DIR)/reports
+
+check-floorplan: $(FLOORPLAN_CHECK_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $< --floorplan $(FLOORPLAN_CHECK_START)
 
 # The bad case must fail: a pass here means the check has gone blind.
 check-floorplan-bad:
-	@mkdir -p $(PLACE_DIR)/reports
-	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
-	    --floorplan tests/cases/floorplan_bad/floorplan.def --settings tests/cases/floorplan_bad/config.tcl \
-	    > $(PLACE_DIR)/reports/check_floorplan_bad.txt
-	@echo "floorplan check rejects the bad case: $$(grep -c '^MISS' $(PLACE_DIR)/reports/check_floorplan_bad.txt) items missed"
+	@mkdir -p $(FLOORPLAN_CHECK_DIR)
+	! $(PYTHON) scripts/check_floorplan.py --def $(CHECK_SOURCES)tests/cases/floorplan_bad/placed.def \
+	    --floorplan $(CHECK_SOURCES)tests/cases/floorplan_bad/floorplan.def \
+	    --settings $(CHECK_SOURCES)tests/cases/floorplan_bad/config.tcl > $(FLOORPLAN_CHECK_DIR)/check_floorplan_bad.txt
+	@echo "floorplan check rejects the bad case: $$(grep -c '^MISS' $(FLOORPLAN_CHECK_DIR)/check_floorplan_bad.txt) items missed"
 
 # The outline is frozen: one site more of die and core must fail.
-check-floorplan-moved: $(PLACE_DIR)/5_place.def
-	$(PYTHON) tests/cases/floorplan_moved/move_outline.py --def $< --out $(PLACE_DIR)/reports/moved.def
-	! $(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/reports/moved.def --floorplan $(PLACE_DIR)/1_floorplan.def \
-	    > $(PLACE_DIR)/reports/check_floorplan_moved.txt
-	grep -q '^MISS  die .* is the frozen' $(PLACE_DIR)/reports/check_floorplan_moved.txt
-	grep -q '^MISS  core .* is the frozen core' $(PLACE_DIR)/reports/check_floorplan_moved.txt
+check-floorplan-moved: $(FLOORPLAN_CHECK_DEF)
+	@mkdir -p $(FLOORPLAN_CHECK_DIR)
+	$(PYTHON) $(CHECK_SOURCES)tests/cases/floorplan_moved/move_outline.py --def $< --out $(FLOORPLAN_CHECK_DIR)/moved.def
+	! $(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_CHECK_DIR)/moved.def --floorplan $(FLOORPLAN_CHECK_START) \
+	    > $(FLOORPLAN_CHECK_DIR)/check_floorplan_moved.txt
+	grep -q '^MISS  die .* is the frozen' $(FLOORPLAN_CHECK_DIR)/check_floorplan_moved.txt
+	grep -q '^MISS  core .* is the frozen core' $(FLOORPLAN_CHECK_DIR)/check_floorplan_moved.txt
 	@echo "floorplan check rejects the moved outline"

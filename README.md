@@ -166,22 +166,52 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow through detailed placement, the equivalence proof of the
-placed netlist, the early sign-off of the placed DEF, and the floorplan check
-with its bad case.
+placed netlist, the early sign-off of the placed DEF, the floorplan check
+with its bad case, and the lock, design and bench checks of ECO 1 on its
+patched sources.
 
-`make signoff` rebuilds what changed, from synthesis to GDS and the hand-off
-views, runs the whole sign-off into `build/signoff/full`, and beside it the
-project's own checks with their bad cases (`build/signoff/project_checks.log`).
-`make release` does the same with the release bars, under which nothing may
-stand open. Either takes about 55 minutes on 15 cores. The layout is built
-at eight threads (THREADS), the count that made the recorded layout, and
-pinned runs take their cores from what the machine has. Other targets:
-`make bench` (the bench's twelve runs), `make model` (the Murphi models), `make synth`, `make
-floorplan`, `make ir`, `make place`, `make final` (clock tree, routing, ECO,
-fill and GDS), `make handoff-views`, `make layout-picture`, `make
-routed-picture`, and each project check by name (`scan-shift`, `ijtag-sim`,
-`reset-x`, `slvt-share`, `hold-buffers`, `utilization`, `spare-cells`,
-`port-skew`, `ir-shift`, `model-check`, each with a `-bad` twin).
+`make signoff` rebuilds what changed and signs off two levels, one after the
+other: release 1.0 (`signoff/halong_tcu.toml`, into `build/signoff/full`),
+and then ECO 1 on release 1.0's layout (`signoff/halong_tcu_eco1.toml`,
+into `build/signoff/eco1`). Each level is built first, from synthesis to GDS
+and the hand-off views, and the project's own checks of its layout run with
+their bad cases beside its sign-off (`build/signoff/project_checks.log` and
+`project_checks_eco1.log`). The target fails if either sign-off or any
+project check fails. `make release` does the same with the release bars,
+under which nothing may stand open. Both write their wall time, result and
+commit to `build/signoff/wall_time.txt`. Release 1.0's level alone took
+about 55 minutes on 15 cores (signoff-6), and both levels together have not
+been timed yet. The layout is built at eight threads (THREADS), the count that
+made the recorded layout, and pinned runs take their cores from what the
+machine has. Other targets: `make bench` (the bench's twelve runs), `make
+model` (the Murphi models), `make synth`, `make floorplan`, `make ir`, `make
+place`, `make final` (clock tree, routing, ECO, fill and GDS), `make
+handoff-views`, `make layout-picture`, `make routed-picture`, `make
+signoff-full` and `make signoff-eco1` (one level each), and each project
+check by name (`scan-shift`, `ijtag-sim`, `reset-x`, `slvt-share`,
+`hold-buffers`, `utilization`, `spare-cells`, `port-skew`, `ir-shift`,
+`model-check`, each with a `-bad` twin).
+
+### ECO 1
+
+ECO 1 is a functional change made on release 1.0's routed database in its
+spare cells, so release 1.0's layout, its scripts and
+`signoff/halong_tcu.toml` stay as they are. The RTL change is
+`eco/eco1_rtl.patch`, and the bench, model and test-case changes are the
+other `eco/eco1_*.patch` files, applied after it in name order.
+
+| target | result |
+|---|---|
+| `make eco1-src` | the RTL, bench, model, test cases and `design.json`, copied to `build/eco1/src` and patched; the copy's `design.json` and bench name the copy's own files |
+| `make eco1-synth` | the copy synthesized as `make synth` does it, into `build/eco1/synth/halong_tcu.v`, the reference of the ECO's equivalence check |
+| `make eco1-layout` | the layout ECO of `tools/eco.mk` on `build/layout/final.odb`, into `build/eco1/layout` (`final.*`, `scan_chains.json`, `spares_used.txt`) |
+| `make eco1-handoff-views` | the hand-off views of the ECO's layout, into `build/eco1/handoff` |
+| `make project-checks-eco1` | the project checks on the ECO's layout, with the copy's RTL, bench, cases and expected values, in folders under `build/eco1` |
+
+The ECO's sign-off compares its layout with release 1.0's (`[frozen]`): the
+ports, pins and their order, the outline, the clock tree and the base layers
+must stay. The spare-cell check takes the cells in `spares_used.txt` as in
+use, and a bad case of its own (`spare-cells-used-bad`) must fail.
 
 The hand-off set for chip integration is built once the layout has passed
 sign-off and the project checks:
@@ -229,7 +259,8 @@ in `tools/README.rst`, which also says which tool runs each step.
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | the stage scripts of the layout flow |
 | `scripts/` | Python analysis and checks |
-| `signoff/` | the sign-off configuration and the specification's limits |
+| `signoff/` | the sign-off configurations of release 1.0 and ECO 1, and the specification's limits |
 | `tools/` | tool-specific make includes, scripts and notes |
+| `eco/` | the patches of ECO 1 on release 1.0's sources |
 | `doc/` | specification, plan, review, integration notes, layout picture |
 | `runs/` | the table of runs and their records |
