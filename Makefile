@@ -401,13 +401,6 @@ eco1-synth: $(ECO1_SYNTH)/halong_tcu.v
 # writes final.def, final.gds, final.v, final.odb, scan_chains.json and
 # spares_used.txt into $(ECO1_LAYOUT).
 
--include tools/eco.mk
-
-ifeq ($(wildcard tools/eco.mk),)
-eco1-layout:
-	@echo "tools/eco.mk is missing, so the ECO layout can't be built" >&2; exit 1
-endif
-
 eco1-handoff-views:
 	$(MAKE) handoff-views HANDOFF_FROM=$(ECO1_LAYOUT) HANDOFF_DIR=$(ECO1_BUILD)/handoff HANDOFF_STAMP=eco1_handoff
 

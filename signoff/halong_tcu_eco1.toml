@@ -11,16 +11,15 @@ def = "$layout/final.def"
 gds = "$layout/final.gds"
 
 # FROZEN
-# A metal-only change on release 1.0's routed layout. The layers that it may
-# rewire and the instances that it may change are those of the layout script,
-# and stay empty until that script names them.
+# A metal-only change on release 1.0's routed layout. The ECO reroutes on M1
+# to M5 and V1 to V4 only, so every layer above stays as route-10 drew it.
 
 [frozen]
 start = "build/layout/final.def"
 keep = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = []
-except = []
-reason = "ECO 1 on release 1.0: CR.WALK_CACHE_DIS, IDR and IDCODE versions, made in spare cells and metal"
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+except = ["spare_strip_0_1_sdfh_1", "u_regs.cfg_walk_cache_dis$_DFFE_PP_"]
+reason = "the spare flop that holds CR.WALK_CACHE_DIS is renamed to the RTL's register, so equivalence pairs it; the clock tree sees one sink leave under the spare's name and come back under the register's, on the same clock pin and leaf"
 
 # MODES
 
