@@ -324,3 +324,91 @@ bench and placement runs.
      - The port gate acts on the outputs only. The retimed reset clears
        whatever the core counted in the two cycles before it acts.
      - Run place-2 (WNS +32.6 ps), +test=resets.
+
+ECO 1 review
+------------
+
+The change of interface version 0x11 and its plan (Halong-TCU plan, "ECO
+1: walk cache disable") went to one more reviewer with the requirements,
+the specification and the plan only. The rows give the faults shown and
+what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan named equivalence only. The hit path gains a NAND2, an
+       inverter and about 45 um of wire from 109 ps of slack, the two new
+       scan links are flop to flop on one leaf, the 110 um net of the bit
+       is driven by an INVx2, and no test of the bit was named.
+     - high
+     - The ECO has its own sign-off configuration with the same limits, a
+       frozen table and the integration margins as goals, and a bench patch
+       with tests of every part of the change.
+     - The ECO's sign-off run (slack, electrical, goals) and its bench; the
+       hit path and the scan links are listed in the ECO's run record.
+   * - E2
+     - The claim that M6 to M9 keep every shape rested on a partial list of
+       tapped nets, and key_valid_q reaches the hit AO332 on M7.
+     - medium
+     - The plan lists every tapped net with its top layer. key_valid_q is
+       taken from its buffered copy on M1 to M3, and every ECO route is
+       held to M2 to M5.
+     - Sign-off's frozen check with V5 to M9, V9 and Pad as frozen layers.
+   * - E3
+     - Chain 2 grows to 572 flops, an even count of inverting stages, so
+       it no longer inverts. Release 1.0's patterns fail on it.
+     - medium
+     - The plan states it, and the patterns are made again from the ECO
+       netlist.
+     - The scan shift simulation on the ECO netlist, all 16 chains.
+   * - E4
+     - "The top needs nothing new" was wrong: the top's LVS and flat timing
+       use the block's GDS, netlist and parasitics, and the tester the
+       IDCODE and chains.
+     - medium
+     - The plan and the integration notes say what the top takes again.
+       The abstract and port timing stay as they were.
+     - The ECO's hand-off set, with its LEF compared to release 1.0's.
+   * - E5
+     - Leaving test mode gives no minimum length of the resets after
+       test_mode clears, so CR could keep scanned data. This predates the
+       ECO.
+     - medium
+     - None in this change. The test procedure (Test access) stays as it
+       is.
+     - Open. The scan shift simulation runs the exit sequence of review row
+       R9 and checks a first translation, on both layouts.
+   * - E6
+     - Equivalence register by register holds only if the RTL gates
+       rsp_hit alone and the IDCODE's capture term is the RTL's.
+     - low
+     - The RTL patch gates rsp_hit's load with the bit, and the IDCODE's
+       default becomes 0x24A1_0001.
+     - Sign-off's equiv against the patched RTL's synthesis, and rtl
+       against the patched RTL.
+   * - E7
+     - "Fills are still written" had no condition, though a fill can be
+       dropped under traffic.
+     - low
+     - The specification says that only an otherwise idle block fills
+       every level that a walk read.
+     - +test=inval, walks on an idle block with the bit set, then cleared.
+   * - E8
+     - "Every lookup that starts after the response" cannot be seen at the
+       ports.
+     - low
+     - The specification gives the rule by the request's acceptance
+       against the write's AHB response.
+     - +test=inval, reads counted per walk with the bit set.
+   * - E9
+     - The plan gave 35 and 24 cells a cluster, its table 36 and 25.
+     - low
+     - The text says 36 and 25.
+     - The spare check's counts.
