@@ -416,7 +416,29 @@ ECO1_CHECK_VARS = CHECK_DESIGN=$(ECO1_SRC)/design.json \
                   METRICS_DEF=$(ECO1_LAYOUT)/final.def METRICS_DIR=$(ECO1_BUILD)/metrics \
                   METRICS_CHAINS=$(ECO1_LAYOUT)/scan_chains.json METRICS_NETLIST=$(ECO1_SYNTH)/halong_tcu.v \
                   SPARES_USED=$(ECO1_LAYOUT)/spares_used.txt \
-                  PROJECT_CHECKS="$(PROJECT_CHECKS) spare-cells-used-bad"
+                  PROJECT_CHECKS="$(PROJECT_CHECKS) spare-cells-used-bad lef-compare lef-compare-bad"
+
+# ABSTRACT
+# The ECO changes no pin, so its LEF must equal release 1.0's, pin by pin.
+LEF_COMPARE_FROM ?= $(HANDOFF_DIR)/$(TOP).lef
+LEF_COMPARE_TO   ?= $(ECO1_BUILD)/handoff/$(TOP).lef
+
+.PHONY: lef-compare lef-compare-bad
+
+lef-compare:
+	@mkdir -p $(ECO1_BUILD)/handoff
+	set -o pipefail; $(PYTHON) scripts/lef_compare.py $(LEF_COMPARE_FROM) $(LEF_COMPARE_TO) \
+	  | tee $(ECO1_BUILD)/handoff/lef_compare.txt
+
+# One VDD strap moved by a track must fail.
+lef-compare-bad:
+	@mkdir -p $(ECO1_BUILD)/handoff
+	$(PYTHON) tests/cases/lef_compare_bad/move_pin.py --lef $(LEF_COMPARE_TO) --pin VDD \
+	    --out $(ECO1_BUILD)/handoff/lef_compare_bad.lef
+	! $(PYTHON) scripts/lef_compare.py $(LEF_COMPARE_FROM) $(ECO1_BUILD)/handoff/lef_compare_bad.lef \
+	    > $(ECO1_BUILD)/handoff/lef_compare_bad.txt
+	grep -q '^MISS PIN VDD: 2 lines differ' $(ECO1_BUILD)/handoff/lef_compare_bad.txt
+	@echo "LEF comparison rejects the moved strap"
 
 project-checks-eco1: $(ECO1_SRC)/design.json $(ECO1_SYNTH)/halong_tcu.v
 	$(MAKE) project-checks $(ECO1_CHECK_VARS)
@@ -471,7 +493,7 @@ signoff:
 signoff-full: final handoff-views
 	$(call signoff_level,signoff/$(TOP).toml,$(BUILD)/signoff/full,project-checks,$(BUILD)/signoff/project_checks.log)
 
-signoff-eco1: eco1-layout eco1-synth eco1-handoff-views
+signoff-eco1: eco1-layout eco1-synth handoff-views eco1-handoff-views
 	$(call signoff_level,signoff/$(TOP)_eco1.toml,$(BUILD)/signoff/eco1,project-checks-eco1,$(BUILD)/signoff/project_checks_eco1.log)
 
 # The release bars: nothing may stand open.
