@@ -11,7 +11,8 @@ Halong-TCU plan.
 Layout figures here come from run route-10, the layout of release 1.0,
 which ``make final`` builds from commit fad4e26 onward. Sign-off figures
 come from signoff-6, the release run on it ("Release 1.0"), unless a figure
-names another run.
+names another run. Release 1.1 is the same layout with ECO 1, a metal-only
+change, and the section "Release 1.1" below gives what the top takes again.
 
 Hand-off views
 --------------
@@ -405,18 +406,19 @@ Test-Logic-Reset selects IDCODE.
 ===========  ======  ==================================================
 instruction  code    data register
 ===========  ======  ==================================================
-IDCODE       0b0001  32 bits, 0x14A10001, selected after Test-Logic-Reset
+IDCODE       0b0001  32 bits, 0x24A10001 (release 1.0: 0x14A10001), selected
+                     after Test-Logic-Reset
 IJTAG        0b1000  the IJTAG network below
 BYPASS       0b1111  1 bit, also selected by every other code
 ===========  ======  ==================================================
 
-The IDCODE reads version 0x1, part number 0x4A10 and manufacturer field 0,
-which is no JEDEC code. The network has two segment-insertion bits, SIB_SCAN
-nearest tap_tdi and SIB_BIST nearest tap_tdo. An open SIB inserts its segment
-in front of its bit, on the tap_tdi side. Each register shifts towards
-tap_tdo, bit 0 first, captures on Capture-DR and updates on Update-DR of
-IJTAG. In ICL terms, checked against the RTL but not run through a
-retargeting tool::
+The IDCODE reads version 0x2 (0x1 in release 1.0), part number 0x4A10 and
+manufacturer field 0, which is no JEDEC code. The network has two
+segment-insertion bits, SIB_SCAN nearest tap_tdi and SIB_BIST nearest tap_tdo.
+An open SIB inserts its segment in front of its bit, on the tap_tdi side. Each
+register shifts towards tap_tdo, bit 0 first, captures on Capture-DR and
+updates on Update-DR of IJTAG. In ICL terms, checked against the RTL but not
+run through a retargeting tool (release 1.1's IDCODE)::
 
    Module halong_tcu {
      TCKPort tap_tck; TMSPort tap_tms; TRSTPort tap_trst_n;
@@ -424,7 +426,7 @@ retargeting tool::
      ScanOutPort tap_tdo { Source DRMux; }          // IR[0] in Shift-IR, launched on the falling edge
 
      ScanRegister IR[3:0]      { ScanInSource tap_tdi; CaptureSource 4'b0101; ResetValue 4'b0001; }
-     ScanRegister IDCODE[31:0] { ScanInSource tap_tdi; CaptureSource 32'h14A10001; }
+     ScanRegister IDCODE[31:0] { ScanInSource tap_tdi; CaptureSource 32'h24A10001; }
      ScanRegister BYPASS       { ScanInSource tap_tdi; CaptureSource 1'b0; }
      ScanMux DRMux SelectedBy IR { 4'b0001 : IDCODE[0]; 4'b1000 : SIB_BIST; 4'bxxxx : BYPASS; }
 
@@ -498,7 +500,7 @@ Four copies
 
 The four copies are the same block, from one set of views. Nothing differs
 between them. There is no strap or port that tells them apart, the IDCODE is
-0x14A10001 in each, and the IDR register gives the same value in each.
+0x24A10001 in each, and the IDR register gives the same value in each.
 Software tells them apart by their address on the fabric, and the SoC's
 IJTAG network by their place in it, so the ICL above is instanced four
 times. Each copy needs a core_rst_n of its own, shared with the AXI4
@@ -506,6 +508,38 @@ interconnect port of that copy, and a place on the bump map with a VDD bump
 on its centre. The clocks and scan clocks may be shared. With shared scan
 clocks the four copies shift in step, 48.7 mW at full rate, and each scan
 clock phase switches a quarter of the flops of all four at once.
+
+Release 1.1
+-----------
+
+Release 1.1 carries ECO 1 (Halong-TCU plan, "ECO 1: walk cache disable"):
+CR.WALK_CACHE_DIS, IDR version 0x11 and IDCODE version 2. It is made in
+13 spare cells and in wires on M1 to M5, so a respin of release 1.0 needs
+the masks of M1 to M5 and V1 to V4 only. Every cell, the base layers, M6
+to M9, V5 to V9, the pins, the outline and the clock tree are as in
+release 1.0, which sign-off's frozen check holds. The ECO's own run record
+gives the detail.
+
+=========================  =====================================================
+view                       release 1.1 against release 1.0
+=========================  =====================================================
+abstract (LEF)             the same, pin by pin, with the same obstruction
+                           block (``make lef-compare``); only the order of VDD
+                           and VSS in the file differs
+GDS, netlist, DEF, ODB     new; the top's LVS runs again on them
+SPEF and timing models     new, for the top's flat timing; the ports' budgets,
+                           clocks and constraints are unchanged
+SDC                        the same constraint files
+IDCODE and IDR             0x24A10001 and version 0x11
+scan                       chain 2 holds 572 flops and no longer inverts, the
+                           other 15 hold 571 and invert; patterns are made
+                           again from the netlist of release 1.1
+=========================  =====================================================
+
+The walk cache disable bit is for software that must not trust cached
+table entries, such as a bring-up or a workaround. With it set every walk
+reads all its stage-1 levels, so the walk interval of the specification's
+performance table no longer holds.
 
 Estimates and checks for the top
 --------------------------------
