@@ -327,7 +327,7 @@ HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full
 HANDOFF_CHECKS  ?= $(BUILD)
 HANDOFF_RESULTS := $(HANDOFF_DIR)/results
 
-ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+ifneq ($(filter handoff eco1-handoff,$(MAKECMDGOALS)),)
 ifeq ($(strip $(HANDOFF_RUN)),)
 $(error name the run of the hand-off set: make handoff HANDOFF_RUN=name)
 endif
@@ -368,7 +368,7 @@ ECO1_PATCHES := eco/eco1_rtl.patch $(filter-out eco/eco1_rtl.patch,$(sort $(wild
 ECO1_SOURCES := design.json $(sort $(shell find rtl tb model tests/cases -type f ! -name '*.pyc'))
 SIGNOFF_ECO1 := signoff run signoff/$(TOP)_eco1.toml
 
-.PHONY: eco1-src eco1-synth eco1-layout eco1-handoff-views project-checks-eco1
+.PHONY: eco1-src eco1-synth eco1-layout eco1-handoff-views eco1-handoff project-checks-eco1
 
 # PATCHED SOURCES
 
@@ -401,8 +401,16 @@ eco1-synth: $(ECO1_SYNTH)/halong_tcu.v
 # writes final.def, final.gds, final.v, final.odb, scan_chains.json and
 # spares_used.txt into $(ECO1_LAYOUT).
 
+ECO1_HANDOFF_VARS = HANDOFF_FROM=$(ECO1_LAYOUT) HANDOFF_DIR=$(ECO1_BUILD)/handoff HANDOFF_STAMP=eco1_handoff
+
 eco1-handoff-views:
-	$(MAKE) handoff-views HANDOFF_FROM=$(ECO1_LAYOUT) HANDOFF_DIR=$(ECO1_BUILD)/handoff HANDOFF_STAMP=eco1_handoff
+	$(MAKE) handoff-views $(ECO1_HANDOFF_VARS)
+
+# The hand-off set of the ECO layout, with the results of the ECO's sign-off
+# run and project checks: make eco1-handoff HANDOFF_RUN=name
+eco1-handoff:
+	$(MAKE) handoff $(ECO1_HANDOFF_VARS) HANDOFF_SIGNOFF=$(BUILD)/signoff/eco1 HANDOFF_CHECKS=$(ECO1_BUILD) \
+	    HANDOFF_RUN=$(HANDOFF_RUN)
 
 # PROJECT CHECKS
 # Release 1.0's checks on the ECO's layout, with the RTL, bench, models,
