@@ -30,6 +30,8 @@ eco-trial      7542f41  ECO at 10 ps   +39.6       0           +12.9  0         
 route-8        c41e355  GDS, ECO       +39.8       0           +11.0  0         0      8,519.9
 route-9        26e5434  GDS, ECO       +45.5       0           +11.1  0         0      8,539.8
 route-10       fad4e26  GDS, ECO       +33.0       0           +11.1  0         0      8,515.5
+eco1-1         f3fa2cf  ECO 1 on       +33.0       0           +11.1  0         0      8,515.5
+                        route-10, GDS
 =============  =======  =============  ==========  ==========  =====  ========  =====  ===========
 
 Records:
@@ -45,6 +47,8 @@ Records:
   spare cells, with the sign-off run signoff-5: "Closure for hand-off".
 - ``make release`` from a fresh clone of release 1.0, signoff-6, and its
   hand-off set: "Release 1.0".
+- eco1-1, ECO 1 on route-10 by spare cells and metal, its sign-off run
+  signoff-7 and the routing attempts before it: "ECO 1 on route-10".
 - The project's own checks of route-7: "Project checks on route-7".
 - The RTL freeze and the outline: "RTL freeze".
 - ``make signoff`` from a fresh clone, signoff-3: "First SIGNOFF PASS".

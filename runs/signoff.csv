@@ -14,3 +14,18 @@ halong_tcu,setup_slack_ns,0.040645
 halong_tcu,synth_cells,45146
 halong_tcu,timed_endpoints,40018
 halong_tcu,wire_length_um,757364
+halong_tcu_eco1,bench_issue_latency_cycles,7
+halong_tcu_eco1,bench_walk_interval_cycles,6.15
+halong_tcu_eco1,cell_area_um2,8713.29
+halong_tcu_eco1,core_area_um2,34306.9
+halong_tcu_eco1,die_area_um2,36785.3
+halong_tcu_eco1,excepted_endpoints,1344
+halong_tcu_eco1,exceptions,19
+halong_tcu_eco1,hold_slack_ns,0.010862
+halong_tcu_eco1,max_delays_ns,1.1
+halong_tcu_eco1,period_ns,1.111
+halong_tcu_eco1,power_mw,76.2432
+halong_tcu_eco1,setup_slack_ns,0.035734
+halong_tcu_eco1,synth_cells,45335
+halong_tcu_eco1,timed_endpoints,40022
+halong_tcu_eco1,wire_length_um,759083

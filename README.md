@@ -16,7 +16,8 @@ configuration and the memory BIST. The block is built flat in ASAP7 for
 The picture is the routed design of release 1.0 (run route-10): the macro
 band along the north edge, in lookup order from the configuration cache's
 tags in the west to the stage-2 cache in the east, and the logic below it,
-with the M5 to M7 wires.
+with the M5 to M7 wires. Release 1.1 differs from it in 60 nets on M2 to
+M5, which the picture does not show.
 
 The RTL is frozen at commit cb683f7. The outline is frozen with it, and
 since then the die of 234.9 x 156.6 um (36,785.3 um2) and the core of
@@ -25,48 +26,60 @@ floorplan check holds (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
-Release 1.0 is commit 19ba745. Its layout is route-10, which `make final`
-builds from commit fad4e26 onward, and signoff-6 is `make release` (the
-whole sign-off with the release bars, and beside it the project's checks)
-in a fresh clone of 19ba745 (`runs/release.rst`). Every figure below comes
-from signoff-6 unless its row names another run. The runs are listed in
+Two releases are signed off, and both build from this repository.
+
+| release | commit | layout | sign-off runs |
+|---|---|---|---|
+| 1.0 | 19ba745 | route-10, `make final` | signoff-6, `make release` in a fresh clone (`runs/release.rst`) |
+| 1.1 | this commit, before its release record | eco1-1, ECO 1 on route-10 by spare cells and metal, `make eco1-layout` | signoff-7 on eco1-1 (`runs/eco1.rst`) |
+
+Release 1.1 carries ECO 1 (interface version 0x11: CR.WALK_CACHE_DIS, IDR
+version 0x11, IDCODE version 2), made on route-10's routed database in 13
+spare cells and on M1 to M5 only, so a respin of release 1.0 needs the
+masks of M1 to M5 and V1 to V4 (`runs/eco1.rst`). The runs are listed in
 `runs/runs.rst`. "Estimate" marks a figure that rests on the kit's
 typical-only SRAM views or on the specification's SRAM power.
 
-| target | required | measured | run |
+| target | required | release 1.0, signoff-6 | release 1.1, signoff-7 |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV | met, 1.111 ns; the plan keeps 20 ps | +35.1 ps | signoff-6 |
-| hold at SS and FF, func and shift | met; the plan keeps 10 ps at FF | +10.9 ps at FF in both modes, +24.4 ps at SS | signoff-6 |
-| size | about 50,000 cells | 45,090 logic cells synthesized; 59,560 routed, with 1,682 spare cells besides | signoff-6, `make spare-cells` |
-| walk interval | 9.5 cycles at most | 6.15 cycles (12 walkers; 74/N = 6.17 specified) | signoff-6, bench +test=workload |
-| issue latency | 8 cycles at most | 7 cycles | signoff-6, bench +test=workload |
-| coverage | 90% of lines and branches | 99.0% of lines, 97.5% of branches | signoff-6 |
-| mutants | 85% over all modules, 70% in control | 100%, 95.0% | signoff-6 |
-| die area | 36,785.4 um2 at most, the frozen outline | 36,785.3 um2 | signoff-6 |
-| SLVT cells | 35% at most | 7.2% | signoff-6, `make slvt-share` |
-| hold buffers | under 8% of cell area | 6.10% | signoff-6, `make hold-buffers` |
-| utilization as the plan counts it | 54% at the start | 54.01% | signoff-6, `make utilization` |
-| spare cells | 2% to 3% of cell area, inputs tied, flops clocked and off the chains | 1,682 in 51 clusters, 2.32% of cell area | signoff-6, `make spare-cells` |
-| macro clock ahead of its registers | 35 ps at FF | 41.0 ps least, macro by macro | signoff-6, `make port-skew` |
-| port registers of one interface | within 30 ps of their mean | 24.2 ps at SS (TBU), 8.9 ps at FF (AXI4); sign-off's port skew 28.4 ps | signoff-6, `make port-skew` |
-| static IR drop, workload | 2.4% at workload power (3% at 1.25 times) | 1.39% VDD, 0.93% VSS at 76.2 mW, fed at the bumps (estimate) | signoff-6 |
-| static IR drop, shift | 3% at 1.25 times shift power | 0.48% VDD, 0.50% VSS at 1.25 times 12.3 mW (estimate) | signoff-6, `make ir-shift` |
-| scan | 16 chains within 1%, one scan clock each | 16 chains of 571 flops; the shift simulation passes on all 16 | signoff-6, `make scan-shift` |
-| BIST and IJTAG | every segment, BIST on each macro | 4 segments, 10 macros pass, an injected stuck cell caught | signoff-6, `make ijtag-sim` |
-| control outputs after reset, tap_tck still | known | known, on the RTL and the routed netlist | signoff-6, `make reset-x` |
-| pin sides, macro band, taps, outline | as planned | floorplan check, 70 of 70 items, and a moved outline fails it | signoff-6, `make check-floorplan` |
-| routing layers | signals to M7 | M2 to M7, no overflow, 0 router violations, DRC and LVS pass | signoff-6 |
-| hand-off timing models | within 3 ps better and 10 ps worse than the flat netlist | MISS: 21 of 2,060 port checks read 3.0 to 4.0 ps better than OpenSTA's flat timing; against the router's own flat timing all lie within +2.1 and -0.6 ps | signoff-6, `make model-check` (`runs/model_check.rst`) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks, and the 21 project checks pass | signoff-6, 19ba745 |
+| core_clk setup at SS, 5% OCV | met, 1.111 ns; the plan keeps 20 ps | +35.1 ps | +35.7 ps |
+| hold at SS and FF, func and shift | met; the plan keeps 10 ps at FF | +10.9 ps at FF in both modes, +24.4 ps at SS | the same |
+| size | about 50,000 cells | 45,090 logic cells synthesized; 59,560 routed, with 1,682 spare cells besides | 45,273 synthesized from the patched RTL; the same 61,242 placed cells, 12 spare gates and one spare flop in use |
+| metal-only change | no cell added, moved, removed or resized; base layers, M6 to M9, pins, outline and clock tree kept | -- | frozen check passes: 0 moved, 0 resized; the one spare flop renamed to the RTL's register counts as 1 removed and 1 added; 48 nets rerouted |
+| walk interval | 9.5 cycles at most | 6.15 cycles (12 walkers; 74/N = 6.17 specified) | 6.15 cycles |
+| issue latency | 8 cycles at most | 7 cycles | 7 cycles |
+| coverage | 90% of lines and branches | 99.0% of lines, 97.5% of branches | 99.0%, 97.5% |
+| mutants | 85% over all modules, 70% in control | 100%, 95.0% | 100%, 95.0% |
+| die area | 36,785.4 um2 at most, the frozen outline | 36,785.3 um2 | 36,785.3 um2 |
+| SLVT cells | 35% at most | 7.2% | 7.2% |
+| hold buffers | under 8% of cell area | 6.10% | 6.10% |
+| utilization as the plan counts it | 54% at the start | 54.01% | 54.03% against the patched synthesis |
+| spare cells | 2% to 3% of cell area, inputs tied, flops clocked and off the chains | 1,682 in 51 clusters, 2.32% of cell area | 1,681, 2.32%, with the 12 in use listed |
+| macro clock ahead of its registers | 35 ps at FF | 41.0 ps least, macro by macro | 41.0 ps |
+| port registers of one interface | within 30 ps of their mean | 24.2 ps at SS (TBU), 8.9 ps at FF (AXI4); sign-off's port skew 28.4 ps | the same |
+| static IR drop, workload | 2.4% at workload power (3% at 1.25 times) | 1.39% VDD, 0.93% VSS at 76.2 mW, fed at the bumps (estimate) | the same (estimate) |
+| static IR drop, shift | 3% at 1.25 times shift power | 0.48% VDD, 0.50% VSS at 1.25 times 12.3 mW (estimate) | the same (estimate) |
+| scan | 16 chains within 1%, one scan clock each | 16 chains of 571 flops; the shift simulation passes on all 16 | chain 2 of 572 flops, no longer inverting, the others 571; passes on all 16 |
+| BIST and IJTAG | every segment, BIST on each macro | 4 segments, 10 macros pass, an injected stuck cell caught | the same, IDCODE 0x24A10001 |
+| control outputs after reset, tap_tck still | known | known, on the RTL and the routed netlist | the same |
+| pin sides, macro band, taps, outline | as planned | floorplan check, 70 of 70 items, and a moved outline fails it | the same |
+| abstract | unchanged by the ECO | -- | the same LEF as 1.0, pin by pin (`make lef-compare`) |
+| routing layers | signals to M7 | M2 to M7, no overflow, 0 router violations, DRC and LVS pass | the same; the ECO's routes on M2 to M5 |
+| hand-off timing models | within 3 ps better and 10 ps worse than the flat netlist | MISS: 21 of 2,060 port checks read 3.0 to 4.0 ps better than OpenSTA's flat timing; against the router's own flat timing all lie within +2.1 and -0.6 ps | the model check of 1.1 is run with its hand-off set (`runs/model_check.rst`) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks, and the 21 project checks pass | SIGNOFF PASS, 29 checks, and the 24 project checks of the ECO layout pass |
 
 ## Status
 
 Release 1.0 (19ba745) is signed off: signoff-6 gave SIGNOFF PASS under the
 release bars in a fresh clone, and the project's checks passed beside it.
-What rests on estimates is the macros' timing (typical-only views with a
-10% derate) and power (the specification's figures), and with them the
-paths through the macros, the power and the IR drop. The items below stay
-open, each with its reason, and none is on sign-off's pending list.
+Release 1.1 is signed off on eco1-1: signoff-7 gave SIGNOFF PASS with the
+ECO's configuration, and the 24 project checks of the ECO layout passed
+beside it. `make release` of both levels in a fresh clone is recorded in
+`runs/release.rst` once it has run. What rests on estimates is the macros'
+timing (typical-only views with a 10% derate) and power (the specification's
+figures), and with them the paths through the macros, the power and the IR
+drop. The items below stay open, each with its reason, and none is on
+sign-off's pending list.
 
 Closed:
 
@@ -104,8 +117,25 @@ Closed:
   manifest, with the model check of the Liberty against the flat netlist
   (`runs/model_check.rst`).
 - Coverage and mutants in CI.
+- ECO 1 (release 1.1): the specification of interface version 0x11, the
+  plan of its netlist points and its review (rows E1 to E9), the RTL and
+  bench patches in `eco/`, the ECO stage on route-10's routed database
+  (`make eco1-layout`), its own sign-off configuration with the frozen
+  table, the project checks on its layout, the LEF comparison with
+  release 1.0 and its hand-off set (`make eco1-handoff`).
 
 Open, each with its reason:
+
+- ECO 1 routed again 27 nets that it does not reconnect, the nets on the
+  other pins of the changed cells and beside them in their rows. With
+  their wires held, the router left three end-of-line spacing markers
+  between adjacent pins of a new gate in every trial (`runs/eco1.rst`).
+  They stay within M1 to M5, which the ECO changes anyway.
+- Chain 2 of release 1.1 holds 572 flops and no longer inverts, so the
+  test patterns of release 1.0 do not serve 1.1. The project makes no
+  patterns.
+- Leaving test mode has no minimum reset length in the specification
+  (review row E5), an open point of both releases.
 
 - One mutant survives in sign-off's draw. Mutant 101 (control) inverts the
   next value of a walker's walk-cache hit flag, and is equivalent while the
