@@ -341,7 +341,7 @@ handoff-results: handoff-views
 	rm -rf $(HANDOFF_DIR)/MANIFEST.csv $(HANDOFF_RESULTS).new
 	$(PYTHON) scripts/handoff_results.py --signoff $(HANDOFF_SIGNOFF) --checks $(HANDOFF_CHECKS) \
 	    --def $(HANDOFF_DIR)/$(TOP).def --gds $(HANDOFF_DIR)/$(TOP).gds --netlist $(HANDOFF_DIR)/$(TOP).v \
-	    --layout-netlist $(HANDOFF_FROM)/final.v --out $(HANDOFF_RESULTS).new
+	    --layout-netlist $(HANDOFF_FROM)/final.v --layout-from $(HANDOFF_FROM) --out $(HANDOFF_RESULTS).new
 	rm -rf $(HANDOFF_RESULTS)
 	mv $(HANDOFF_RESULTS).new $(HANDOFF_RESULTS)
 

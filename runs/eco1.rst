@@ -208,6 +208,49 @@ case had been added to tests/cases during the run, so the patched copy of
 the sources was made again while the sign-off read it. The run was stopped
 and signoff-7 started on an unchanged tree.
 
+Tests
+-----
+
+The bench patch (``eco/eco1_bench.patch``) folds the new checks into four
+of the twelve runs, since sign-off allows no more:
+
+- every run: IDR reads version 0x11 at the start and after each core reset;
+- +test=inval: the bit set and cleared in mid-traffic, with CR read back; a
+  level-3 table moved without an invalidation while the bit is set, which
+  the next walk must see; the stage-1 reads of each walk counted against
+  the model's uncached count (4, 3 and 2 for a 4 KB page, a 2 MB block and
+  a 1 GB block, each walk after a warm walk of its own, so the other caches
+  hit); INV_VA and a SYNC while the bit is set, then the bit cleared and
+  the walk checked against the latest table;
+- +test=registers: CR[2] reads back as written;
+- +test=resets: core_rst_n asserted in mid-traffic with the bit at 1, and a
+  read of CR on the first cycle after the reset ends must give 0;
+- +test=tap and +test=resets: IDCODE 0x24A10001.
+
+Each check was seen to fail on a copy of the patched RTL without its part
+of the change (release sources, the RTL patch so cut, and the bench patch):
+
+===========================  ================  ==========================================================
+RTL copy                     runs that failed  first failing line
+===========================  ================  ==========================================================
+no walk cache gate           inval             ``walk with the walk cache disabled made 1 reads,
+                                               expected 4``
+IDR version left at 0x10     all twelve        ``IDR 0000100c: expected version 0x11 and 1 to 15
+                                               walkers``
+IDCODE left at 0x14A10001    tap, resets       ``IDCODE 14a10001, expected 24a10001``
+bit not cleared by reset     resets            ``CR read right after core reset gave 00000004``
+no CR read-back              registers, inval  ``register 004 reads 0000f7f3, expected 0000f7f7``
+every lookup a miss          workload, burst   ``walk interval 23.94 above 9.5 cycles``
+===========================  ================  ==========================================================
+
+On the patched RTL the twelve runs pass. Coverage is 99.0% of lines (1,603
+of 1,619) and 97.5% of branches (809 of 830), and mutants 100% and 95%
+with survivor 101 as in release 1.0; no mutant of sign-off's draw fell in
+the new logic. The IJTAG check's expected values came from the patched
+copy and failed on the netlist-free RTL copy without the IDCODE change
+(``expected 24A10001, measured 14A10001``). The scan bench was run on the
+ECO netlist only, in the project checks.
+
 Not done or not checked
 -----------------------
 
@@ -218,3 +261,6 @@ Not done or not checked
 - Chain 2 no longer inverts. The scan shift simulation takes the polarity
   from the netlist, and release 1.0's test patterns do not serve release
   1.1.
+- No mutant of sign-off's draw fell in the new logic, so the mutant score
+  says nothing of it; the RTL copies above stand in.
+- The variants of the RTL were run once, outside make, and are not kept.

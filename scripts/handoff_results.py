@@ -34,6 +34,8 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--layout-netlist", required=True, help="the netlist as the layout wrote it")
+    parser.add_argument("--layout-from", required=True,
+                        help="the layout's folder; an ECO's run also names its start layout among its inputs")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -59,7 +61,8 @@ def main():
 
     inputs = report.get("inputs", {})
     for path, suffix in ((args.layout_def, ".def"), (args.gds, ".gds")):
-        judged = [name for name in inputs if name.endswith(suffix)]
+        folder = os.path.normpath(args.layout_from) + os.sep
+        judged = [name for name in inputs if name.endswith(suffix) and os.path.normpath(name).startswith(folder)]
         if len(judged) != 1:
             problems.append(f"{report_path}: {len(judged)} {suffix} inputs, expected one")
         elif inputs[judged[0]] != digest(path, "sha256"):
