@@ -97,3 +97,68 @@ The set is in the build folder of that clone and is not committed. It holds
 the GDS, the abstract LEF, the netlist, the SPEF, the SDC of both modes, the
 Liberty of func and shift at SS and FF, the routed database and its DEF,
 the results, the model check and the manifest.
+
+Release 1.1
+===========
+
+Release 1.1 is commit ``75f295a``: release 1.0 with ECO 1 ("ECO 1 on
+route-10"). ``make release`` ran in a fresh clone of it with an empty
+build folder (run signoff-8). It signs off both levels, one after the
+other, each with the release bars and with its project checks beside it,
+and took 5,810 s, 96 min 50 s of wall time on 15 cores::
+
+    make signoff SIGNOFF_FLAGS=--release: 5810 s (96 min 50 s) wall time,
+    exit 0, started 2026-12-20 23:35 UTC, commit 75f295a, 15 cores
+
+The clone rebuilt route-10 byte for byte (``final.def`` md5 ``d5f4bcc5``,
+``final.v`` ``fc60387a``, as in release 1.0), and ECO 1 on it byte for byte
+the eco1-1 of the working tree (``final.def`` ``eefb804b``, ``final.v``
+``df47c81d``). The GDS differs between builds only in the time stamps of
+its records.
+
+Release 1.0's level, on route-10, gave the figures of signoff-6 again::
+
+    PASS  equiv        6 of 6 items passed, 180 s
+    PASS  slack        42 of 42 items passed, 516 s
+    PASS  gatesim      24 of 24 items passed, 1436 s
+    PASS  drc          3 of 3 items passed, 1568 s
+    PASS  mutants      2 of 2 items passed, 1682 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS halong_tcu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+ECO 1's level, on eco1-1, gave the figures of signoff-7 again::
+
+    PASS  frozen       17 of 17 items passed, 250 s
+    PASS  equiv        6 of 6 items passed, 304 s
+    PASS  slack        42 of 42 items passed, 557 s
+    PASS  rtl          6 of 6 items passed, 744 s
+    PASS  gatesim      24 of 24 items passed, 1379 s
+    PASS  drc          3 of 3 items passed, 1481 s
+    PASS  mutants      2 of 2 items passed, 1604 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS halong_tcu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The project checks passed on both layouts: the 21 of release 1.0 on
+route-10, and on eco1-1 the same 21 with the patched sources' bench, cases
+and expected values, the spare check's used-list bad case and the LEF
+comparison with its bad case, 24 in all.
+
+=================================  ====================  ====================
+figure                             route-10              eco1-1
+=================================  ====================  ====================
+setup slack, func SS               +35.1 ps              +35.7 ps
+hold slack, FF, func and shift     +10.9 ps              +10.9 ps
+hold slack, SS                     +24.4 ps              +24.4 ps
+port skew (sign-off)               28.4 ps               28.4 ps
+IR drop, VDD / VSS                 1.39% / 0.93% at      the same (estimate)
+                                   76.2 mW (estimate)
+coverage, lines / branches         99.0% / 97.5%         99.0% / 97.5%
+mutants, all / control             100% / 95.0%          100% / 95.0%
+frozen: cells added, removed,      --                    1, 1, 0, 0; 48 nets
+resized, moved; nets rerouted                            rerouted
+wire length                        758,792 um            759,083 um
+=================================  ====================  ====================
+
+What this run leaves out is what signoff-6 left out, and ECO 1's own items
+("ECO 1 on route-10", "Not done or not checked").

@@ -30,8 +30,8 @@ Two releases are signed off, and both build from this repository.
 
 | release | commit | layout | sign-off runs |
 |---|---|---|---|
-| 1.0 | 19ba745 | route-10, `make final` | signoff-6, `make release` in a fresh clone (`runs/release.rst`) |
-| 1.1 | this commit, before its release record | eco1-1, ECO 1 on route-10 by spare cells and metal, `make eco1-layout` | signoff-7 on eco1-1 (`runs/eco1.rst`) |
+| 1.0 | 19ba745 | route-10, `make final` | signoff-6, `make release` in a fresh clone of 19ba745 (`runs/release.rst`) |
+| 1.1 | 75f295a | eco1-1, ECO 1 on route-10 by spare cells and metal, `make eco1-layout` | signoff-7 on eco1-1 (`runs/eco1.rst`); signoff-8, `make release` of both levels in a fresh clone of 75f295a (`runs/release.rst`) |
 
 Release 1.1 carries ECO 1 (interface version 0x11: CR.WALK_CACHE_DIS, IDR
 version 0x11, IDCODE version 2), made on route-10's routed database in 13
@@ -40,7 +40,7 @@ masks of M1 to M5 and V1 to V4 (`runs/eco1.rst`). The runs are listed in
 `runs/runs.rst`. "Estimate" marks a figure that rests on the kit's
 typical-only SRAM views or on the specification's SRAM power.
 
-| target | required | release 1.0, signoff-6 | release 1.1, signoff-7 |
+| target | required | release 1.0, signoff-6 | release 1.1, signoff-7 and signoff-8 |
 |---|---|---|---|
 | core_clk setup at SS, 5% OCV | met, 1.111 ns; the plan keeps 20 ps | +35.1 ps | +35.7 ps |
 | hold at SS and FF, func and shift | met; the plan keeps 10 ps at FF | +10.9 ps at FF in both modes, +24.4 ps at SS | the same |
@@ -66,16 +66,17 @@ typical-only SRAM views or on the specification's SRAM power.
 | abstract | unchanged by the ECO | -- | the same LEF as 1.0, pin by pin (`make lef-compare`) |
 | routing layers | signals to M7 | M2 to M7, no overflow, 0 router violations, DRC and LVS pass | the same; the ECO's routes on M2 to M5 |
 | hand-off timing models | within 3 ps better and 10 ps worse than the flat netlist | MISS: 21 of 2,060 port checks read 3.0 to 4.0 ps better than OpenSTA's flat timing; against the router's own flat timing all lie within +2.1 and -0.6 ps | the model check of 1.1 is run with its hand-off set (`runs/model_check.rst`) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks, and the 21 project checks pass | SIGNOFF PASS, 29 checks, and the 24 project checks of the ECO layout pass |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks, and the 21 project checks pass | SIGNOFF PASS with the release bars, 30 checks (the recorded figures among them), and the 24 project checks of the ECO layout pass; release 1.0's level passes again beside it (signoff-8) |
 
 ## Status
 
 Release 1.0 (19ba745) is signed off: signoff-6 gave SIGNOFF PASS under the
 release bars in a fresh clone, and the project's checks passed beside it.
-Release 1.1 is signed off on eco1-1: signoff-7 gave SIGNOFF PASS with the
-ECO's configuration, and the 24 project checks of the ECO layout passed
-beside it. `make release` of both levels in a fresh clone is recorded in
-`runs/release.rst` once it has run. What rests on estimates is the macros'
+Release 1.1 (75f295a) is signed off on eco1-1: signoff-8, `make release`
+in a fresh clone of 75f295a, gave SIGNOFF PASS under the release bars for
+release 1.0's configuration and for the ECO's, with the 21 and the 24
+project checks passing beside them, in 96 min 50 s on 15 cores. It rebuilt
+route-10 and eco1-1 byte for byte. What rests on estimates is the macros'
 timing (typical-only views with a 10% derate) and power (the specification's
 figures), and with them the paths through the macros, the power and the IR
 drop. The items below stay open, each with its reason, and none is on
@@ -209,9 +210,11 @@ their bad cases beside its sign-off (`build/signoff/project_checks.log` and
 `project_checks_eco1.log`). The target fails if either sign-off or any
 project check fails. `make release` does the same with the release bars,
 under which nothing may stand open. Both write their wall time, result and
-commit to `build/signoff/wall_time.txt`. Release 1.0's level alone took
-about 55 minutes on 15 cores (signoff-6), and both levels together have not
-been timed yet. The layout is built at eight threads (THREADS), the count that
+commit to `build/signoff/wall_time.txt`. `make release` of both levels from
+a clean checkout took 96 min 50 s on 15 cores (signoff-8): synthesis to GDS
+and the views of release 1.0, its sign-off with its project checks beside
+it, then the ECO, its synthesis and views, and its sign-off with its
+project checks. The layout is built at eight threads (THREADS), the count that
 made the recorded layout, and pinned runs take their cores from what the
 machine has. Other targets: `make bench` (the bench's twelve runs), `make
 model` (the Murphi models), `make synth`, `make floorplan`, `make ir`, `make
