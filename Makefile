@@ -434,18 +434,18 @@ LEF_COMPARE_TO   ?= $(ECO1_BUILD)/handoff/$(TOP).lef
 .PHONY: lef-compare lef-compare-bad
 
 lef-compare:
-	@mkdir -p $(ECO1_BUILD)/handoff
+	@mkdir -p $(ECO1_BUILD)/lef_compare
 	set -o pipefail; $(PYTHON) scripts/lef_compare.py $(LEF_COMPARE_FROM) $(LEF_COMPARE_TO) \
-	  | tee $(ECO1_BUILD)/handoff/lef_compare.txt
+	  | tee $(ECO1_BUILD)/lef_compare/lef_compare.txt
 
 # One VDD strap moved by a track must fail.
 lef-compare-bad:
-	@mkdir -p $(ECO1_BUILD)/handoff
+	@mkdir -p $(ECO1_BUILD)/lef_compare
 	$(PYTHON) tests/cases/lef_compare_bad/move_pin.py --lef $(LEF_COMPARE_TO) --pin VDD \
-	    --out $(ECO1_BUILD)/handoff/lef_compare_bad.lef
-	! $(PYTHON) scripts/lef_compare.py $(LEF_COMPARE_FROM) $(ECO1_BUILD)/handoff/lef_compare_bad.lef \
-	    > $(ECO1_BUILD)/handoff/lef_compare_bad.txt
-	grep -q '^MISS PIN VDD: 2 lines differ' $(ECO1_BUILD)/handoff/lef_compare_bad.txt
+	    --out $(ECO1_BUILD)/lef_compare/lef_compare_bad.lef
+	! $(PYTHON) scripts/lef_compare.py $(LEF_COMPARE_FROM) $(ECO1_BUILD)/lef_compare/lef_compare_bad.lef \
+	    > $(ECO1_BUILD)/lef_compare/lef_compare_bad.txt
+	grep -q '^MISS PIN VDD: 2 lines differ' $(ECO1_BUILD)/lef_compare/lef_compare_bad.txt
 	@echo "LEF comparison rejects the moved strap"
 
 project-checks-eco1: $(ECO1_SRC)/design.json $(ECO1_SYNTH)/halong_tcu.v
