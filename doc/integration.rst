@@ -526,6 +526,11 @@ view                       release 1.1 against release 1.0
 abstract (LEF)             the same, pin by pin, with the same obstruction
                            block (``make lef-compare``); only the order of VDD
                            and VSS in the file differs
+hand-off set               ``make eco1-handoff`` into ``build/eco1/handoff/``:
+                           75 files of signoff-8, with a model check that
+                           misses as release 1.0's does (20 port holds at SS
+                           read 3.0 to 4.0 ps better than OpenSTA's flat
+                           timing)
 GDS, netlist, DEF, ODB     new; the top's LVS runs again on them
 SPEF and timing models     new, for the top's flat timing; the ports' budgets,
                            clocks and constraints are unchanged

@@ -263,3 +263,19 @@ fails.
 axi_arvalid (+16.84 and -10.94 ps). Its second test, that no other port
 misses, cannot hold while the base check itself misses, so that line of
 the target failed too.
+
+Release 1.1
+-----------
+
+``make eco1-handoff HANDOFF_RUN=signoff-8`` wrote the hand-off set of
+eco1-1 in the release clone of release 1.1, from that run's sign-off and
+project-check results (``MANIFEST.csv``: 75 files of run signoff-8, commit
+``0a82f7d``, tree clean; the commit adds only the hand-off scripts' two
+fixes to ``75f295a``). Its model check misses as release 1.0's did, on the
+same kind of ports: 20 of the 2,060 judged port checks read 3.02 to 3.98
+ps better with the model than with OpenSTA's flat timing, 14 of them at
+the AXI4 read channel's input hold in func mode at SS and 6 at scan_in
+holds in shift mode at SS. The AXI4 output tbu_rsp_payload[15], a miss of
+release 1.0 by a few hundredths of a picosecond, passes on 1.1. The ECO's
+nets do not reach the ports, so the miss is that of the timers, as above.
+The make target wrote the set and its manifest and then failed on the miss.

@@ -65,7 +65,7 @@ typical-only SRAM views or on the specification's SRAM power.
 | pin sides, macro band, taps, outline | as planned | floorplan check, 70 of 70 items, and a moved outline fails it | the same |
 | abstract | unchanged by the ECO | -- | the same LEF as 1.0, pin by pin (`make lef-compare`) |
 | routing layers | signals to M7 | M2 to M7, no overflow, 0 router violations, DRC and LVS pass | the same; the ECO's routes on M2 to M5 |
-| hand-off timing models | within 3 ps better and 10 ps worse than the flat netlist | MISS: 21 of 2,060 port checks read 3.0 to 4.0 ps better than OpenSTA's flat timing; against the router's own flat timing all lie within +2.1 and -0.6 ps | the model check of 1.1 is run with its hand-off set (`runs/model_check.rst`) |
+| hand-off timing models | within 3 ps better and 10 ps worse than the flat netlist | MISS: 21 of 2,060 port checks read 3.0 to 4.0 ps better than OpenSTA's flat timing; against the router's own flat timing all lie within +2.1 and -0.6 ps | MISS as on 1.0: 20 of 2,060 port checks read 3.0 to 4.0 ps better than OpenSTA's flat timing, at the same AXI4 read-channel and scan_in holds (`make eco1-handoff`, signoff-8) |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks, and the 21 project checks pass | SIGNOFF PASS with the release bars, 30 checks (the recorded figures among them), and the 24 project checks of the ECO layout pass; release 1.0's level passes again beside it (signoff-8) |
 
 ## Status
@@ -179,15 +179,15 @@ Open, each with its reason:
   clock latency inside, so the top must bound those ports itself
   (`runs/model_check.rst`, `doc/integration.rst`).
 - No spares stand in the macro channels.
-- The model check of the hand-off Liberty misses on release 1.0: 21 of its
-  2,060 port checks read 3.0 to 4.02 ps better with the model than with
-  OpenSTA's flat timing of the netlist and SPEF, against a limit of 3 ps
-  (the AXI4 read channel's input hold and scan_in 4 to 7 at SS). Against
-  the router's own flat timing, which wrote the models, every check lies
-  within +2.1 and -0.6 ps, so the models are faithful and the two timers
-  differ. A top timed in OpenSTA should allow 4 ps at the block's port
-  holds at SS (`runs/model_check.rst`). `make handoff` writes the set and
-  its manifest and then fails on this miss.
+- The model check of the hand-off Liberty misses on release 1.0 and, with 20
+  checks, on release 1.1: 21 of 1.0's 2,060 port checks read 3.0 to 4.02 ps
+  better with the model than with OpenSTA's flat timing of the netlist and
+  SPEF, against a limit of 3 ps (the AXI4 read channel's input hold and
+  scan_in 4 to 7 at SS). Against the router's own flat timing, which wrote
+  the models, every check lies within +2.1 and -0.6 ps, so the models are
+  faithful and the two timers differ. A top timed in OpenSTA should allow 4
+  ps at the block's port holds at SS (`runs/model_check.rst`). `make
+  handoff` writes the set and its manifest and then fails on this miss.
 
 ## Use
 
