@@ -49,6 +49,9 @@ Records:
   hand-off set: "Release 1.0".
 - eco1-1, ECO 1 on route-10 by spare cells and metal, its sign-off run
   signoff-7 and the routing attempts before it: "ECO 1 on route-10".
+- ``make release`` of both levels from a fresh clone of release 1.1,
+  signoff-8, and the hand-off set of eco1-1: "Release 1.1" (in the release
+  record) and "Release 1.1" of the model check's record.
 - The project's own checks of route-7: "Project checks on route-7".
 - The RTL freeze and the outline: "RTL freeze".
 - ``make signoff`` from a fresh clone, signoff-3: "First SIGNOFF PASS".

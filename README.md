@@ -239,7 +239,8 @@ other `eco/eco1_*.patch` files, applied after it in name order.
 | `make eco1-synth` | the copy synthesized as `make synth` does it, into `build/eco1/synth/halong_tcu.v`, the reference of the ECO's equivalence check |
 | `make eco1-layout` | the layout ECO of `tools/eco.mk` on `build/layout/final.odb`, into `build/eco1/layout` (`final.*`, `scan_chains.json`, `spares_used.txt`) |
 | `make eco1-handoff-views` | the hand-off views of the ECO's layout, into `build/eco1/handoff` |
-| `make project-checks-eco1` | the project checks on the ECO's layout, with the copy's RTL, bench, cases and expected values, in folders under `build/eco1` |
+| `make project-checks-eco1` | the project checks on the ECO's layout, with the copy's RTL, bench, cases and expected values, in folders under `build/eco1`, and the LEF comparison with release 1.0 (`make lef-compare`, with its bad case) |
+| `make eco1-handoff HANDOFF_RUN=name` | the hand-off set of the ECO's layout, with the ECO's sign-off and project-check results and its model check |
 
 The ECO's sign-off compares its layout with release 1.0's (`[frozen]`): the
 ports, pins and their order, the outline, the clock tree and the base layers
