@@ -24,11 +24,23 @@ SIGNOFF  := signoff run signoff/$(TOP).toml
 
 # $(call design_files,design.json): the RTL files that it lists
 design_files = $(if $(wildcard $(1)),$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)'))['files']))"))
-RTL := $(call design_files,design.json)
+DESIGN ?= design.json
+RTL    := $(call design_files,$(DESIGN))
+
+# SPEED GRADE
+# A grade has its own mode files, which read the shared ones with the grade's
+# period and budgets, and may have settings of its own for the flow. Both
+# reach the flow's scripts through the environment.
+SDC_NAME       ?= $(TOP)
+GRADE_SETTINGS ?=
+LIMITS         ?= signoff/$(TOP).limits.toml
+MODE_SDC       := $(sort constraints/$(SDC_NAME)_func.sdc constraints/$(SDC_NAME)_shift.sdc \
+                    $(addprefix constraints/$(TOP)_,func.sdc shift.sdc common.sdc budgets.sdc))
+export SDC_NAME GRADE_SETTINGS
 
 # The project checks take the RTL, bench, models and cases from the folder of
 # CHECK_DESIGN, which an ECO points at its patched copy of the sources.
-CHECK_DESIGN  ?= design.json
+CHECK_DESIGN  ?= $(DESIGN)
 CHECK_SOURCES := $(filter-out ./,$(dir $(CHECK_DESIGN)))
 CHECK_RTL     := $(call design_files,$(CHECK_DESIGN))
 
@@ -327,7 +339,7 @@ HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full
 HANDOFF_CHECKS  ?= $(BUILD)
 HANDOFF_RESULTS := $(HANDOFF_DIR)/results
 
-ifneq ($(filter handoff eco1-handoff,$(MAKECMDGOALS)),)
+ifneq ($(filter handoff eco1-handoff handoff-1ghz,$(MAKECMDGOALS)),)
 ifeq ($(strip $(HANDOFF_RUN)),)
 $(error name the run of the hand-off set: make handoff HANDOFF_RUN=name)
 endif
@@ -430,29 +442,70 @@ ECO1_CHECK_VARS = CHECK_DESIGN=$(ECO1_SRC)/design.json \
 # The ECO changes no pin, so its LEF must equal release 1.0's, pin by pin.
 LEF_COMPARE_FROM ?= $(HANDOFF_DIR)/$(TOP).lef
 LEF_COMPARE_TO   ?= $(ECO1_BUILD)/handoff/$(TOP).lef
+LEF_COMPARE_DIR  ?= $(ECO1_BUILD)/lef_compare
 
 .PHONY: lef-compare lef-compare-bad
 
 lef-compare:
-	@mkdir -p $(ECO1_BUILD)/lef_compare
+	@mkdir -p $(LEF_COMPARE_DIR)
 	set -o pipefail; $(PYTHON) scripts/lef_compare.py $(LEF_COMPARE_FROM) $(LEF_COMPARE_TO) \
-	  | tee $(ECO1_BUILD)/lef_compare/lef_compare.txt
+	  | tee $(LEF_COMPARE_DIR)/lef_compare.txt
 
 # One VDD strap moved by a track must fail.
 lef-compare-bad:
-	@mkdir -p $(ECO1_BUILD)/lef_compare
+	@mkdir -p $(LEF_COMPARE_DIR)
 	$(PYTHON) tests/cases/lef_compare_bad/move_pin.py --lef $(LEF_COMPARE_TO) --pin VDD \
-	    --out $(ECO1_BUILD)/lef_compare/lef_compare_bad.lef
-	! $(PYTHON) scripts/lef_compare.py $(LEF_COMPARE_FROM) $(ECO1_BUILD)/lef_compare/lef_compare_bad.lef \
-	    > $(ECO1_BUILD)/lef_compare/lef_compare_bad.txt
-	grep -q '^MISS PIN VDD: 2 lines differ' $(ECO1_BUILD)/lef_compare/lef_compare_bad.txt
+	    --out $(LEF_COMPARE_DIR)/lef_compare_bad.lef
+	! $(PYTHON) scripts/lef_compare.py $(LEF_COMPARE_FROM) $(LEF_COMPARE_DIR)/lef_compare_bad.lef \
+	    > $(LEF_COMPARE_DIR)/lef_compare_bad.txt
+	grep -q '^MISS PIN VDD: 2 lines differ' $(LEF_COMPARE_DIR)/lef_compare_bad.txt
 	@echo "LEF comparison rejects the moved strap"
 
 project-checks-eco1: $(ECO1_SRC)/design.json $(ECO1_SYNTH)/halong_tcu.v
 	$(MAKE) project-checks $(ECO1_CHECK_VARS)
 
+# 1 GHZ SPEED GRADE
+# Release 1.1's logic synthesized and laid out again with core_clk at 1.0 ns,
+# on release 1.0's outline, pins, pin order and power grid. The grade's
+# stages are this Makefile's own, run by a make of their own on the grade's
+# build folder, design list, mode files and settings.
+G1_BUILD  := $(BUILD)/g1ghz
+G1_DESIGN := $(ECO1_SRC)/design_1ghz.json
+G1_SDC    := constraints/$(TOP)_1ghz_func.sdc constraints/$(TOP)_1ghz_shift.sdc
+G1_VARS   := BUILD=$(G1_BUILD) DESIGN=$(G1_DESIGN) SDC_NAME=$(TOP)_1ghz GRADE_SETTINGS=flow/grade_1ghz.tcl \
+             LIMITS=signoff/$(TOP)_1ghz.limits.toml
+SIGNOFF_G1 := signoff run signoff/$(TOP)_1ghz.toml
+
+.PHONY: g1ghz-src project-checks-1ghz handoff-1ghz
+
+# The design list sits beside release 1.1's sources, so that the project
+# checks find the patched bench, models and cases in its folder.
+$(G1_DESIGN): $(ECO1_SRC)/design.json scripts/grade_design.py $(G1_SDC)
+	$(PYTHON) scripts/grade_design.py $< --clock core_clk --period 1.0 --sdc constraints/$(TOP)_1ghz_func.sdc --out $@
+
+g1ghz-src: $(G1_DESIGN)
+
+# make g1ghz-TARGET runs TARGET on the grade, as g1ghz-place or g1ghz-final.
+g1ghz-%: $(G1_DESIGN)
+	$(MAKE) $* $(G1_VARS)
+
+# The grade keeps release 1.0's pins, so its LEF is compared with release
+# 1.0's pin by pin.
+G1_CHECK_VARS = LEF_COMPARE_FROM=$(HANDOFF_DIR)/$(TOP).lef LEF_COMPARE_TO=$(G1_BUILD)/handoff/$(TOP).lef \
+                LEF_COMPARE_DIR=$(G1_BUILD)/lef_compare FLOORPLAN_CHECK_DEF=$(G1_BUILD)/layout/final.def \
+                PROJECT_CHECKS="$(PROJECT_CHECKS) lef-compare lef-compare-bad"
+
+project-checks-1ghz: $(G1_DESIGN)
+	$(MAKE) project-checks $(G1_VARS) $(G1_CHECK_VARS)
+
+# The grade's hand-off set, with the results of its sign-off run and project
+# checks: make handoff-1ghz HANDOFF_RUN=name
+handoff-1ghz: $(G1_DESIGN)
+	$(MAKE) handoff $(G1_VARS) HANDOFF_SIGNOFF=$(BUILD)/signoff/g1ghz HANDOFF_CHECKS=$(G1_BUILD) \
+	    HANDOFF_RUN=$(HANDOFF_RUN)
+
 # SIGN-OFF
-# Rebuilds what changed and signs off release 1.0 and then ECO 1, each with
+# Rebuilds what changed and signs off release 1.0, ECO 1 and the 1 GHz grade, each with
 # the project's own checks of its layout and their bad cases beside it. The
 # levels run one after the other, because the memory of two sign-off runs at
 # once has not been measured.
@@ -479,7 +532,7 @@ define signoff_level
 	exit $$status
 endef
 
-.PHONY: signoff signoff-full signoff-eco1 release project-checks
+.PHONY: signoff signoff-full signoff-eco1 signoff-1ghz release project-checks
 
 # The wall time covers the builds and both runs, and is written whatever
 # their result.
@@ -488,6 +541,7 @@ signoff:
 	@started=$$(date +%s); status=0; \
 	$(MAKE) signoff-full || status=1; \
 	$(MAKE) signoff-eco1 || status=1; \
+	$(MAKE) signoff-1ghz || status=1; \
 	seconds=$$(( $$(date +%s) - started )); \
 	if [ -z "$(DRY_RUN)" ]; then \
 	  echo "make signoff$(if $(SIGNOFF_FLAGS), SIGNOFF_FLAGS=$(SIGNOFF_FLAGS)): $$seconds s" \
@@ -504,6 +558,10 @@ signoff-full: final handoff-views
 signoff-eco1: eco1-layout eco1-synth handoff-views eco1-handoff-views
 	$(call signoff_level,signoff/$(TOP)_eco1.toml,$(BUILD)/signoff/eco1,project-checks-eco1,$(BUILD)/signoff/project_checks_eco1.log)
 
+signoff-1ghz: $(G1_DESIGN) handoff-views
+	$(MAKE) final handoff-views $(G1_VARS)
+	$(call signoff_level,signoff/$(TOP)_1ghz.toml,$(BUILD)/signoff/g1ghz,project-checks-1ghz,$(BUILD)/signoff/project_checks_1ghz.log)
+
 # The release bars: nothing may stand open.
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
@@ -518,7 +576,7 @@ project-checks:
 
 # CI
 
-CI_STEPS := ci-function ci-eco1 ci-place ci-equiv ci-early ci-floorplan
+CI_STEPS := ci-function ci-eco1 ci-place ci-equiv ci-early ci-floorplan ci-1ghz
 
 ci:
 	$(MAKE) $(CI_STEPS)
@@ -541,6 +599,13 @@ ci-early: ci-place
 
 ci-floorplan: ci-place
 	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-moved
+
+# The 1 GHz grade: its lock and design list, its flow through placement with
+# equivalence of the placed netlist, and its early sign-off.
+ci-1ghz: $(G1_DESIGN)
+	$(SIGNOFF_G1) --only lock,design,bench --out $(BUILD)/signoff/ci-1ghz
+	$(MAKE) place equiv-place $(G1_VARS) PLACED_NETLIST=$(G1_BUILD)/layout/5_place.v
+	$(SIGNOFF_G1) --early $(G1_BUILD)/layout/5_place.def --out $(BUILD)/signoff/ci-1ghz-early
 
 clean:
 	rm -rf $(BUILD)/*

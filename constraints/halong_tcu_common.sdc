@@ -43,7 +43,7 @@ set_output_delay {*}$outside -min 0 [get_ports tap_tdo]
 
 # tap_trst_n clears the TAP registers asynchronously and has no input delay.
 # Its release must still reach every register inside one core_clk period.
-set_max_delay 1100 -ignore_clock_latency -from [get_ports tap_trst_n]
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_ports tap_trst_n]
 set_false_path -hold -from [get_ports tap_trst_n]
 
 # TAP CROSSINGS
@@ -51,11 +51,11 @@ set_false_path -hold -from [get_ports tap_trst_n]
 # BIST start, synchronized in the core, and the macro select, held stable
 # while start is high. core_clocks is set by the mode's file.
 set from_tap [get_cells {u_mbist.u_start_sync.stage1_q* u_mbist.enable_q*}]
-set_max_delay 1100 -ignore_clock_latency -from [get_clocks tap_tck] -to $from_tap
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks tap_tck] -to $from_tap
 set_false_path -hold -from [get_clocks tap_tck] -to $from_tap
 
 # BIST done, synchronized on tap_tck, and the fail bits, held stable while
 # done is high and captured by the data registers.
 set to_tap [get_cells {u_test_access.u_done_sync.stage1_q* u_test_access.u_bist_*.shift_q*}]
-set_max_delay 1100 -ignore_clock_latency -from $core_clocks -to $to_tap
+set_max_delay $crossing_delay -ignore_clock_latency -from $core_clocks -to $to_tap
 set_false_path -hold -from $core_clocks -to $to_tap

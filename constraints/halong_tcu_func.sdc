@@ -1,6 +1,7 @@
 # CLOCKS
 
-create_clock -name core_clk -period 1111 [get_ports core_clk]
+source [file join [file dirname [info script]] halong_tcu_budgets.sdc]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -27,7 +28,7 @@ source [file join [file dirname [info script]] halong_tcu_common.sdc]
 # is shared by the TBU channels and the AXI4 interconnect, so it takes the
 # larger of their budgets. fab_rst_n is HRESETn and takes the AHB-Lite one.
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 720 [get_ports core_rst_n]
+set_input_delay {*}$outside -max $tbu_delay [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
 
 # core_rst_n also forces the four handshake outputs low without a register.
@@ -45,18 +46,18 @@ set_input_delay {*}$outside -min 0 [get_ports fab_rst_n]
 set outside [at_mean_arrival core_clk]
 set tbu_inputs [get_ports -filter "direction == input" tbu_*]
 set tbu_outputs [get_ports -filter "direction == output" tbu_*]
-set_input_delay {*}$outside -max 720 $tbu_inputs
+set_input_delay {*}$outside -max $tbu_delay $tbu_inputs
 set_input_delay {*}$outside -min 0 $tbu_inputs
-set_output_delay {*}$outside -max 720 $tbu_outputs
+set_output_delay {*}$outside -max $tbu_delay $tbu_outputs
 set_output_delay {*}$outside -min 0 $tbu_outputs
 
 # AXI4 MANAGER
 
 set axi_inputs [get_ports -filter "direction == input" axi_*]
 set axi_outputs [get_ports -filter "direction == output" axi_*]
-set_input_delay {*}$outside -max 500 $axi_inputs
+set_input_delay {*}$outside -max $axi_delay $axi_inputs
 set_input_delay {*}$outside -min 0 $axi_inputs
-set_output_delay {*}$outside -max 500 $axi_outputs
+set_output_delay {*}$outside -max $axi_delay $axi_outputs
 set_output_delay {*}$outside -min 0 $axi_outputs
 
 # AHB-LITE AND INTERRUPT
@@ -74,13 +75,13 @@ set_output_delay {*}$outside -min 0 $ahb_outputs
 # The request toggle is synchronized in the core, and the address, write flag
 # and write data are held stable from its rise until the acknowledge.
 set from_fabric [get_cells {u_regs.u_req_sync.stage1_q* u_regs.addr_q* u_regs.write_q* u_regs.wdata_q*}]
-set_max_delay 1100 -ignore_clock_latency -from [get_clocks fab_clk] -to $from_fabric
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks fab_clk] -to $from_fabric
 set_false_path -hold -from [get_clocks fab_clk] -to $from_fabric
 
 # The acknowledge and the interrupt level are synchronized on fab_clk, and
 # the read data and error flag are held stable while the acknowledge is high.
 set to_fabric [get_cells {u_ahb_bridge.u_ack_sync.stage1_q* u_ahb_bridge.u_irq_sync.stage1_q* u_ahb_bridge.rdata_q* u_ahb_bridge.state_q*}]
-set_max_delay 1100 -ignore_clock_latency -from [get_clocks core_clk] -to $to_fabric
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks core_clk] -to $to_fabric
 set_false_path -hold -from [get_clocks core_clk] -to $to_fabric
 
 # SCAN CHAINS
@@ -93,8 +94,8 @@ set chains [llength [get_pins -quiet */SI]]
 # inputs that scan_en deselects, and nothing samples scan_out. The ports have
 # no budget here and are bounded like asynchronous ones.
 if {$chains} {
-  set_max_delay 1100 -ignore_clock_latency -from [get_ports scan_in*]
-  set_max_delay 1100 -ignore_clock_latency -to [get_ports scan_out*]
+  set_max_delay $crossing_delay -ignore_clock_latency -from [get_ports scan_in*]
+  set_max_delay $crossing_delay -ignore_clock_latency -to [get_ports scan_out*]
 }
 
 # A chain may pass between core_clk and fab_clk registers of one stagger
@@ -117,7 +118,7 @@ foreach {launch capture} {core_clk fab_clk fab_clk core_clk} {
     }
   }
   if {[llength $scan_inputs]} {
-    set_max_delay 1100 -ignore_clock_latency -from [get_clocks $launch] -to $scan_inputs
+    set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks $launch] -to $scan_inputs
     set_false_path -hold -from [get_clocks $launch] -to $scan_inputs
   }
 }

@@ -1,5 +1,7 @@
 # CLOCKS
 
+source [file join [file dirname [info script]] halong_tcu_budgets.sdc]
+
 # Each stagger group shifts a quarter period after the one before.
 create_clock -name scan_clk_0 -period 5000 -waveform {0 2500} [get_ports scan_clk_0]
 create_clock -name scan_clk_1 -period 5000 -waveform {1250 3750} [get_ports scan_clk_1]
@@ -46,5 +48,5 @@ foreach group {0 1 2 3} {
 # no budget here and are bounded like asynchronous ports.
 set functional_inputs [get_ports -filter "direction == input" {tbu_* axi_* ahb_* core_rst_n fab_rst_n}]
 set functional_outputs [get_ports -filter "direction == output" {tbu_* axi_* ahb_* irq}]
-set_max_delay 1100 -ignore_clock_latency -from $functional_inputs
-set_max_delay 1100 -ignore_clock_latency -to $functional_outputs
+set_max_delay $crossing_delay -ignore_clock_latency -from $functional_inputs
+set_max_delay $crossing_delay -ignore_clock_latency -to $functional_outputs

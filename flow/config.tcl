@@ -4,12 +4,26 @@ proc default {name value} {
   }
 }
 
+# SPEED GRADE
+# A grade's own settings are read first, so that they take the place of the
+# defaults below.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
+
 # DESIGN
 default DESIGN_NAME halong_tcu
 default SYNTH_NETLIST_FILES build/synth/halong_tcu.v
 default RESULTS_DIR build/layout
 default LOG_DIR build/layout/logs
 default REPORTS_DIR build/layout/reports
+
+# CONSTRAINTS
+default SDC_NAME halong_tcu
+
+proc mode_sdc {mode} {
+  return constraints/$::env(SDC_NAME)_$mode.sdc
+}
 
 # PLATFORM
 default PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7

@@ -7,7 +7,7 @@ read_db $results/5_place.odb
 foreach lib [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
   read_liberty $lib
 }
-read_sdc -mode func constraints/halong_tcu_func.sdc
+read_sdc -mode func [mode_sdc func]
 define_scene func_slow -mode func -liberty $::env(SLOW_LIB_FILES)
 define_scene func_fast -mode func -liberty $::env(FAST_LIB_FILES)
 source $::env(SET_RC_TCL)
@@ -165,7 +165,7 @@ balance_port_registers $::env(PORT_REGISTER_SPREAD) -placement
 
 # CONSTRAINTS WITH THE TREE
 set ::clock_tree_built 1
-read_sdc -mode func constraints/halong_tcu_func.sdc
+read_sdc -mode func [mode_sdc func]
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
@@ -179,10 +179,10 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 # Shift mode shares the tree, and its chains are timed only here: scan_en
 # deselects the scan inputs in func mode. The mode needs its scenes before
 # the port budgets can find the tree, so its constraints are read again.
-read_sdc -mode shift constraints/halong_tcu_shift.sdc
+read_sdc -mode shift [mode_sdc shift]
 define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
-read_sdc -mode shift constraints/halong_tcu_shift.sdc
+read_sdc -mode shift [mode_sdc shift]
 estimate_parasitics -placement
 
 # Each scan clock passes both the core_clk and the fab_clk multiplexer of its
@@ -225,7 +225,7 @@ foreach group {0 1 2 3} {
   puts [format "scan_clk_%d: %d delay buffers before the fab_clk multiplexers, fab_clk registers %.1f ps before core_clk's at SS" \
     $group $added $gap]
 }
-read_sdc -mode shift constraints/halong_tcu_shift.sdc
+read_sdc -mode shift [mode_sdc shift]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 

@@ -23,10 +23,10 @@ foreach lib [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
 source $::env(SET_RC_TCL)
 set ::clock_tree_built 1
 foreach mode {func shift} {
-  read_sdc -mode $mode constraints/halong_tcu_$mode.sdc
+  read_sdc -mode $mode [mode_sdc $mode]
   define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES)
   define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
-  read_sdc -mode $mode constraints/halong_tcu_$mode.sdc
+  read_sdc -mode $mode [mode_sdc $mode]
 }
 extract_for_timing $platform/rcx_patterns.rules
 

@@ -5,7 +5,7 @@ read_db $results/2_scan.odb
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
-read_sdc constraints/halong_tcu_func.sdc
+read_sdc [mode_sdc func]
 source $::env(SET_RC_TCL)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

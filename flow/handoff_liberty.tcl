@@ -35,7 +35,7 @@ if {!$dropped} {
   error "no set_driving_cell found in constraints/${top}_*.sdc"
 }
 set ::clock_tree_built 1
-read_sdc $copies/${top}_$mode.sdc
+read_sdc $copies/$::env(SDC_NAME)_$mode.sdc
 report_worst_slack -max
 report_worst_slack -min
 

@@ -32,13 +32,13 @@ foreach corner {SS FF} {
 # the scenes that exist, and comes between the two readings.
 set ::clock_tree_built 1
 foreach mode {func shift} {
-  read_sdc -mode $mode constraints/${top}_$mode.sdc
+  read_sdc -mode $mode [mode_sdc $mode]
   define_scene ${mode}_slow -mode $mode -liberty $libs(SS)
   define_scene ${mode}_fast -mode $mode -liberty $libs(FF)
 }
 read_spef $handoff/$top.spef
 foreach mode {func shift} {
-  read_sdc -mode $mode constraints/${top}_$mode.sdc
+  read_sdc -mode $mode [mode_sdc $mode]
 }
 report_worst_slack -max
 report_worst_slack -min

@@ -50,12 +50,12 @@ set registers [dict create]
 set source_edges [dict create]
 foreach {mode clocks} $mode_clocks {
   if {$mode eq "func"} {
-    read_sdc -mode $mode constraints/halong_tcu_$mode.sdc
+    read_sdc -mode $mode [mode_sdc $mode]
     define_scene ${mode}_$speed -mode $mode -liberty $libs
   } else {
     set_mode $mode
     define_scene ${mode}_$speed -mode $mode -liberty $libs
-    read_sdc -mode $mode constraints/halong_tcu_$mode.sdc
+    read_sdc -mode $mode [mode_sdc $mode]
 
     # With SE held at 1 the kit's clock gates meet the condition of their
     # falling CLK to GCLK arc, and the timer then turns off the unconditioned

@@ -30,7 +30,7 @@ foreach lib $libs {
 
 # SHIFT MODE
 set ::clock_tree_built 1
-read_sdc -mode shift constraints/halong_tcu_shift.sdc
+read_sdc -mode shift [mode_sdc shift]
 define_scene shift_typical -mode shift -liberty $libs
 set_propagated_clock [all_clocks]
 read_spef $spef

@@ -36,7 +36,7 @@ foreach lib $libs {
 # keep the ideal edge as reference, which changes no clock arrival and saves
 # the second full timing that the flow spends on it.
 set ::clock_tree_built 1
-read_sdc -mode func constraints/halong_tcu_func.sdc
+read_sdc -mode func [mode_sdc func]
 define_scene $scene -mode func -liberty $libs
 set_propagated_clock [all_clocks]
 read_spef $spef
