@@ -4,8 +4,8 @@ HANDOFF_THREADS  ?= 1
 HANDOFF_CORES    ?= $(ROUTE_CORES)
 HANDOFF_ENV      := RESULTS_DIR=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_DIR)
 HANDOFF_ROUTER   := taskset -c $(HANDOFF_CORES) laypnr -threads $(HANDOFF_THREADS) -exit
-HANDOFF_SETTING  := flow/config.tcl
-HANDOFF_SDC      := constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc constraints/$(TOP)_common.sdc
+HANDOFF_SETTING  := flow/config.tcl $(GRADE_SETTINGS)
+HANDOFF_SDC      := $(MODE_SDC)
 # Another set of views takes stamps of another name, or the two sets would be
 # redone in turn.
 HANDOFF_STAMP    ?= handoff

@@ -3,7 +3,7 @@ SYNTH_NETLIST  := $(BUILD)/synth/$(TOP).v
 LAYOUT_ENV     := RESULTS_DIR=$(LAYOUT_DIR) LOG_DIR=$(LAYOUT_DIR)/logs REPORTS_DIR=$(LAYOUT_DIR)/reports \
                   SYNTH_NETLIST_FILES=$(SYNTH_NETLIST)
 LAYOUT_ROUTER  := laypnr -threads $(THREADS) -exit
-LAYOUT_SETTING := flow/config.tcl
+LAYOUT_SETTING := flow/config.tcl $(GRADE_SETTINGS)
 
 # Run one stage script and keep its log.
 define layout_stage
@@ -28,7 +28,7 @@ $(LAYOUT_DIR)/bumps.toml: $(LAYOUT_DIR)/1_floorplan.def scripts/bumps.py
 	$(PYTHON) scripts/bumps.py $< $@
 
 $(LAYOUT_DIR)/reports/ir/summary.txt: $(call stamp,ir,$(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/bumps.toml \
-                                      flow/ir.tcl signoff/$(TOP).limits.toml $(LAYOUT_SETTING))
+                                      flow/ir.tcl $(LIMITS) $(LAYOUT_SETTING))
 	$(call layout_stage,flow/ir.tcl,ir)
 
 ir: $(LAYOUT_DIR)/reports/ir/summary.txt

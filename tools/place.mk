@@ -1,8 +1,8 @@
 PLACE_DIR     := $(BUILD)/layout
 PLACE_ENV     := RESULTS_DIR=$(PLACE_DIR) LOG_DIR=$(PLACE_DIR)/logs REPORTS_DIR=$(PLACE_DIR)/reports
 PLACE_ROUTER  := laypnr -threads $(THREADS) -exit
-PLACE_SETTING := flow/config.tcl
-FUNC_SDC      := constraints/halong_tcu_func.sdc constraints/halong_tcu_common.sdc
+PLACE_SETTING := flow/config.tcl $(GRADE_SETTINGS)
+FUNC_SDC      := $(MODE_SDC)
 
 # Run one stage script and keep its log.
 define place_stage

@@ -1,6 +1,6 @@
 SYNTH_DIR     := $(BUILD)/synth
-SYNTH_SDC     := constraints/halong_tcu_func.sdc
-SYNTH_INPUTS  := $(RTL) tools/synth.tcl $(wildcard constraints/*.sdc)
+SYNTH_SDC     := constraints/$(SDC_NAME)_func.sdc
+SYNTH_INPUTS  := $(RTL) tools/synth.tcl $(MODE_SDC)
 WALKER_COUNTS := 6 8 10 12
 
 LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
