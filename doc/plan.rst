@@ -672,6 +672,215 @@ on them.
      - M4
      - spare inputs
 
+1 GHz speed grade
+-----------------
+
+The 1 GHz grade is release 1.1 at a shorter clock. Release 1.1's RTL,
+unchanged, is synthesized and laid out again in release 1.0's outline, and
+core_clk runs at 1.0 ns instead of 1.111 ns. The specification's limits for
+the grade change only what follows from the clock:
+
+- core_clk at 1.0 ns, with the same uncertainty (30 ps setup, 8 ps hold)
+  and 5% OCV;
+- 650 ps of input and output delay at the TBU channels and 450 ps at AXI4,
+  65% and 45% of the period as 720 and 500 ps are of 1.111 ns;
+- 1.0 ns for crossings and asynchronous inputs;
+- 5.0 mW for each active 256x128 macro and 1.67 mW for each active 256x34
+  macro in the IR analysis, the 900 MHz figures scaled with the read rate.
+
+These stay as in releases 1.0 and 1.1:
+
+- The die, the core, the pins and their order, the well taps, the power
+  grid and the bump feed points. The floorplan check holds the outline, and
+  the grade's abstract must equal release 1.0's LEF pin by pin, as ECO 1's
+  did.
+- IDCODE 0x24A10001 and IDR version 0x11. Both grades are the same logic,
+  so no register tells them apart. The tester knows the grade from the
+  part's marking and runs that grade's test program.
+- fab_clk, the TAP and scan clocks, the margins for integration, the macro
+  clock advance, the port skew limit and the spare cells.
+
+Budgets at 1.0 ns
+~~~~~~~~~~~~~~~~~
+
+A path inside the block loses the whole 111 ps of the period. A port path
+loses 111 ps less the cut in external delay, 111 - (720 - 650) = 41 ps at
+the TBU channels and 111 - (500 - 450) = 61 ps at AXI4. A crossing loses
+the 100 ps of its bound. core_rst_n keeps the TBU budget, 650 ps.
+
+====================  ======================  ======================  ====
+path                  900 MHz (ps)            1 GHz (ps)              loss
+====================  ======================  ======================  ====
+register to register  1,111 - 30 = 1,081      1,000 - 30 = 970        111
+TBU, left inside      1,111 - 720 - 30 = 361  1,000 - 650 - 30 = 320  41
+AXI4, left inside     1,111 - 500 - 30 = 581  1,000 - 450 - 30 = 520  61
+crossing bound        1,100                   1,000                   100
+====================  ======================  ======================  ====
+
+Each class below is given at its worst path, in ps at SS with 5% OCV. The
+900 MHz figures come from signoff-8's slack tables of release 1.1, func
+mode, which hold the worst path of each endpoint. Release 1.0's level of
+the same run, on route-10, reads within 0.7 ps of them (see "Closure for
+hand-off", section "Worst paths"), apart from the walk cache hit, which was
++122.0 ps before ECO 1's gate. The crossing is the worst of the path-delay
+group in signoff-8's setup report (tap_tck to the BIST enables). No
+endpoint has a read from a macro as its worst path, so that figure comes
+from a timing query, run once for this note, on signoff-8's routed
+database with its SS parasitics and constraints.
+
+======================================================  ================  ====  ==============
+class, worst path                                       900 MHz           loss  1 GHz, no fix
+======================================================  ================  ====  ==============
+tbu_rsp_ready to the 80 egress payload registers        +35.7             41    -5.3
+TBU outputs, tbu_req_ready and tbu_rsp_payload          +83.6, +113.1     41    +42.6, +72.1
+tbu_req_payload to the ingress port registers           +101.6            41    +60.6
+axi_arready to the AR register                          +135.0            61    +74.0
+AXI4 outputs (axi_arqos)                                +171.2            61    +110.2
+walkers' stage-2 address register (s2_ipa_q)            +81.0             111   -30.0
+stage-2 cache address pins (estimate)                   +107.9            111   -3.1
+SRAM read and tag compare from the macros (estimate)    +268.4            111   +157.4
+walk cache hit from its key, through ECO 1's gate       +70.7             111   -40.3
+ingress ready register (ready_q)                        +91.8             111   -19.2
+walk cache output, egress pipeline, AR address          +113.9 to +122.5  111   +2.9 to +11.5
+crossings and asynchronous inputs                       +739.2            100   +639.2
+hold at FF, func and shift                              +10.9             0     +10.9
+======================================================  ================  ====  ==============
+
+Taken on release 1.1's layout, 26 of signoff-8's 20,017 setup endpoints
+would fail at 1.0 ns, 140 would be under the 20 ps goal and 373 under
+40 ps. Hold does not depend on the period.
+
+Winning it back
+~~~~~~~~~~~~~~~
+
+Synthesis runs the same script on the grade's func constraints (core_clk at
+1,000 ps, the port delays above, 1,000 ps on every crossing bound). We count
+no gain from it in the figures below, although the stage-2 address register
+depends on it most. Its worst path is a ripple carry of twelve full adders
+and seven OR stages, all SLVT already. Whether synthesis at 1.0 ns takes a
+faster carry there is the first thing we read in its netlist.
+
+The layout's timing repair swaps cells on setup-critical paths to SLVT,
+which makes a typical gate about 17% faster at SS (INVx1 23.7 to 20.0 ps,
+AO32x1 41.0 to 33.7 ps, at 20 ps slew and 2.9 fF). Much of that lever is
+spent. The worst paths of the 373 endpoints under 40 ps hold 2,427 cells,
+1,110 of them SLVT already and 915 LVT gates besides the flops. Swapping
+all 915 would raise the share from release 1.1's 7.2% (4,286 of 59,561
+logic cells, as in release 1.0) to 8.7%. Repair also works on paths that
+are not the worst of their endpoint, and on a new netlist, so we expect 9%
+to 12%. We plan for at most 15%, far under the specification's 35%, and
+would read a higher share as repair doing the work of synthesis.
+
+Placement keeps the port logic at its edge. In release 1.1, 39 of the 80
+egress payload registers lie 30 to 142 um in from the west edge, pulled
+toward the queue that feeds them, and the worst one is at (132, 8) um. The
+grade holds every TBU port register in the west margin, as the 100 ingress
+registers already are. The AXI4 registers stay in the east margin, which
+holds 50 of the 71 AR registers and 105 of the 128 read-data registers now.
+
+The clock tree keeps each macro at least 35 ps ahead of its registers at
+FF (41.0 ps least in release 1.1) and the port registers of an interface
+within 30 ps of their mean (24.2 ps for the TBU at SS). We keep the lead,
+although the read has 157 ps to spare at 1.0 ns (estimate) and the address
+pins none, because a smaller lead would call hold buffers onto the address
+pins.
+
+tbu_rsp_ready reaches the 80 payload enables through the egress selection
+logic. Its first gate, an OA21 at the west edge, drives a chain of seven
+inverters (112 ps) that crosses the die to the far registers and ends on 30
+loads, ahead of each bit's OA332. The fix named in "Closure for hand-off"
+is copies of that first gate, each for a share of the payload bits, placed
+at the west edge beside their registers. With the registers in the west
+margin, eight copies can each drive the OA332 gates of ten bits. The copies
+are made on the netlist in the layout, with no RTL change, and equivalence,
+which pairs the registers, accepts them because no next state changes.
+
+The short classes and what we expect to close them, in ps at SS:
+
+=========================  ======  ================================================  =========
+class                      no fix  lever, estimate                                   expected
+=========================  ======  ================================================  =========
+tbu_rsp_ready              -5.3    west-margin registers and eight copies save the   about +65
+                                   five crossing inverters (82 ps), less about
+                                   10 ps of load on the pin
+stage-2 address register   -30.0   the enable AO332 to SLVT (6 ps), and its two      +24
+                                   hold buffers (48 ps) moved to the descriptor
+                                   base input that needs them, more with a faster
+                                   carry
+stage-2 address pins       -3.1    17% of 311 ps of LVT gates (53 ps)                up to +50
+walk cache hit             -40.3   the gate synthesized into the hit logic (about    about +30
+                                   20 ps) instead of ECO 1's spares and detour
+                                   (51 ps), and 17% of 244 ps of LVT gates (41 ps)
+ingress ready register     -19.2   17% of 179 ps of LVT gates (30 ps), and the hold  +11 to +39
+                                   buffer of the tbu_req_valid path (28 ps)
+=========================  ======  ================================================  =========
+
+The other classes under 20 ps need 9 to 17 ps each, and their worst paths
+still carry 3 to 10 LVT gates. The stage-2 address register and the ingress
+ready register are the two to watch, since neither reaches the goal by
+swapping alone.
+
+The goals are those of the plan, setup +20 ps at SS with 5% OCV and hold
++10 ps at FF in both modes, with the repair and ECO margins of "Margins for
+integration". Hold buffers stay under 8% of cell area (6.10% in release
+1.1). A hold buffer on a setup-critical D net now costs a path that has
+less to give, as two rows of the table above show.
+
+Power and IR drop at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off reads power at TT on the workload run, and release 1.1 gave
+76.24 mW (signoff-8). It adds the specification's macro power (8 x 4.5 mW
+and 2 x 1.5 mW) to the macros' Liberty power, which makes the total an
+estimate. Dynamic power scales with the clock by 1.111 / 1.0 = 1.111, and
+leakage does not. The scaled macro power is the 43.34 mW of the grade's
+limits.
+
+=========================================  ========  ==========
+part                                       900 MHz   1 GHz
+=========================================  ========  ==========
+cells, internal and switching              11.47 mW  12.74 mW
+macros, internal and switching (Liberty)   24.35 mW  27.05 mW
+macros, the specification's power          39.00 mW  43.33 mW
+leakage, cells and macros                  1.42 mW   1.42 mW
+leakage of added SLVT cells (15% share)    --        0.05 mW
+total (estimate)                           76.24 mW  84.6 mW
+=========================================  ========  ==========
+
+The SLVT leakage is taken at TT, the corner of the power run, where typical
+cells leak about ten times more as SLVT (INVx1 0.50 and 5.10 nW, AO32x1
+1.12 and 11.34 nW, SDFHx1 2.61 and 26.41 nW). In release 1.1's power run
+the 4,286 SLVT logic cells leak 12.0 nW each and the 55,275 LVT cells
+1.45 nW, so a swap adds about 10.6 nW. A share of 15% (8,934 cells) adds
+about 49 uW, and the specification's 35% would add 0.18 mW.
+
+The static drop is linear in the current, so we scale release 1.1's drop
+by the power, 84.6 / 76.24 = 1.11. That gives about 1.54% on VDD (10.8 mV)
+and 1.03% on VSS at the workload's power, and 1.93% and 1.28% at 1.25
+times, against 3%. The worst points lie at the configuration cache's tag
+macros, where the macro power carries most of the current, so these figures
+are estimates. Shift mode keeps its clocks and its drop (0.48% and 0.50% at
+1.25 times).
+
+What the grade's layout will give
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last column is filled in from the grade's sign-off and project checks.
+
+=================================  ====================  =============
+figure                             release 1.1           1 GHz grade
+=================================  ====================  =============
+setup at SS, func                  +35.7 ps              --
+hold at FF, func and shift         +10.9 ps              --
+SLVT share of logic cells          7.2%                  --
+hold buffers, share of cell area   6.10%                 --
+least macro advance at FF          41.0 ps               --
+port skew (sign-off)               28.4 ps               --
+power, workload (estimate)         76.24 mW              --
+IR drop, VDD / VSS (estimate)      1.39% / 0.93%         --
+LEF against release 1.0            the same, pin by pin  --
+=================================  ====================  =============
+
 Ordering rules
 --------------
 
