@@ -412,3 +412,106 @@ what was done.
      - low
      - The text says 36 and 25.
      - The spare check's counts.
+
+1 GHz grade review
+------------------
+
+The plan's section "1 GHz speed grade" went to a reviewer with the
+specification and the plan only. The rows give the faults shown and what
+was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The levers for the stage-2 address register (+24 ps) and the ingress
+       ready register (+39 ps) take hold buffers off D nets, but the repair
+       and the ECO's hold rule put one back on any endpoint under 11 ps, and
+       an SLVT swap also shortens the hold path. "Hold does not depend on
+       the period" ignores that.
+     - high
+     - The plan no longer counts on moving hold buffers. The grade closes
+       those classes by synthesis at 1.0 ns and repair to a 30 ps setup
+       margin, with the hold rule unchanged, and the plan's claim is
+       corrected.
+     - The grade's sign-off slack check at SS and FF in both modes, and
+       the grade's run record.
+   * - G2
+     - Holding the 80 egress payload registers in the west margin adds about
+       120 um to their data paths from the response queue, a class that
+       loses the whole 111 ps and has no row.
+     - medium
+     - The grade does not fence the registers. The gate copies are placed
+       by the timing-driven placer beside the registers that each serves.
+     - The grade's sign-off slack check, where the queue to payload paths
+       are the egress pipeline class.
+   * - G3
+     - 650 and 450 ps of external delay do not follow from the clock. The
+       SoC's repeater delay is absolute, and at 720 and 500 ps the inside
+       budgets at 1.0 ns would be 250 and 450 ps (tbu_rsp_ready about
+       -75 ps before any fix).
+     - high
+     - The budgets are the specification's limits for the grade. The
+       integration notes state that the grade needs the SoC's TBU and AXI4
+       paths within 650 and 450 ps of core_clk.
+     - Integration notes, "1 GHz grade".
+   * - G4
+     - The grade is a new netlist with new chains under the same IDCODE, so
+       a tester that reads 0x24A10001 at wafer sort can load release 1.1's
+       chain description onto a grade die.
+     - medium
+     - None in the design. The grade keeps release 1.1's logic, IDCODE and
+       IDR by its requirement. The integration notes say that the test
+       program must select the grade from the lot's product code, since
+       the die cannot tell it.
+     - Open, listed in the README.
+   * - G5
+     - At 1 GHz the obvious fab_clk is core_clk divided by two from one
+       PLL, and a fixed phase defeats the synchronizers' MTBF argument.
+       Resolution time per stage also falls by 111 ps. Neither document
+       gives tau or an MTBF target.
+     - medium
+     - The integration notes require fab_clk from a source asynchronous to
+       core_clk, as the specification states. MTBF is not computed.
+     - Open for MTBF, listed in the README. The crossing check of the
+       grade's sign-off run judges the synchronizers' structure.
+   * - G6
+     - The macro clock advance has a lower bound only, and the stage-2
+       address pins pay the whole lead at SS (about 60 to 90 ps). The read
+       cycle table of "Caches and the read cycle" was not restated at
+       1.0 ns.
+     - medium
+     - The tree stage keeps its target of 45 ps at FF and the grade's run
+       record gives the lead of every macro at both corners with the
+       address pins' slack.
+     - The grade's sign-off slack check and the port skew and macro
+       advance project check.
+   * - G7
+     - The shift drop of 0.48% and 0.50% was carried over from release 1.0,
+       although the grade is a new layout, and VSS at 1.25 times is 1.29%.
+     - low
+     - The grade's shift drop is measured on its own layout and the plan
+       gives the estimate only as such.
+     - The shift IR project check on the grade's layout.
+   * - G8
+     - The ingress ready register row charged a register-to-register loss
+       of 111 ps but counted the hold buffer of an input path as its lever.
+     - low
+     - The row is taken out of the lever table. The grade's figure for the
+       class is read from its sign-off run.
+     - The grade's sign-off slack check.
+   * - G9
+     - The walk cache hit lever used +122.0 ps before ECO 1's gate, but the
+       ECO record gives 109 ps, so the synthesized gate saves 18 ps, not 31,
+       and the class reaches about +19.5 ps, under the goal.
+     - medium
+     - The plan takes 109 ps and marks the class as one to watch. The grade
+       synthesizes the gate into the hit logic and reads the class from its
+       sign-off run.
+     - The grade's sign-off slack check.

@@ -721,8 +721,10 @@ Each class below is given at its worst path, in ps at SS with 5% OCV. The
 900 MHz figures come from signoff-8's slack tables of release 1.1, func
 mode, which hold the worst path of each endpoint. Release 1.0's level of
 the same run, on route-10, reads within 0.7 ps of them (see "Closure for
-hand-off", section "Worst paths"), apart from the walk cache hit, which was
-+122.0 ps before ECO 1's gate. The crossing is the worst of the path-delay
+hand-off", section "Worst paths"), apart from the walk cache hit. That path
+read +122.0 ps on route-10 in signoff-8, before ECO 1's gate, against the
+109 ps that "ECO 1: walk cache disable" took, and we count from the
+smaller. The crossing is the worst of the path-delay
 group in signoff-8's setup report (tap_tck to the BIST enables). No
 endpoint has a read from a macro as its worst path, so that figure comes
 from a timing query, run once for this note, on signoff-8's routed
@@ -748,7 +750,9 @@ hold at FF, func and shift                              +10.9             0     
 
 Taken on release 1.1's layout, 26 of signoff-8's 20,017 setup endpoints
 would fail at 1.0 ns, 140 would be under the 20 ps goal and 373 under
-40 ps. Hold does not depend on the period.
+40 ps. Hold does not depend on the period as such, but every cell that
+repair swaps to SLVT or sizes up shortens the short paths through it too,
+so hold is read again after each repair.
 
 Winning it back
 ~~~~~~~~~~~~~~~
@@ -773,9 +777,11 @@ would read a higher share as repair doing the work of synthesis.
 
 Placement keeps the port logic at its edge. In release 1.1, 39 of the 80
 egress payload registers lie 30 to 142 um in from the west edge, pulled
-toward the queue that feeds them, and the worst one is at (132, 8) um. The
-grade holds every TBU port register in the west margin, as the 100 ingress
-registers already are. The AXI4 registers stay in the east margin, which
+toward the queue that feeds them, and the worst one is at (132, 8) um. We
+do not fence them into the west margin, because the queue side of each
+register is a full-period path that would pay for the distance. The gate
+copies below are placed by the timing-driven placer beside the registers
+that each serves. The AXI4 registers stay in the east margin, which
 holds 50 of the 71 AR registers and 105 of the 128 read-data registers now.
 
 The clock tree keeps each macro at least 35 ps ahead of its registers at
@@ -785,13 +791,25 @@ although the read has 157 ps to spare at 1.0 ns (estimate) and the address
 pins none, because a smaller lead would call hold buffers onto the address
 pins.
 
+The port budgets count from the block's mean clock arrival, and the tree
+clocks the registers at the west edge about 50 ps ahead of it. For
+tbu_rsp_ready, the one input that is short, each leaf net's share of the
+registers that it reaches gets a delay buffer of its own, about 40 ps at
+SS. The other TBU port registers keep their clock. Their inputs have a
+minimum delay of 0, so a later clock would call hold buffers onto them,
+and those buffers would take the setup that the later clock gives. The
+delayed registers must still lie within 30 ps of the interface's mean.
+
 tbu_rsp_ready reaches the 80 payload enables through the egress selection
 logic. Its first gate, an OA21 at the west edge, drives a chain of seven
 inverters (112 ps) that crosses the die to the far registers and ends on 30
 loads, ahead of each bit's OA332. The fix named in "Closure for hand-off"
 is copies of that first gate, each for a share of the payload bits, placed
-at the west edge beside their registers. With the registers in the west
-margin, eight copies can each drive the OA332 gates of ten bits. The copies
+beside their registers. In the netlist from synthesis the gate behind
+tbu_rsp_ready with the widest net is an inverter after the OA21, which
+drives all 322 enable inputs of the payload bits. The flow copies it before
+global placement, eight times, each copy for the loads of ten bits in
+register order. The copies
 are made on the netlist in the layout, with no RTL change, and equivalence,
 which pairs the registers, accepts them because no next state changes.
 
@@ -800,31 +818,34 @@ The short classes and what we expect to close them, in ps at SS:
 =========================  ======  ================================================  =========
 class                      no fix  lever, estimate                                   expected
 =========================  ======  ================================================  =========
-tbu_rsp_ready              -5.3    west-margin registers and eight copies save the   about +65
-                                   five crossing inverters (82 ps), less about
-                                   10 ps of load on the pin
-stage-2 address register   -30.0   the enable AO332 to SLVT (6 ps), and its two      +24
-                                   hold buffers (48 ps) moved to the descriptor
-                                   base input that needs them, more with a faster
-                                   carry
+tbu_rsp_ready              -5.3    eight copies of the enable's inverter save most   +20 or
+                                   of the five crossing inverters (82 ps), and its   more
+                                   registers' clock comes about 40 ps later, less
+                                   the hold buffers that this calls onto the ready
+                                   path
+stage-2 address register   -30.0   synthesis at 1.0 ns and repair to a 30 ps         to watch
+                                   margin, and the enable AO332 to SLVT (6 ps)
 stage-2 address pins       -3.1    17% of 311 ps of LVT gates (53 ps)                up to +50
-walk cache hit             -40.3   the gate synthesized into the hit logic (about    about +30
-                                   20 ps) instead of ECO 1's spares and detour
-                                   (51 ps), and 17% of 244 ps of LVT gates (41 ps)
-ingress ready register     -19.2   17% of 179 ps of LVT gates (30 ps), and the hold  +11 to +39
-                                   buffer of the tbu_req_valid path (28 ps)
+walk cache hit             -40.3   the gate synthesized into the hit logic instead   +16 to
+                                   of ECO 1's spares and detour (18 ps, from the     +20, to
+                                   109 ps of slack before the ECO), and 15% to 17%   watch
+                                   of 244 ps of LVT gates (38 to 41 ps)
 =========================  ======  ================================================  =========
 
 The other classes under 20 ps need 9 to 17 ps each, and their worst paths
-still carry 3 to 10 LVT gates. The stage-2 address register and the ingress
-ready register are the two to watch, since neither reaches the goal by
-swapping alone.
+still carry 3 to 10 LVT gates. The ingress ready register loses the whole
+111 ps only if its worst path is register to register, and its figure is
+read from the grade's layout. The stage-2 address register and the walk
+cache hit are the two to watch, since neither reaches the goal by swapping
+alone.
 
 The goals are those of the plan, setup +20 ps at SS with 5% OCV and hold
 +10 ps at FF in both modes, with the repair and ECO margins of "Margins for
 integration". Hold buffers stay under 8% of cell area (6.10% in release
 1.1). A hold buffer on a setup-critical D net now costs a path that has
-less to give, as two rows of the table above show.
+less to give. The grade therefore repairs setup to 40 ps on placed wires
+with ideal clocks, and to 30 ps after the tree and at global route, with
+the hold margins unchanged.
 
 Power and IR drop at 1 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -856,11 +877,12 @@ about 49 uW, and the specification's 35% would add 0.18 mW.
 
 The static drop is linear in the current, so we scale release 1.1's drop
 by the power, 84.6 / 76.24 = 1.11. That gives about 1.54% on VDD (10.8 mV)
-and 1.03% on VSS at the workload's power, and 1.93% and 1.28% at 1.25
+and 1.03% on VSS at the workload's power, and 1.93% and 1.29% at 1.25
 times, against 3%. The worst points lie at the configuration cache's tag
 macros, where the macro power carries most of the current, so these figures
-are estimates. Shift mode keeps its clocks and its drop (0.48% and 0.50% at
-1.25 times).
+are estimates. Shift mode keeps its clocks, but the grade's tree, hold
+buffers and SLVT share are new, so its shift drop is measured on its own
+layout (release 1.0 read 0.48% and 0.50% at 1.25 times).
 
 What the grade's layout will give
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
