@@ -69,6 +69,10 @@ default MACRO_CHANNEL 10.8                  ;# between the pin edges of a pair
 default MACRO_BACK_GAP 0.072                ;# M4 spacing of wide shapes
 default WEST_MARGIN_SHARE 0.35              ;# of the width left beside the band
 
+# PLACEMENT
+default PORT_FANOUT_COPIES {}               ;# port and copies of its first gate
+default PLACE_SETUP_MARGIN 0                ;# ps, ideal clocks
+
 # PINS AND LAYERS
 default IO_PLACER_H {M4 M6}
 default IO_PLACER_V M5

@@ -163,6 +163,30 @@ report_macro_advances $macro_names $reports/6_cts_macro_advance.rpt
 # PORT REGISTERS
 balance_port_registers $::env(PORT_REGISTER_SPREAD) -placement
 
+# PORT REGISTER DELAY
+# The port budgets count from the block's mean clock arrival, and the tree
+# clocks the registers at the west edge early. Where a late input is short
+# of time, the registers that it reaches get one delay buffer for each leaf
+# net's share. Only that input's registers move, because a later clock on
+# the other port registers would call hold buffers onto their inputs.
+foreach {clock inputs buffer} $::env(PORT_REGISTER_DELAY) {
+  set pins [register_clock_pins [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells]]
+  set before [mean_arrival $pins func_slow $clock]
+  set by_leaf [dict create]
+  foreach pin $pins {
+    dict lappend by_leaf [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set index 0
+  dict for {leaf loads} $by_leaf {
+    insert_buffer -buffer_cell $buffer -load_pins $loads -buffer_name ${inputs}_delay_$index \
+      -net_name ${inputs}_delay_$index
+    incr index
+  }
+  estimate_parasitics -placement
+  puts [format "Registers of %s: %d on %d leaf nets, mean arrival %.1f ps at SS, now %.1f" $inputs \
+    [llength $pins] $index $before [mean_arrival $pins func_slow $clock]]
+}
+
 # CONSTRAINTS WITH THE TREE
 set ::clock_tree_built 1
 read_sdc -mode func [mode_sdc func]

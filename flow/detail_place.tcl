@@ -44,8 +44,8 @@ optimize_mirroring
 estimate_parasitics -placement
 
 # TIMING REPAIR
-if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin 0
+if {[sta::worst_slack -max] < $::env(PLACE_SETUP_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
   detailed_placement
   optimize_mirroring
   estimate_parasitics -placement

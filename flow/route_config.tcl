@@ -16,6 +16,7 @@ default MACRO_CLOCK_BUFFER BUFx8_ASAP7_75t_L
 default MACRO_FEED_BUFFER BUFx12_ASAP7_75t_L
 default MACRO_CLOCK_ADVANCE_FAST 45         ;# ps at FF, the plan asks 35 or more
 default PORT_REGISTER_SPREAD 20             ;# ps at SS, from the interface mean
+default PORT_REGISTER_DELAY {}              ;# clock, late input and delay buffer
 default SETUP_MARGIN 10                     ;# ps, for the routed wires
 default HOLD_MARGIN 12                      ;# ps, the block keeps 10 at FF for flat timing at the top
 
