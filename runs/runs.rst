@@ -32,7 +32,20 @@ route-9        26e5434  GDS, ECO       +45.5       0           +11.1  0         
 route-10       fad4e26  GDS, ECO       +33.0       0           +11.1  0         0      8,515.5
 eco1-1         f3fa2cf  ECO 1 on       +33.0       0           +11.1  0         0      8,515.5
                         route-10, GDS
+g1-place-1     aa9b1b5  detailed       +5.7        0           --     --        --     see record
+                        placement
+g1-route-1     aa9b1b5  GDS, ECO       -3.9        -18.0       +11.1  0         0      8,471.5
+g1-place-2     c9fcf47  detailed       +41.9       0           --     --        --     see record
+                        placement
+g1-route-2     c9fcf47  GDS, ECO       +20.6       0           +11.2  0         0      8,420.8
+g1-route-3     c9fcf47  GDS, ECO       +24.8       0           +11.3  0         0      8,460.7
+g1-route-4     c9fcf47  GDS, ECO       +31.2       0           +11.2  0         0      8,437.8
 =============  =======  =============  ==========  ==========  =====  ========  =====  ===========
+
+The g1 rows are the 1 GHz grade, timed at its own period. Their areas are
+the flow's report less the 180.6 um2 of spare cells. g1-route-2 and
+g1-route-3 ran with the settings that their record names, which c9fcf47
+holds as they were for g1-route-4 but for the delay buffers' registers.
 
 Records:
 
@@ -49,6 +62,8 @@ Records:
   hand-off set: "Release 1.0".
 - eco1-1, ECO 1 on route-10 by spare cells and metal, its sign-off run
   signoff-7 and the routing attempts before it: "ECO 1 on route-10".
+- g1-place-1 to g1-route-4, the 1 GHz grade's runs and the sign-off slack
+  checks of g1-route-3 and g1-route-4: "1 GHz grade: closure".
 - ``make release`` of both levels from a fresh clone of release 1.1,
   signoff-8, and the hand-off set of eco1-1: "Release 1.1" (in the release
   record) and "Release 1.1" of the model check's record.
