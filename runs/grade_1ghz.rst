@@ -7,8 +7,9 @@ folder, on release 1.0's outline, pins and grid (Halong-TCU plan, "1 GHz
 speed grade"). Synthesis at 1.0 ns gave 45,117 cells and 9,233 registers,
 against 45,156 and 9,232 at 1.111 ns. Its own estimate missed the clock by
 57 ps (49 ps at 1.111 ns), with an ideal-clock slack of -18.2 ps. Every
-run below starts from that netlist at 8 threads and goes to GDS in four to
-five minutes.
+run below starts from that netlist and goes to GDS in four to five minutes
+at eight threads, except g1-route-1, whose tree and routing stages ran on
+four cores and so on four threads.
 
 The figures are func-mode setup at SS and hold at FF on the flow's own
 extraction at the end of the ECO stage, and, where a run was judged, the
