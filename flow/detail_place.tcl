@@ -45,7 +45,27 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 if {[sta::worst_slack -max] < $::env(PLACE_SETUP_MARGIN)} {
+  source $::env(ROUTE_HOOKS)
+  keep_port_buffers
   repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
+
+  # Repair can leave loads on an input port's own net beside its buffer, as
+  # it did on tap_trst_n. Each such port gets a buffer in front of all its
+  # loads again. Clock ports get their tree later.
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+  }
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports || [string match scan_clk_* $name] || $name eq "scan_en"} continue
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    if {![llength $loads]} continue
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [get_property [get_cells -of_objects $loads] ref_name]]} continue
+    set label [regsub -all {[^A-Za-z0-9_]} $name _]_port
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -buffer_name $label -net_name $label
+    puts "Port $name: [llength $loads] loads behind a buffer again"
+  }
   detailed_placement
   optimize_mirroring
   estimate_parasitics -placement
