@@ -1,7 +1,8 @@
 PLACE_DIR     := $(BUILD)/layout
-PLACE_ENV     := RESULTS_DIR=$(PLACE_DIR) LOG_DIR=$(PLACE_DIR)/logs REPORTS_DIR=$(PLACE_DIR)/reports
+PLACE_ENV     := RESULTS_DIR=$(PLACE_DIR) LOG_DIR=$(PLACE_DIR)/logs REPORTS_DIR=$(PLACE_DIR)/reports \
+                 ROUTE_HOOKS=tools/route_hooks.tcl
 PLACE_ROUTER  := laypnr -threads $(THREADS) -exit
-PLACE_SETTING := flow/config.tcl $(GRADE_SETTINGS)
+PLACE_SETTING := flow/config.tcl $(GRADE_SETTINGS) tools/route_hooks.tcl
 FUNC_SDC      := $(MODE_SDC)
 
 # Run one stage script and keep its log.
