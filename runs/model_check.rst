@@ -279,3 +279,126 @@ holds in shift mode at SS. The AXI4 output tbu_rsp_payload[15], a miss of
 release 1.0 by a few hundredths of a picosecond, passes on 1.1. The ECO's
 nets do not reach the ports, so the miss is that of the timers, as above.
 The make target wrote the set and its manifest and then failed on the miss.
+
+Cause of the hold miss at SS
+----------------------------
+
+The misses are not a difference between the two timers in general. Every
+register behind them is clocked through ``core_clk_group1_mux``, the AO22
+clock multiplexer of group 1, in both modes. Its select inputs are held by
+the case value of test_mode: A2 sits on ``scan_test_mode_n`` (1 in func
+mode, 0 in shift mode) and B2 on ``net8851``. OpenSTA keeps the arcs of a
+held pin out of the paths, but it still merges their output slew into the
+slew at the multiplexer's output. ``scan_test_mode_n`` is driven by a single
+INVx2 and reaches A2 with a 285 ps rise slew, so its arc sets the slew at Y
+to 32.0 ps, where the switching input alone gives 22.1 ps (A1, core_clk) or
+19.8 ps (B1, scan_clk_1). The router that wrote the models drives a held net
+at zero slew and leaves its arcs out of the merge. Its A2 arcs would give Y
+21.7 to 22.1 ps in shift mode, and Y still reads 19.8 ps there. The larger
+slew slows the next buffer (``core_clk_group1_mux_delay8800``) by 3.1 ps in
+func mode and 3.8 ps in shift mode, so the whole group's clock reaches its
+registers later in OpenSTA's flat run. A later capture clock makes a hold
+slack worse, and a later launch clock makes the setup of an output worse.
+The five other clock multiplexers and their 46 clones take their selects
+from buffered nets at 42 to 91 ps, which is why group 1 alone missed.
+
+The two worst ports, with the falling data edge, in OpenSTA's flat run, in
+the router's flat run on the same netlist, SPEF and constraints, and in the
+model run (times in ps)::
+
+    axi_rdata[65], func SS hold        OpenSTA   router    difference
+      data arrival at D                179.748   179.933   -0.185
+      slew at core_clk_group1_mux/Y     32.003    22.120
+      core_clk_group1_mux_delay8800     30.778    27.721   -3.057
+      core_clk_group1_mux_delay8799     24.642    24.493   -0.149
+      rest of the clock path                               +0.051
+      clock at CLK                     325.880   322.725   -3.155
+      library hold time                  1.985     1.989   +0.004
+      slack                           -156.117  -152.782   -3.335
+      model: fall_constraint at (0, 0) 144.78 ps, slack -152.78
+
+    scan_in[5], shift SS hold          OpenSTA   router    difference
+      data arrival at SI              1349.126  1349.147   -0.021
+      slew at core_clk_group1_mux/Y     32.003    19.801
+      core_clk_group1_mux_delay8800     30.778    27.002   -3.776
+      core_clk_group1_mux_delay8799     24.642    24.460   -0.182
+      rest of the clock path                               -0.013
+      clock at CLK                    1527.542  1523.571   -3.971
+      library hold time                 10.443    10.457   +0.014
+      slack                           -196.858  -192.881   -3.978
+      model: fall_constraint at (0, 0) 184.88 ps, slack -192.88
+
+Each difference is what the term adds to OpenSTA's slack against the
+router's, so the model check's difference is the last one with its sign
+turned. The models read the router's flat slack to the hundredth of a
+picosecond. The other suspects can be read off the same reports. Neither
+run has a driving cell on the ports, so the slew at each port is 0 and the
+model's tables are read at their (0, 0) corner, a point of the table with
+nothing to interpolate. The clock reconvergence pessimism is 0,
+because the input delays are taken at the clock port. The 5% derates and
+the clock latency in the hold arcs are those of the router's flat run.
+
+Note that the 6 misses in shift mode were the holds of scan_in 4 to 7 and
+the setup of scan_out 6 and 7 (+3.47 and +3.73 ps), not 6 input holds. The
+outputs have the same cause through their launch clock.
+
+Fix
+~~~
+
+The models are faithful, so ``flow/handoff_liberty.tcl`` and the views are
+unchanged. The flat run of ``scripts/model_check.tcl`` now disables, once
+all case values are set, every cell arc that the timer holds out by a
+constant and whose output still switches, because a held pin never switches
+and cannot set the slew of an edge. That is 1,704 arcs in func mode and
+1,697 in shift mode: 663 at the AO22 clock multiplexers and their clones,
+1,034 from the set and reset pins of flops, and 7 at other gates (func
+mode). No path is added or removed, since the timer carries none through
+these arcs. Only the slews behind them change. The search takes about 10 s
+of each flat run.
+
+Release 1.1's hand-off set (signoff-8) was copied into a build folder and
+checked again with ``make -j3 model-check HANDOFF_DIR=build/eco1/handoff
+MODEL_CHECK_CORES=12-14``, with ``-o`` on the set's four Liberty files, its
+netlist and its SPEF so that make took them as they are. The four flat runs
+took 11 to 12 min side by side on three cores. Worst difference of each run,
+in ps:
+
+========  =======  =======  ============  ============  ============  ============
+run       misses,  misses,  better,       better,       worse,        worse,
+          before   after    before        after         before        after
+========  =======  =======  ============  ============  ============  ============
+func SS   14       0        +3.34         +0.17         -7.48         -7.52
+func FF   0        0        +1.80         +0.10         -4.45         -4.46
+shift SS  6        0        +3.98         +2.19         -5.60         -5.60
+shift FF  0        0        +1.37         +1.08         -3.08         -3.08
+========  =======  =======  ============  ============  ============  ============
+
+The classes that missed, with their worst port:
+
+==========  ============  ======================  =====================
+run         check         before                  after
+==========  ============  ======================  =====================
+func SS     input hold    +3.34 (axi_rdata[65])   +0.12 (axi_rdata[65])
+shift SS    input hold    +3.98 (scan_in[6])      +0.13 (scan_in[10])
+shift SS    output setup  +3.73 (scan_out[7])     -0.06 (tap_tdo)
+==========  ============  ======================  =====================
+
+Of the 2,060 judged port checks, 2,030 now differ by 1 ps or less (1,966
+before), and the check passes::
+
+    func mode, SS: 960 port checks judged, 0 missed, 33 set aside
+    func mode, FF: 960 port checks judged, 0 missed, 33 set aside
+    shift mode, SS: 70 port checks judged, 0 missed, 483 set aside
+    shift mode, FF: 70 port checks judged, 0 missed, 483 set aside
+    result: PASS
+
+The largest reading better with the model is now +2.19 ps, the setup of
+scan_in[13] in shift mode at SS, which is the clock gates' SE taken for
+either value (see Set aside). ``make model-check-bad`` on the same set
+still fails on axi_arvalid alone (+13.83 and -12.35 ps, 2 misses), and its
+second test now holds as well.
+
+The side where the model reads worse was not studied and is as before
+(-7.52 ps at the setup of tbu_rsp_ready, -5.60 ps at the hold of tap_tms).
+The set's own ``model_check/`` and manifest were not rewritten and still
+record the miss, and ``make eco1-handoff`` was not run again.

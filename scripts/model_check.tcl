@@ -65,6 +65,28 @@ if {$view eq "flat" && $mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
   set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
 }
+
+# ARCS FROM HELD PINS
+# The timer keeps the arcs of a pin held by a case value out of the paths
+# but still merges their slews into the gate's output, and the router that
+# wrote the models does not. A held pin never switches, so the flat run
+# disables its arcs into outputs that still switch.
+if {$view eq "flat"} {
+  set held {}
+  foreach edge [sta::disabled_edges_sorted] {
+    if {[$edge role] eq "wire" || ![$edge is_disabled_constant]} {
+      continue
+    }
+    set to [[$edge to] pin]
+    if {[get_property $to direction] eq "output" && [sta::pin_sim_logic_value $to] eq "X"} {
+      lappend held $edge
+    }
+  }
+  foreach edge $held {
+    sta::disable_edge $edge
+  }
+  puts "[llength $held] arcs from held pins disabled"
+}
 report_worst_slack -max
 report_worst_slack -min
 
