@@ -33,7 +33,11 @@ if {$view eq "flat"} {
 # model does not have. The top's constraints are the ones of these that name
 # only ports and clocks, without the derates that the model already holds.
 if {$view eq "flat"} {
-  read_sdc $handoff/model_sdc/$run/${top}_$mode.sdc
+  set sdc_name $top
+  if {[info exists ::env(SDC_NAME)] && $::env(SDC_NAME) ne ""} {
+    set sdc_name $::env(SDC_NAME)
+  }
+  read_sdc $handoff/model_sdc/$run/${sdc_name}_$mode.sdc
   set written $::env(MODEL_CHECK_SDC).all
   write_sdc -no_timestamp $written
   set channel [open $written]
