@@ -26,6 +26,12 @@ g1-route-3     route-2 and a delay buffer on every TBU port     +24.8       +11.
                register's leaf                                                      +10.9
 g1-route-4     route-2 and a delay buffer only on the           +31.2       +11.2   +30.0 /
                registers that tbu_rsp_ready reaches                                 +10.8
+g1-route-5     route-4 with the port buffers kept by placement  +40.8       +11.1   --
+               repair
+g1-route-7     route-5 with a buffer again on an input port     +42.1       +11.0   +31.8 /
+               whose net has loads beside its buffer                                +8.8
+g1-route-8     route-7 with hold repair to 14 ps after the      +39.4       +13.2   see
+               tree and at global route                                             below
 =============  ===============================================  ==========  ======  ==========
 
 g1-route-1
@@ -119,7 +125,45 @@ clock::
 
 The project's port skew check read the TBU registers within 27.0 ps of
 their mean at SS (16.4 ps at FF) against 30 ps, and the least macro advance
-37.2 ps at FF against 35 ps. g1-route-4 is the grade's layout.
+37.2 ps at FF against 35 ps.
+
+g1-route-5 to g1-route-8
+------------------------
+
+The whole sign-off run on g1-route-4, signoff-9, passed 28 checks and
+failed one, electrical::
+
+    FAIL  electrical   12 of 13 items passed, 812 s
+            fail port_buffers: 2 ports meet logic with no buffer or pad between: tap_trst_n, tbu_req_valid
+    SIGNOFF FAIL halong_tcu_1ghz (not signed off): 28 passed; failed: electrical
+
+The placement repair, which the grade runs for the first time, had taken
+the input buffer of tbu_req_valid away and put a reset pin of the TAP on
+tap_trst_n's own net beside its buffers. The tree stage keeps port
+buffers, but placement did not. g1-route-5 keeps them in placement repair
+too, which cured tbu_req_valid but left the reset pin on tap_trst_n, and
+g1-route-6 was stopped because its check of the ports took the input
+buffers that repair had resized to delay cells (HB1xp67) for logic and put
+a second buffer on 98 ports. g1-route-7 accepts both kinds and puts a
+buffer in front of tap_trst_n's three loads. Every input port with a load
+now meets exactly one buffer, but for the ten that the sign-off
+configuration lists as unread.
+
+Sign-off's slack and goal checks on g1-route-7, with --record (run
+signoff-10, which also passed electrical, clocks, power and routing), read
++31.8 ps of setup but +8.8 ps of hold at FF, under the plan's 10 ps::
+
+    FAIL  goals        4 of 5 items passed, 0 s
+            fail hold_slack_ns: 0.008773 (at least 0.01)
+
+The path is tap_tdi to the TAP's instruction register, an input with a
+minimum delay of 0 timed against the mean arrival of tap_tck, where the
+flow's own timing read 11.0 ps. g1-route-8 repairs hold to 14 ps after the
+tree and at global route, 2 ps over the flow's margin of 12, for the 2.2 ps
+by which sign-off read this path worse. The flow then read +13.2 ps of
+hold and +39.4 ps of setup, with hold buffers at 5.91% of cell area on the
+flow's count. g1-route-8 is the grade's layout; its sign-off figures are
+those of the release run ("Release 2.0").
 
 What was not tried
 ------------------
@@ -127,4 +171,11 @@ What was not tried
 The copies are rebuilt by the repair steps, which kept repeaters between
 them, and no trial fenced the copies or the registers. The hold buffers on
 the payload D pins could move to the other branch of each bit's mux; no
-trial did that. The hold slack at FF has 0.8 ps over the plan's 10 ps.
+trial did that.
+
+The scan chains are stitched in placement order before the tree exists,
+and 5,100 of g1-route-4's 9,121 chain links join flops on different leaf
+nets (5,200 of 9,120 in route-10), each a hold path that the repair pads.
+Stitching neighbours on one leaf, the hold step that "Closure for hand-off"
+names, needs the chains restitched after the tree and the scan description
+written again there. It was not done for this release.

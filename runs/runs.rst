@@ -40,6 +40,10 @@ g1-place-2     c9fcf47  detailed       +41.9       0           --     --        
 g1-route-2     c9fcf47  GDS, ECO       +20.6       0           +11.2  0         0      8,420.8
 g1-route-3     c9fcf47  GDS, ECO       +24.8       0           +11.3  0         0      8,460.7
 g1-route-4     c9fcf47  GDS, ECO       +31.2       0           +11.2  0         0      8,437.8
+g1-route-5     see      GDS, ECO       +40.8       0           +11.1  0         0      8,409.7
+               record
+g1-route-7     47b2fe1  GDS, ECO       +42.1       0           +11.0  0         0      8,405.8
+g1-route-8     61454f6  GDS, ECO       +39.4       0           +13.2  0         0      8,459.3
 =============  =======  =============  ==========  ==========  =====  ========  =====  ===========
 
 The g1 rows are the 1 GHz grade, timed at its own period. Their areas are
@@ -62,8 +66,10 @@ Records:
   hand-off set: "Release 1.0".
 - eco1-1, ECO 1 on route-10 by spare cells and metal, its sign-off run
   signoff-7 and the routing attempts before it: "ECO 1 on route-10".
-- g1-place-1 to g1-route-4, the 1 GHz grade's runs and the sign-off slack
-  checks of g1-route-3 and g1-route-4: "1 GHz grade: closure".
+- g1-place-1 to g1-route-8, the 1 GHz grade's runs, the sign-off slack
+  checks of g1-route-3 and g1-route-4, signoff-9 on g1-route-4 and
+  signoff-10 on g1-route-7: "1 GHz grade: closure". g1-route-6 was
+  stopped.
 - ``make release`` of both levels from a fresh clone of release 1.1,
   signoff-8, and the hand-off set of eco1-1: "Release 1.1" (in the release
   record) and "Release 1.1" of the model check's record.

@@ -14,6 +14,21 @@ halong_tcu,setup_slack_ns,0.040645
 halong_tcu,synth_cells,45146
 halong_tcu,timed_endpoints,40018
 halong_tcu,wire_length_um,757364
+halong_tcu_1ghz,bench_issue_latency_cycles,7
+halong_tcu_1ghz,bench_walk_interval_cycles,6.15
+halong_tcu_1ghz,cell_area_um2,8639.89
+halong_tcu_1ghz,core_area_um2,34306.9
+halong_tcu_1ghz,die_area_um2,36785.3
+halong_tcu_1ghz,excepted_endpoints,1344
+halong_tcu_1ghz,exceptions,19
+halong_tcu_1ghz,hold_slack_ns,0.012262
+halong_tcu_1ghz,max_delays_ns,1
+halong_tcu_1ghz,period_ns,1
+halong_tcu_1ghz,power_mw,84.3582
+halong_tcu_1ghz,setup_slack_ns,0.031013
+halong_tcu_1ghz,synth_cells,45107
+halong_tcu_1ghz,timed_endpoints,40014
+halong_tcu_1ghz,wire_length_um,748341
 halong_tcu_eco1,bench_issue_latency_cycles,7
 halong_tcu_eco1,bench_walk_interval_cycles,6.15
 halong_tcu_eco1,cell_area_um2,8713.29
