@@ -438,8 +438,9 @@ was done.
      - high
      - The plan no longer counts on moving hold buffers. The grade closes
        those classes by synthesis at 1.0 ns and repair to a 30 ps setup
-       margin, with the hold rule unchanged, and the plan's claim is
-       corrected.
+       margin, and the plan's claim is corrected. Hold repair in the grade
+       works to 14 ps, after sign-off read one input 2.2 ps under the
+       flow's 12.
      - The grade's sign-off slack check at SS and FF in both modes, and
        the grade's run record.
    * - G2

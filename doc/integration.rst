@@ -546,6 +546,82 @@ table entries, such as a bring-up or a workaround. With it set every walk
 reads all its stage-1 levels, so the walk interval of the specification's
 performance table no longer holds.
 
+1 GHz grade
+-----------
+
+Release 2.0 is a second speed grade of release 1.1 with core_clk at 1.0 ns
+(Halong-TCU plan, "1 GHz speed grade"). It is the same logic, synthesized
+and laid out again, on release 1.0's die, pins, pin order, taps, power grid
+and bump feed points, so the SoC's floorplan and bump map take either
+grade. It is a new mask set. Layout figures here come from g1-route-8, which
+``make g1ghz-final`` builds into ``build/g1ghz/layout``, and sign-off figures
+from signoff-9 ("1 GHz grade: closure").
+
+=========================  =====================================================
+item                       1 GHz grade against release 1.1
+=========================  =====================================================
+core_clk                   1.0 ns, with the same uncertainty and derates
+TBU channels               650 ps of input and output delay, against 720 ps
+AXI4                       450 ps, against 500 ps
+core_rst_n                 650 ps, the TBU budget
+crossings and asynchronous 1.0 ns of maximum delay, against 1.1 ns
+inputs
+fab_clk, tap_tck, scan     unchanged, as are the AHB-Lite, TAP and scan port
+                           budgets
+abstract (LEF)             the same as release 1.0's, pin by pin
+                           (``make lef-compare``), and sign-off's frozen check
+                           holds the ports, pin shapes, pin order and outline
+                           to release 1.0's
+GDS, netlist, SPEF, DEF    new
+timing models              new, ``make handoff-1ghz`` into
+                           ``build/g1ghz/handoff/``
+SDC                        the grade's mode files, which read the same
+                           constraint sources with the grade's period and
+                           budgets (``constraints/halong_tcu_1ghz_func.sdc``
+                           and ``_shift.sdc``)
+IDCODE and IDR             0x24A10001 and version 0x11, as release 1.1
+scan                       16 new chains of the grade's own netlist; patterns
+                           are made from it
+=========================  =====================================================
+
+The budgets are shares of the period, 65% for the TBU channels and 45% for
+AXI4, so the SoC's wires and repeaters must fit 650 and 450 ps at 1 GHz. A
+TBU path that needs 720 ps, as it may at 900 MHz, leaves the block 250 ps
+inside, and the grade does not close at that (review row G3).
+
+fab_clk must stay asynchronous to core_clk, as the specification states.
+With fab_clk taken as core_clk divided by two from one PLL, every register
+transfer would meet the synchronizers at one phase, which their design does
+not cover. The synchronizers' MTBF at 1 GHz has not been computed (review
+row G5).
+
+Both grades answer IDCODE 0x24A10001 and IDR version 0x11, because they
+hold the same logic. Nothing on the die tells them apart, and their scan
+chains differ, so the test program must take the grade from the lot's
+product code and load that grade's patterns (review row G4).
+
+The grade's clock insertion delays, from the flow's extraction of
+g1-route-8 (``make g1ghz-clock-insertion``):
+
+==========  =====  =====================  ==============  =====================  ==============
+clock       mode   registers at SS (ps)   macros at SS    registers at FF (ps)   macros at FF
+                   min / mean / max       (ps)            min / mean / max       (ps)
+==========  =====  =====================  ==============  =====================  ==============
+core_clk    func   307.9 / 334.3 / 364.3  239.9 to 256.9  178.7 / 190.6 / 207.2  137.8 to 146.4
+fab_clk     func   108.3 / 110.0 / 110.8  none            61.2 / 62.6 / 63.3     none
+tap_tck     both   161.3 / 164.6 / 172.0  none            94.8 / 96.6 / 97.2     none
+scan_clk_0  shift  176.7 / 233.4 / 270.5  170.9 to 175.0  101.8 / 131.3 / 150.3  96.3 to 100.1
+scan_clk_1  shift  237.3 / 253.5 / 280.3  169.3 to 171.4  135.2 / 144.2 / 159.3  97.4 to 98.0
+scan_clk_2  shift  243.0 / 253.3 / 279.5  162.8 to 167.9  138.8 / 144.4 / 159.9  94.7 to 98.9
+scan_clk_3  shift  294.0 / 302.6 / 312.1  211.7 to 213.8  162.0 / 167.4 / 174.0  117.1 to 118.9
+==========  =====  =====================  ==============  =====================  ==============
+
+The registers that tbu_rsp_ready reaches are clocked about 40 ps later
+than the rest of the block's west edge on purpose, to give that input its
+budget, and they stay within 30 ps of the TBU interface's mean (27.0 ps at
+SS). The top balances core_clk at the port to the mean above, as for
+release 1.0.
+
 Estimates and checks for the top
 --------------------------------
 

@@ -844,8 +844,10 @@ The goals are those of the plan, setup +20 ps at SS with 5% OCV and hold
 integration". Hold buffers stay under 8% of cell area (6.10% in release
 1.1). A hold buffer on a setup-critical D net now costs a path that has
 less to give. The grade therefore repairs setup to 40 ps on placed wires
-with ideal clocks, and to 30 ps after the tree and at global route, with
-the hold margins unchanged.
+with ideal clocks, and to 30 ps after the tree and at global route. Hold
+repair after the tree and at global route works to 14 ps instead of 12,
+because sign-off read the input hold of tap_tdi 2.2 ps under the flow's
+own figure on the grade's first layouts.
 
 Power and IR drop at 1 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -199,16 +199,21 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow through detailed placement, the equivalence proof of the
 placed netlist, the early sign-off of the placed DEF, the floorplan check
 with its bad case, and the lock, design and bench checks of ECO 1 on its
-patched sources.
+patched sources. For the 1 GHz grade it runs the lock, design and bench
+checks with the bench at 1.0 ns, the grade's flow through detailed
+placement, the equivalence proof of its placed netlist, and its early
+sign-off.
 
-`make signoff` rebuilds what changed and signs off two levels, one after the
-other: release 1.0 (`signoff/halong_tcu.toml`, into `build/signoff/full`),
-and then ECO 1 on release 1.0's layout (`signoff/halong_tcu_eco1.toml`,
-into `build/signoff/eco1`). Each level is built first, from synthesis to GDS
-and the hand-off views, and the project's own checks of its layout run with
-their bad cases beside its sign-off (`build/signoff/project_checks.log` and
-`project_checks_eco1.log`). The target fails if either sign-off or any
-project check fails. `make release` does the same with the release bars,
+`make signoff` rebuilds what changed and signs off three levels, one after
+the other: release 1.0 (`signoff/halong_tcu.toml`, into
+`build/signoff/full`), ECO 1 on release 1.0's layout
+(`signoff/halong_tcu_eco1.toml`, into `build/signoff/eco1`), and the 1 GHz
+grade (`signoff/halong_tcu_1ghz.toml`, into `build/signoff/g1ghz`). Each
+level is built first, from synthesis to GDS and the hand-off views, and the
+project's own checks of its layout run with their bad cases beside its
+sign-off (`build/signoff/project_checks.log`, `project_checks_eco1.log` and
+`project_checks_1ghz.log`). The target fails if any sign-off or any project
+check fails. `make release` does the same with the release bars,
 under which nothing may stand open. Both write their wall time, result and
 commit to `build/signoff/wall_time.txt`. `make release` of both levels from
 a clean checkout took 96 min 50 s on 15 cores (signoff-8): synthesis to GDS
@@ -224,6 +229,28 @@ signoff-full` and `make signoff-eco1` (one level each), and each project
 check by name (`scan-shift`, `ijtag-sim`, `reset-x`, `slvt-share`,
 `hold-buffers`, `utilization`, `spare-cells`, `port-skew`, `ir-shift`,
 `model-check`, each with a `-bad` twin).
+
+### 1 GHz grade
+
+The grade is release 1.1's logic with core_clk at 1.0 ns. Its design list
+(`build/eco1/src/design_1ghz.json`) is written from release 1.1's patched
+sources by `scripts/grade_design.py`, with core_clk's period and target at
+1.0 ns, so sign-off's bench runs all twelve runs at `+period_ns=1.0`. Its
+constraints are `constraints/halong_tcu_1ghz_func.sdc` and `_shift.sdc`,
+which read the same constraint sources with the grade's period and budgets
+from `constraints/halong_tcu_budgets.sdc`, the one place where each grade's
+period and budgets are set. Its flow settings are `flow/grade_1ghz.tcl`.
+
+| target | result |
+|---|---|
+| `make g1ghz-TARGET` | any target of this Makefile on the grade, in `build/g1ghz`, as `make g1ghz-synth`, `g1ghz-place` or `g1ghz-final` |
+| `make project-checks-1ghz` | the project checks on the grade's layout, with release 1.1's bench, cases and expected values, and the LEF comparison with release 1.0 |
+| `make signoff-1ghz` | the grade built and signed off, with its project checks beside it |
+| `make handoff-1ghz HANDOFF_RUN=name` | the grade's hand-off set in `build/g1ghz/handoff`, with its sign-off and project-check results and its model check |
+
+The grade's sign-off compares its ports, pin shapes, pin order and outline
+with release 1.0's layout (`[frozen]`), and the LEF comparison holds its
+abstract to release 1.0's pin by pin.
 
 ### ECO 1
 
@@ -290,10 +317,10 @@ in `tools/README.rst`, which also says which tool runs each step.
 | `tb/` | the testbench, and simulation models of the macros and the clock-gate cell |
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `murphi/` | the ordering-rule models |
-| `constraints/` | SDC for the func and shift modes |
+| `constraints/` | SDC for the func and shift modes, with each grade's period and budgets in one file |
 | `flow/` | the stage scripts of the layout flow |
 | `scripts/` | Python analysis and checks |
-| `signoff/` | the sign-off configurations of release 1.0 and ECO 1, and the specification's limits |
+| `signoff/` | the sign-off configurations of release 1.0, ECO 1 and the 1 GHz grade, and the specification's limits for each clock |
 | `tools/` | tool-specific make includes, scripts and notes |
 | `eco/` | the patches of ECO 1 on release 1.0's sources |
 | `doc/` | specification, plan, review, integration notes, layout picture |
