@@ -44,7 +44,7 @@ CHECK_DESIGN  ?= $(DESIGN)
 CHECK_SOURCES := $(filter-out ./,$(dir $(CHECK_DESIGN)))
 CHECK_RTL     := $(call design_files,$(CHECK_DESIGN))
 
-.PHONY: all bench model signoff ci ci-function ci-eco1 ci-place ci-equiv ci-early ci-floorplan clean
+.PHONY: all bench model signoff ci ci-function ci-eco1 ci-place ci-equiv ci-early ci-floorplan ci-1ghz ci-1ghz-early clean
 
 all: place
 
@@ -576,11 +576,14 @@ project-checks:
 
 # CI
 
-CI_STEPS := ci-function ci-eco1 ci-place ci-equiv ci-early ci-floorplan ci-1ghz
+# The two early sign-offs run side by side once both placements are done.
+CI_STEPS := ci-function ci-eco1 ci-place ci-equiv ci-floorplan ci-1ghz
+CI_EARLY := ci-early ci-1ghz-early
 
 ci:
 	$(MAKE) $(CI_STEPS)
-	@echo "$(words $(CI_STEPS)) passed, 0 failed"
+	$(MAKE) -j2 $(CI_EARLY)
+	@echo "$(words $(CI_STEPS) $(CI_EARLY)) passed, 0 failed"
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
@@ -605,6 +608,8 @@ ci-floorplan: ci-place
 ci-1ghz: $(G1_DESIGN)
 	$(SIGNOFF_G1) --only lock,design,bench --out $(BUILD)/signoff/ci-1ghz
 	$(MAKE) place equiv-place $(G1_VARS) PLACED_NETLIST=$(G1_BUILD)/layout/5_place.v
+
+ci-1ghz-early: $(G1_DESIGN)
 	$(SIGNOFF_G1) --early $(G1_BUILD)/layout/5_place.def --out $(BUILD)/signoff/ci-1ghz-early
 
 clean:
