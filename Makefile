@@ -220,6 +220,13 @@ doc/layout_routed.png: $(BUILD)/layout/final.png scripts/shrink_png.py
 
 routed-picture: doc/layout_routed.png
 
+# The 1 GHz grade's routed layout, drawn the same way.
+.PHONY: routed-picture-1ghz
+
+routed-picture-1ghz: $(G1_DESIGN)
+	$(MAKE) $(G1_BUILD)/layout/final.png $(G1_VARS)
+	$(PYTHON) scripts/shrink_png.py $(G1_BUILD)/layout/final.png doc/layout_routed_1ghz.png
+
 # SCAN SHIFT
 # The routed netlist's 16 chains, the test-mode exit and a first translation.
 # The bad case must fail on chain 5 alone, 200 flops short: a pass there means
