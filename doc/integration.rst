@@ -555,7 +555,7 @@ and laid out again, on release 1.0's die, pins, pin order, taps, power grid
 and bump feed points, so the SoC's floorplan and bump map take either
 grade. It is a new mask set. Layout figures here come from g1-route-8, which
 ``make g1ghz-final`` builds into ``build/g1ghz/layout``, and sign-off figures
-from signoff-9 ("1 GHz grade: closure").
+from signoff-12, the release run ("Release 2.0").
 
 =========================  =====================================================
 item                       1 GHz grade against release 1.1
@@ -564,8 +564,7 @@ core_clk                   1.0 ns, with the same uncertainty and derates
 TBU channels               650 ps of input and output delay, against 720 ps
 AXI4                       450 ps, against 500 ps
 core_rst_n                 650 ps, the TBU budget
-crossings and asynchronous 1.0 ns of maximum delay, against 1.1 ns
-inputs
+crossings, async inputs    1.0 ns of maximum delay, against 1.1 ns
 fab_clk, tap_tck, scan     unchanged, as are the AHB-Lite, TAP and scan port
                            budgets
 abstract (LEF)             the same as release 1.0's, pin by pin
@@ -580,8 +579,13 @@ SDC                        the grade's mode files, which read the same
                            budgets (``constraints/halong_tcu_1ghz_func.sdc``
                            and ``_shift.sdc``)
 IDCODE and IDR             0x24A10001 and version 0x11, as release 1.1
-scan                       16 new chains of the grade's own netlist; patterns
-                           are made from it
+scan                       16 new chains of the grade's own netlist, chain 0
+                           of 572 flops and not inverting, the others 571;
+                           patterns are made from it
+power (estimate)           84.4 mW on the workload at TT, 1.49 mW of it
+                           leakage (76.2 and 1.42 mW in release 1.0); IR drop
+                           1.54% on VDD and 1.12% on VSS at the bumps, and in
+                           shift 0.52% and 0.53% at 1.25 times 12.4 mW
 =========================  =====================================================
 
 The budgets are shares of the period, 65% for the TBU channels and 45% for
@@ -618,8 +622,9 @@ scan_clk_3  shift  294.0 / 302.6 / 312.1  211.7 to 213.8  162.0 / 167.4 / 174.0 
 
 The registers that tbu_rsp_ready reaches are clocked about 40 ps later
 than the rest of the block's west edge on purpose, to give that input its
-budget, and they stay within 30 ps of the TBU interface's mean (27.0 ps at
-SS). The top balances core_clk at the port to the mean above, as for
+budget, and they stay within 30 ps of the TBU interface's mean (22.5 ps at
+SS in the project's check). Sign-off's port skew over all 416 core_clk port
+registers reads 46.9 ps against its 50 ps. The top balances core_clk at the port to the mean above, as for
 release 1.0.
 
 Estimates and checks for the top

@@ -886,24 +886,34 @@ are estimates. Shift mode keeps its clocks, but the grade's tree, hold
 buffers and SLVT share are new, so its shift drop is measured on its own
 layout (release 1.0 read 0.48% and 0.50% at 1.25 times).
 
-What the grade's layout will give
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+What the grade's layout gave
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The last column is filled in from the grade's sign-off and project checks.
+The grade's layout is g1-route-8, and its figures come from the release
+run, signoff-12, and the project checks beside it.
 
-=================================  ====================  =============
+=================================  ====================  ====================
 figure                             release 1.1           1 GHz grade
-=================================  ====================  =============
-setup at SS, func                  +35.7 ps              --
-hold at FF, func and shift         +10.9 ps              --
-SLVT share of logic cells          7.2%                  --
-hold buffers, share of cell area   6.10%                 --
-least macro advance at FF          41.0 ps               --
-port skew (sign-off)               28.4 ps               --
-power, workload (estimate)         76.24 mW              --
-IR drop, VDD / VSS (estimate)      1.39% / 0.93%         --
-LEF against release 1.0            the same, pin by pin  --
-=================================  ====================  =============
+=================================  ====================  ====================
+setup at SS, func                  +35.7 ps              +31.0 ps
+hold at FF, func and shift         +10.9 ps              +12.3 ps
+SLVT share of logic cells          7.2%                  15.9%
+hold buffers, share of cell area   6.10%                 6.15%
+least macro advance at FF          41.0 ps               41.4 ps
+port skew (sign-off)               28.4 ps               46.9 ps
+power, workload (estimate)         76.24 mW              84.36 mW
+leakage                            1.42 mW               1.49 mW
+IR drop, VDD / VSS (estimate)      1.39% / 0.93%         1.54% / 1.12%
+LEF against release 1.0            the same, pin by pin  the same, pin by pin
+=================================  ====================  ====================
+
+The SLVT share came out at 15.9%, over the 9% to 12% that we expected and
+just over the 15% that we planned for, because the grade's repair works to
+30 and 40 ps where release 1.0's worked to 10. It stays under the
+specification's 35%. Sign-off's port skew is larger than release 1.1's
+because tbu_rsp_ready's registers are clocked later on purpose, and each
+interface's registers stay within 30 ps of their own mean (22.5 ps for the
+TBU at SS).
 
 Ordering rules
 --------------

@@ -179,3 +179,10 @@ nets (5,200 of 9,120 in route-10), each a hold path that the repair pads.
 Stitching neighbours on one leaf, the hold step that "Closure for hand-off"
 names, needs the chains restitched after the tree and the scan description
 written again there. It was not done for this release.
+
+Picture
+-------
+
+``doc/layout_routed_1ghz.png`` is g1-route-8 as released, written by ``make
+routed-picture-1ghz`` from the routed DEF with the M5 to M7 wires: the
+same macro band, pins and grid as release 1.0, with the logic placed again.

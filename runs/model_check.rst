@@ -402,3 +402,21 @@ The side where the model reads worse was not studied and is as before
 (-7.52 ps at the setup of tbu_rsp_ready, -5.60 ps at the hold of tap_tms).
 The set's own ``model_check/`` and manifest were not rewritten and still
 record the miss, and ``make eco1-handoff`` was not run again.
+
+Release 2.0
+-----------
+
+The flat run read release 1.0's mode files from its copies of the
+constraints, which on the 1 GHz grade's views gave the clocks of 900 MHz
+(``create_clock -period 1111`` in the top's constraints) and the 1.1 ns
+bounds. It now reads the mode files that the views were written from
+(``SDC_NAME``), so the grade is judged at 1.0 ns. On the grade's hand-off
+set of the release run (signoff-12, g1-route-8), built with ``make
+handoff-1ghz HANDOFF_RUN=signoff-12`` in the release clone, all four runs
+pass with the arcs of held pins disabled::
+
+    func mode, SS: 960 port checks judged, 0 missed, 33 set aside
+    func mode, FF: 960 port checks judged, 0 missed, 33 set aside
+    shift mode, SS: 70 port checks judged, 0 missed, 483 set aside
+    shift mode, FF: 70 port checks judged, 0 missed, 483 set aside
+    result: PASS

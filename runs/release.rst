@@ -162,3 +162,90 @@ wire length                        758,792 um            759,083 um
 
 What this run leaves out is what signoff-6 left out, and ECO 1's own items
 ("ECO 1 on route-10", "Not done or not checked").
+
+Release 2.0
+===========
+
+Release 2.0 is commit ``67557a6``: the 1 GHz grade of release 1.1's logic
+on g1-route-8 ("1 GHz grade: closure"), with releases 1.0 and 1.1 as they
+were. ``make release`` ran in a fresh clone of it with an empty build
+folder (run signoff-12). It signs off the three levels, one after the
+other, each with the release bars and with its project checks beside it::
+
+    make signoff SIGNOFF_FLAGS=--release: 10676 s (177 min 56 s) wall time,
+    exit 0, started 2026-12-21 05:27 UTC, commit 67557a6, 15 cores
+
+CI ran a clean clone of the next commit, ``653ecbd``, beside it for the
+first 18 minutes, so the wall time holds that load too.
+
+The clone rebuilt route-10 byte for byte (``final.def`` md5 ``d5f4bcc5``,
+``final.v`` ``fc60387a``), ECO 1 on it byte for byte (``eefb804b``,
+``df47c81d``), and the grade's g1-route-8 byte for byte the layout of the
+working tree (``final.def`` ``1a6c0249``, ``final.v`` ``a351d6fa``).
+Release 1.0's constraint files now read their period and budgets from
+``constraints/halong_tcu_budgets.sdc``, and the stage scripts have the
+grade's steps, which release 1.0 does not use, so these rebuilds are what
+shows that its constraints and flow are unchanged in effect.
+
+Release 1.0's level, on route-10, and ECO 1's level, on eco1-1, gave the
+figures of signoff-6 and signoff-8 again::
+
+    SIGNOFF PASS halong_tcu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS halong_tcu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The grade's level, on g1-route-8::
+
+    PASS  equiv        6 of 6 items passed, 412 s
+    PASS  frozen       4 of 4 items passed, 446 s
+    PASS  crossings    8 of 8 items passed, 553 s
+    PASS  electrical   13 of 13 items passed, 784 s
+    PASS  slack        42 of 42 items passed, 788 s
+    PASS  power        4 of 4 items passed, 1297 s
+    PASS  gatesim      24 of 24 items passed, 1504 s
+    PASS  ir           2 of 2 items passed, 1567 s
+    PASS  drc          3 of 3 items passed, 1772 s
+    PASS  mutants      2 of 2 items passed, 1886 s
+    PASS  clocks       28 of 28 items passed, 2160 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS halong_tcu_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The project checks passed on all three layouts: the 21 of release 1.0 on
+route-10, the 24 of ECO 1 on eco1-1, and on g1-route-8 the 21 with release
+1.1's bench, cases and expected values and the LEF comparison with release
+1.0 with its bad case, 23 in all.
+
+=================================  ====================  ====================
+figure                             eco1-1 (release 1.1)  g1-route-8 (2.0)
+=================================  ====================  ====================
+core_clk period                    1.111 ns              1.0 ns
+setup slack, func SS               +35.7 ps              +31.0 ps
+hold slack, FF, func and shift     +10.9 ps              +12.3 ps
+hold slack, SS                     +24.4 ps              +30.4 ps
+port skew (sign-off)               28.4 ps               46.9 ps
+power, workload at TT (estimate)   76.2 mW               84.4 mW
+leakage                            1.42 mW               1.49 mW
+IR drop, VDD / VSS (estimate)      1.39% / 0.93%         1.54% / 1.12%
+shift IR at 1.25 times, VDD / VSS  0.48% / 0.50%         0.52% / 0.53%
+SLVT share of logic cells          7.2%                  15.9%
+hold buffers, share of cell area   6.10%                 6.15%
+least macro advance at FF          41.0 ps               41.4 ps
+frozen against route-10            1, 1, 0, 0; 48 nets   ports, pins, pin
+                                   rerouted              order, outline: 0
+                                                         changes
+wire length                        759,083 um            748,341 um
+=================================  ====================  ====================
+
+The grade's hand-off set was built in the same clone after the run, with
+``make handoff-1ghz HANDOFF_RUN=signoff-12``: 87 files of signoff-12 at
+commit 67557a6, tree clean. Its model check passes in all four runs, with
+0 of 2,060 port checks missed::
+
+    func mode, SS: 960 port checks judged, 0 missed, 33 set aside
+    func mode, FF: 960 port checks judged, 0 missed, 33 set aside
+    shift mode, SS: 70 port checks judged, 0 missed, 483 set aside
+    shift mode, FF: 70 port checks judged, 0 missed, 483 set aside
+    result: PASS
+
+What this run leaves out is what signoff-6 and signoff-8 left out, and the
+grade's own items ("1 GHz grade: closure", "What was not tried").

@@ -69,7 +69,9 @@ Records:
 - g1-place-1 to g1-route-8, the 1 GHz grade's runs, the sign-off slack
   checks of g1-route-3 and g1-route-4, signoff-9 on g1-route-4 and
   signoff-10 on g1-route-7: "1 GHz grade: closure". g1-route-6 was
-  stopped.
+  stopped. signoff-11 recorded g1-route-8's figures, and ``make release``
+  of all three levels, signoff-12, signed it off: "Release 2.0" in the
+  release record.
 - ``make release`` of both levels from a fresh clone of release 1.1,
   signoff-8, and the hand-off set of eco1-1: "Release 1.1" (in the release
   record) and "Release 1.1" of the model check's record.

@@ -9,7 +9,8 @@ hold stream entries and descriptors, stage-1 table entries and stage-2
 translations. Memory is read over an AXI4 manager, registers sit on
 AHB-Lite, and a 1149.1 TAP with an IJTAG network gives access to the scan
 configuration and the memory BIST. The block is built flat in ASAP7 for
-900 MHz, with full scan.
+900 MHz, with full scan, and in a second speed grade for 1 GHz on the same
+outline, pins and power grid.
 
 ![Routed layout of release 1.0, run route-10](doc/layout_routed.png)
 
@@ -17,7 +18,8 @@ The picture is the routed design of release 1.0 (run route-10): the macro
 band along the north edge, in lookup order from the configuration cache's
 tags in the west to the stage-2 cache in the east, and the logic below it,
 with the M5 to M7 wires. Release 1.1 differs from it in 60 nets on M2 to
-M5, which the picture does not show.
+M5, which the picture does not show. Release 2.0, the 1 GHz grade, is a
+layout of its own with the same macro band, pins and grid.
 
 The RTL is frozen at commit cb683f7. The outline is frozen with it, and
 since then the die of 234.9 x 156.6 um (36,785.3 um2) and the core of
@@ -26,47 +28,53 @@ floorplan check holds (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
-Two releases are signed off, and both build from this repository.
+Three releases are signed off, and all three build from this repository.
 
 | release | commit | layout | sign-off runs |
 |---|---|---|---|
 | 1.0 | 19ba745 | route-10, `make final` | signoff-6, `make release` in a fresh clone of 19ba745 (`runs/release.rst`) |
 | 1.1 | 75f295a | eco1-1, ECO 1 on route-10 by spare cells and metal, `make eco1-layout` | signoff-7 on eco1-1 (`runs/eco1.rst`); signoff-8, `make release` of both levels in a fresh clone of 75f295a (`runs/release.rst`) |
+| 2.0 | 67557a6 | g1-route-8, the 1 GHz grade of release 1.1's logic, `make g1ghz-final` | signoff-9 to signoff-11 on the grade's layouts (`runs/grade_1ghz.rst`); signoff-12, `make release` of all three levels in a fresh clone of 67557a6 (`runs/release.rst`) |
 
 Release 1.1 carries ECO 1 (interface version 0x11: CR.WALK_CACHE_DIS, IDR
 version 0x11, IDCODE version 2), made on route-10's routed database in 13
 spare cells and on M1 to M5 only, so a respin of release 1.0 needs the
-masks of M1 to M5 and V1 to V4 (`runs/eco1.rst`). The runs are listed in
+masks of M1 to M5 and V1 to V4 (`runs/eco1.rst`). Release 2.0 is the same
+logic as release 1.1 with core_clk at 1.0 ns, synthesized and laid out
+again as a new mask set, with the specification's limits for the grade
+(`signoff/halong_tcu_1ghz.limits.toml`: 650 and 450 ps at the TBU and AXI4
+ports, 1.0 ns for crossings). The runs are listed in
 `runs/runs.rst`. "Estimate" marks a figure that rests on the kit's
 typical-only SRAM views or on the specification's SRAM power.
 
-| target | required | release 1.0, signoff-6 | release 1.1, signoff-7 and signoff-8 |
-|---|---|---|---|
-| core_clk setup at SS, 5% OCV | met, 1.111 ns; the plan keeps 20 ps | +35.1 ps | +35.7 ps |
-| hold at SS and FF, func and shift | met; the plan keeps 10 ps at FF | +10.9 ps at FF in both modes, +24.4 ps at SS | the same |
-| size | about 50,000 cells | 45,090 logic cells synthesized; 59,560 routed, with 1,682 spare cells besides | 45,273 synthesized from the patched RTL; the same 61,242 placed cells, 12 spare gates and one spare flop in use |
-| metal-only change | no cell added, moved, removed or resized; base layers, M6 to M9, pins, outline and clock tree kept | -- | frozen check passes: 0 moved, 0 resized; the one spare flop renamed to the RTL's register counts as 1 removed and 1 added; 48 nets rerouted |
-| walk interval | 9.5 cycles at most | 6.15 cycles (12 walkers; 74/N = 6.17 specified) | 6.15 cycles |
-| issue latency | 8 cycles at most | 7 cycles | 7 cycles |
-| coverage | 90% of lines and branches | 99.0% of lines, 97.5% of branches | 99.0%, 97.5% |
-| mutants | 85% over all modules, 70% in control | 100%, 95.0% | 100%, 95.0% |
-| die area | 36,785.4 um2 at most, the frozen outline | 36,785.3 um2 | 36,785.3 um2 |
-| SLVT cells | 35% at most | 7.2% | 7.2% |
-| hold buffers | under 8% of cell area | 6.10% | 6.10% |
-| utilization as the plan counts it | 54% at the start | 54.01% | 54.03% against the patched synthesis |
-| spare cells | 2% to 3% of cell area, inputs tied, flops clocked and off the chains | 1,682 in 51 clusters, 2.32% of cell area | 1,681, 2.32%, with the 12 in use listed |
-| macro clock ahead of its registers | 35 ps at FF | 41.0 ps least, macro by macro | 41.0 ps |
-| port registers of one interface | within 30 ps of their mean | 24.2 ps at SS (TBU), 8.9 ps at FF (AXI4); sign-off's port skew 28.4 ps | the same |
-| static IR drop, workload | 2.4% at workload power (3% at 1.25 times) | 1.39% VDD, 0.93% VSS at 76.2 mW, fed at the bumps (estimate) | the same (estimate) |
-| static IR drop, shift | 3% at 1.25 times shift power | 0.48% VDD, 0.50% VSS at 1.25 times 12.3 mW (estimate) | the same (estimate) |
-| scan | 16 chains within 1%, one scan clock each | 16 chains of 571 flops; the shift simulation passes on all 16 | chain 2 of 572 flops, no longer inverting, the others 571; passes on all 16 |
-| BIST and IJTAG | every segment, BIST on each macro | 4 segments, 10 macros pass, an injected stuck cell caught | the same, IDCODE 0x24A10001 |
-| control outputs after reset, tap_tck still | known | known, on the RTL and the routed netlist | the same |
-| pin sides, macro band, taps, outline | as planned | floorplan check, 70 of 70 items, and a moved outline fails it | the same |
-| abstract | unchanged by the ECO | -- | the same LEF as 1.0, pin by pin (`make lef-compare`) |
-| routing layers | signals to M7 | M2 to M7, no overflow, 0 router violations, DRC and LVS pass | the same; the ECO's routes on M2 to M5 |
-| hand-off timing models | within 3 ps better and 10 ps worse than the flat netlist | MISS: 21 of 2,060 port checks read 3.0 to 4.0 ps better than OpenSTA's flat timing; against the router's own flat timing all lie within +2.1 and -0.6 ps | MISS as on 1.0: 20 of 2,060 port checks read 3.0 to 4.0 ps better than OpenSTA's flat timing, at the same AXI4 read-channel and scan_in holds (`make eco1-handoff`, signoff-8) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks, and the 21 project checks pass | SIGNOFF PASS with the release bars, 30 checks (the recorded figures among them), and the 24 project checks of the ECO layout pass; release 1.0's level passes again beside it (signoff-8) |
+| target | required | release 1.0, signoff-6 | release 1.1, signoff-7 and signoff-8 | release 2.0, 1 GHz grade, signoff-12 |
+|---|---|---|---| --- |
+| core_clk setup at SS, 5% OCV | met, 1.111 ns; the plan keeps 20 ps | +35.1 ps | +35.7 ps | at 1.0 ns: +31.0 ps (the plan keeps 20) |
+| hold at SS and FF, func and shift | met; the plan keeps 10 ps at FF | +10.9 ps at FF in both modes, +24.4 ps at SS | the same | +12.3 ps at FF in both modes, +30.4 ps at SS |
+| size | about 50,000 cells | 45,090 logic cells synthesized; 59,560 routed, with 1,682 spare cells besides | 45,273 synthesized from the patched RTL; the same 61,242 placed cells, 12 spare gates and one spare flop in use | 45,107 cells synthesized at 1.0 ns (45,019 logic cells); 60,783 placed on the flow's count, with 1,582 spare cells besides |
+| metal-only change | no cell added, moved, removed or resized; base layers, M6 to M9, pins, outline and clock tree kept | -- | frozen check passes: 0 moved, 0 resized; the one spare flop renamed to the RTL's register counts as 1 removed and 1 added; 48 nets rerouted | a new layout; sign-off's frozen check holds the ports, pin shapes, pin order and outline to release 1.0's: 0 changes |
+| walk interval | 9.5 cycles at most | 6.15 cycles (12 walkers; 74/N = 6.17 specified) | 6.15 cycles | 6.15 cycles at 1.0 ns |
+| issue latency | 8 cycles at most | 7 cycles | 7 cycles | 7 cycles |
+| coverage | 90% of lines and branches | 99.0% of lines, 97.5% of branches | 99.0%, 97.5% | 99.0%, 97.5% (release 1.1's RTL) |
+| mutants | 85% over all modules, 70% in control | 100%, 95.0% | 100%, 95.0% | 100%, 95.0% |
+| die area | 36,785.4 um2 at most, the frozen outline | 36,785.3 um2 | 36,785.3 um2 | 36,785.3 um2 |
+| SLVT cells | 35% at most | 7.2% | 7.2% | 15.9% |
+| hold buffers | under 8% of cell area | 6.10% | 6.10% | 6.15% |
+| utilization as the plan counts it | 54% at the start | 54.01% | 54.03% against the patched synthesis | 54.07% against the grade's synthesis |
+| spare cells | 2% to 3% of cell area, inputs tied, flops clocked and off the chains | 1,682 in 51 clusters, 2.32% of cell area | 1,681, 2.32%, with the 12 in use listed | 1,582, 2.13% of cell area, none in use |
+| macro clock ahead of its registers | 35 ps at FF | 41.0 ps least, macro by macro | 41.0 ps | 41.4 ps least, macro by macro |
+| port registers of one interface | within 30 ps of their mean | 24.2 ps at SS (TBU), 8.9 ps at FF (AXI4); sign-off's port skew 28.4 ps | the same | 22.5 ps at SS (TBU), 11.0 ps (AXI4); sign-off's port skew 46.9 ps against its 50 ps, with tbu_rsp_ready's registers clocked about 40 ps later on purpose |
+| static IR drop, workload | 2.4% at workload power (3% at 1.25 times) | 1.39% VDD, 0.93% VSS at 76.2 mW, fed at the bumps (estimate) | the same (estimate) | 1.54% VDD, 1.12% VSS at 84.4 mW, fed at the same bumps (estimate) |
+| static IR drop, shift | 3% at 1.25 times shift power | 0.48% VDD, 0.50% VSS at 1.25 times 12.3 mW (estimate) | the same (estimate) | 0.52% VDD, 0.53% VSS at 1.25 times 12.4 mW (estimate) |
+| workload power at TT | reported | 76.2 mW, of it 1.42 mW leakage (estimate) | the same (estimate) | 84.4 mW, of it 1.49 mW leakage (estimate) |
+| scan | 16 chains within 1%, one scan clock each | 16 chains of 571 flops; the shift simulation passes on all 16 | chain 2 of 572 flops, no longer inverting, the others 571; passes on all 16 | 16 new chains: chain 0 of 572 flops, not inverting, the others 571; passes on all 16 |
+| BIST and IJTAG | every segment, BIST on each macro | 4 segments, 10 macros pass, an injected stuck cell caught | the same, IDCODE 0x24A10001 | the same, IDCODE 0x24A10001 as release 1.1 |
+| control outputs after reset, tap_tck still | known | known, on the RTL and the routed netlist | the same | known, on the RTL and the routed netlist |
+| pin sides, macro band, taps, outline | as planned | floorplan check, 70 of 70 items, and a moved outline fails it | the same | floorplan check, 70 of 70 items, on the grade's layout |
+| abstract | unchanged by the ECO | -- | the same LEF as 1.0, pin by pin (`make lef-compare`) | the same LEF as 1.0, pin by pin (`make lef-compare`), and 0 changes of ports, pin shapes, pin order and outline in sign-off's frozen check |
+| routing layers | signals to M7 | M2 to M7, no overflow, 0 router violations, DRC and LVS pass | the same; the ECO's routes on M2 to M5 | M2 to M7, no overflow, 0 router violations, DRC and LVS pass |
+| hand-off timing models | within 3 ps better and 10 ps worse than the flat netlist | MISS: 21 of 2,060 port checks read 3.0 to 4.0 ps better than OpenSTA's flat timing; against the router's own flat timing all lie within +2.1 and -0.6 ps | MISS as on 1.0: 20 of 2,060 port checks read 3.0 to 4.0 ps better than OpenSTA's flat timing, at the same AXI4 read-channel and scan_in holds (`make eco1-handoff`, signoff-8) | PASS: 0 of 2,060 port checks missed (`make handoff-1ghz`, signoff-12) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks, and the 21 project checks pass | SIGNOFF PASS with the release bars, 30 checks (the recorded figures among them), and the 24 project checks of the ECO layout pass; release 1.0's level passes again beside it (signoff-8) | SIGNOFF PASS with the release bars, 30 checks (the recorded figures among them), and the 23 project checks of the grade's layout pass |
 
 ## Status
 
@@ -76,7 +84,14 @@ Release 1.1 (75f295a) is signed off on eco1-1: signoff-8, `make release`
 in a fresh clone of 75f295a, gave SIGNOFF PASS under the release bars for
 release 1.0's configuration and for the ECO's, with the 21 and the 24
 project checks passing beside them, in 96 min 50 s on 15 cores. It rebuilt
-route-10 and eco1-1 byte for byte. What rests on estimates is the macros'
+route-10 and eco1-1 byte for byte. Release 2.0 (67557a6), the 1 GHz grade,
+is signed off on g1-route-8: signoff-12, `make release` in a fresh clone of
+67557a6, gave SIGNOFF PASS under the release bars for all three
+configurations (29, 30 and 30 checks), with the 21, 24 and 23 project checks
+passing beside them, in 177 min 56 s on 15 cores, and rebuilt route-10,
+eco1-1 and g1-route-8 byte for byte. The grade's hand-off set, built in
+that clone with `make handoff-1ghz HANDOFF_RUN=signoff-12`, holds 87 files
+of signoff-12, and its model check passes. What rests on estimates is the macros'
 timing (typical-only views with a 10% derate) and power (the specification's
 figures), and with them the paths through the macros, the power and the IR
 drop. The items below stay open, each with its reason, and none is on
@@ -124,6 +139,22 @@ Closed:
   (`make eco1-layout`), its own sign-off configuration with the frozen
   table, the project checks on its layout, the LEF comparison with
   release 1.0 and its hand-off set (`make eco1-handoff`).
+- The 1 GHz grade (release 2.0): its section of the plan with the budgets
+  derived by class and its review (rows G1 to G9); each grade's period and
+  budgets set in one constraint file, which release 1.0's mode files read
+  too, so that release 1.0 and ECO 1 still build byte for byte; the grade's
+  design list, mode files, flow settings and sign-off configuration, with
+  the integration margins as goals and release 1.0's ports, pins, pin order
+  and outline frozen; the closure steps of its flow (copies of the gate
+  behind tbu_rsp_ready, a setup margin for placement repair, delay buffers
+  on that input's registers, port buffers kept by placement repair, hold
+  repair to 14 ps), recorded run by run in `runs/grade_1ghz.rst`; the
+  project checks on its layout with the LEF comparison; its hand-off set
+  with a passing model check (`make handoff-1ghz`); and CI of its bench at
+  1.0 ns, its flow through placement with equivalence, and its early
+  sign-off.
+- The cause of the model check's miss on releases 1.0 and 1.1, and its fix
+  in the check's flat run (below, and `runs/model_check.rst`).
 
 Open, each with its reason:
 
@@ -136,7 +167,25 @@ Open, each with its reason:
   test patterns of release 1.0 do not serve 1.1. The project makes no
   patterns.
 - Leaving test mode has no minimum reset length in the specification
-  (review row E5), an open point of both releases.
+  (review row E5), an open point of all three releases.
+- The 1 GHz grade answers the same IDCODE and IDR as release 1.1, as its
+  requirement keeps the logic, so the die cannot tell the grades apart and
+  the test program must take the grade from the lot (review row G4).
+- The grade's budgets of 650 and 450 ps hold only if the SoC's TBU and AXI4
+  wiring fits them at 1 GHz (review row G3), and fab_clk must stay
+  asynchronous to core_clk. The synchronizers' MTBF at 1 GHz is not
+  computed (review row G5).
+- The grade's scan chains are stitched in placement order before the tree
+  exists. 5,100 of g1-route-4's 9,121 chain links join flops on different
+  leaf nets (5,200 in route-10), and the hold repair pads them. Stitching
+  neighbours on one leaf after the tree, the step that the closure record
+  names, was not done for release 2.0.
+- Sign-off read the grade's input hold at tap_tdi 2.2 ps under the flow's
+  own timing (signoff-10), so the grade's hold repair works to 14 ps where
+  releases 1.0 and 1.1 use 12. The cause of that difference was not
+  traced.
+- g1-route-1 ran its tree and routing stages on four threads and is not
+  reproducible at the flow's eight.
 
 - One mutant survives in sign-off's draw. Mutant 101 (control) inverts the
   next value of a walker's walk-cache hit flag, and is equivalent while the
@@ -179,15 +228,19 @@ Open, each with its reason:
   clock latency inside, so the top must bound those ports itself
   (`runs/model_check.rst`, `doc/integration.rst`).
 - No spares stand in the macro channels.
-- The model check of the hand-off Liberty misses on release 1.0 and, with 20
-  checks, on release 1.1: 21 of 1.0's 2,060 port checks read 3.0 to 4.02 ps
-  better with the model than with OpenSTA's flat timing of the netlist and
-  SPEF, against a limit of 3 ps (the AXI4 read channel's input hold and
-  scan_in 4 to 7 at SS). Against the router's own flat timing, which wrote
-  the models, every check lies within +2.1 and -0.6 ps, so the models are
-  faithful and the two timers differ. A top timed in OpenSTA should allow 4
-  ps at the block's port holds at SS (`runs/model_check.rst`). `make
-  handoff` writes the set and its manifest and then fails on this miss.
+- The hand-off sets of releases 1.0 and 1.1, as signoff-6 and signoff-8
+  wrote them, record a miss of the model check (21 and 20 of 2,060 port
+  checks 3.0 to 4.0 ps better with the model than with OpenSTA's flat
+  timing). The cause is OpenSTA's flat run, which merged the slew of the
+  held select pin of group 1's clock multiplexer (285 ps) into the
+  multiplexer's output and so delayed the whole group-1 clock by 3 to 4 ps.
+  The flat run now disables the arcs of pins held by a case value, and
+  release 1.1's views, checked again outside the hand-off target, pass with
+  0 misses (`runs/model_check.rst`, "Cause of the hold miss at SS"). The
+  sets of 1.0 and 1.1 were not rebuilt, so their manifests still carry the
+  miss. A top timed in OpenSTA sees the same 3 to 4 ps on the group-1
+  clock unless it drives the multiplexer's select with a sharp edge or
+  disables those arcs as the check does.
 
 ## Use
 
@@ -215,17 +268,20 @@ sign-off (`build/signoff/project_checks.log`, `project_checks_eco1.log` and
 `project_checks_1ghz.log`). The target fails if any sign-off or any project
 check fails. `make release` does the same with the release bars,
 under which nothing may stand open. Both write their wall time, result and
-commit to `build/signoff/wall_time.txt`. `make release` of both levels from
-a clean checkout took 96 min 50 s on 15 cores (signoff-8): synthesis to GDS
+commit to `build/signoff/wall_time.txt`. `make release` of the three levels
+from a clean checkout took 177 min 56 s on 15 cores (signoff-12): synthesis to GDS
 and the views of release 1.0, its sign-off with its project checks beside
 it, then the ECO, its synthesis and views, and its sign-off with its
-project checks. The layout is built at eight threads (THREADS), the count that
+project checks, then the grade's synthesis, layout and views and its
+sign-off with its project checks. CI, `make ci` in a clean clone of
+653ecbd with an empty HOME, took 18 min 24 s while that release run was
+going on. The layout is built at eight threads (THREADS), the count that
 made the recorded layout, and pinned runs take their cores from what the
 machine has. Other targets: `make bench` (the bench's twelve runs), `make
 model` (the Murphi models), `make synth`, `make floorplan`, `make ir`, `make
 place`, `make final` (clock tree, routing, ECO, fill and GDS), `make
 handoff-views`, `make layout-picture`, `make routed-picture`, `make
-signoff-full` and `make signoff-eco1` (one level each), and each project
+signoff-full`, `make signoff-eco1` and `make signoff-1ghz` (one level each), and each project
 check by name (`scan-shift`, `ijtag-sim`, `reset-x`, `slvt-share`,
 `hold-buffers`, `utilization`, `spare-cells`, `port-skew`, `ir-shift`,
 `model-check`, each with a `-bad` twin).
