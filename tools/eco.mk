@@ -6,7 +6,7 @@ ECO1_ENV      := RESULTS_DIR=$(ECO1_DIR) REPORTS_DIR=$(ECO1_DIR)/reports ECO_BAS
                  ROUTE_HOOKS=$(ROUTE_HOOKS) PLATFORM_DIR=$(PLATFORM_DIR) ECO_LEFS="$(ROUTE_LEFS)" \
                  ECO_ROUTING_LAYERS=M2-M5 ECO_NEIGHBOUR_UM=0
 ECO1_ROUTER   := taskset -c $(ROUTE_CORES) laypnr -threads $(ROUTE_THREADS) -exit
-ECO1_SETTING  := flow/config.tcl flow/route_config.tcl flow/reports.tcl $(ROUTE_HOOKS)
+ECO1_SETTING  := flow/config.tcl flow/route_config.tcl flow/reports.tcl $(ROUTE_HOOKS) scripts/extract_rc.tcl
 
 # Run one ECO script and keep its log.
 define eco1_stage

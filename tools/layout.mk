@@ -25,7 +25,7 @@ floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 # IR DROP
 
 $(LAYOUT_DIR)/bumps.toml: $(LAYOUT_DIR)/1_floorplan.def scripts/bumps.py
-	$(PYTHON) scripts/bumps.py $< $@
+	$(PYTHON) scripts/bumps.py $< $@ $(BUMP_ARGS)
 
 $(LAYOUT_DIR)/reports/ir/summary.txt: $(call stamp,ir,$(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/bumps.toml \
                                       flow/ir.tcl $(LIMITS) $(LAYOUT_SETTING))

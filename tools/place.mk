@@ -53,9 +53,10 @@ layout-picture: $(PLACE_DIR)/5_place.png
 FLOORPLAN_CHECK_DEF   ?= $(PLACE_DIR)/5_place.def
 FLOORPLAN_CHECK_START ?= $(PLACE_DIR)/1_floorplan.def
 FLOORPLAN_CHECK_DIR   ?= $(PLACE_DIR)/reports
+FLOORPLAN_SETTINGS    := $(foreach file,$(GRADE_SETTINGS) flow/config.tcl,--settings $(file))
 
 check-floorplan: $(FLOORPLAN_CHECK_DEF)
-	$(PYTHON) scripts/check_floorplan.py --def $< --floorplan $(FLOORPLAN_CHECK_START)
+	$(PYTHON) scripts/check_floorplan.py --def $< --floorplan $(FLOORPLAN_CHECK_START) $(FLOORPLAN_SETTINGS)
 
 # The bad case must fail: a pass here means the check has gone blind.
 check-floorplan-bad:
@@ -70,7 +71,7 @@ check-floorplan-moved: $(FLOORPLAN_CHECK_DEF)
 	@mkdir -p $(FLOORPLAN_CHECK_DIR)
 	$(PYTHON) $(CHECK_SOURCES)tests/cases/floorplan_moved/move_outline.py --def $< --out $(FLOORPLAN_CHECK_DIR)/moved.def
 	! $(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_CHECK_DIR)/moved.def --floorplan $(FLOORPLAN_CHECK_START) \
-	    > $(FLOORPLAN_CHECK_DIR)/check_floorplan_moved.txt
+	    $(FLOORPLAN_SETTINGS) > $(FLOORPLAN_CHECK_DIR)/check_floorplan_moved.txt
 	grep -q '^MISS  die .* is the frozen' $(FLOORPLAN_CHECK_DIR)/check_floorplan_moved.txt
 	grep -q '^MISS  core .* is the frozen core' $(FLOORPLAN_CHECK_DIR)/check_floorplan_moved.txt
 	@echo "floorplan check rejects the moved outline"

@@ -5,7 +5,8 @@ ROUTE_ENV     := RESULTS_DIR=$(ROUTE_DIR) LOG_DIR=$(ROUTE_DIR)/logs REPORTS_DIR=
 ROUTE_THREADS ?= $(THREADS)
 ROUTE_CORES   ?= 0-$(shell echo $$(($(LAYOUT_CORES) - 1)))
 ROUTE_ROUTER  := taskset -c $(ROUTE_CORES) laypnr -threads $(ROUTE_THREADS) -exit
-ROUTE_SETTING := flow/config.tcl $(GRADE_SETTINGS) flow/route_config.tcl flow/reports.tcl $(ROUTE_HOOKS)
+ROUTE_SETTING := flow/config.tcl $(GRADE_SETTINGS) flow/route_config.tcl flow/reports.tcl $(ROUTE_HOOKS) \
+                 scripts/extract_rc.tcl
 BOTH_SDC      := $(MODE_SDC)
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 

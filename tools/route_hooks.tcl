@@ -21,3 +21,17 @@ proc check_routed_wiring {} {
 proc extract_for_timing {rules} {
   extract_parasitics -for_timing -ext_model_file $rules
 }
+
+# laypnr's extraction is an engine of its own, not sign-off's OpenRCX, and
+# OpenROAD can't read laypnr's database. So OpenROAD extracts a DEF of the
+# session, and the SPEF comes back here.
+proc extract_as_signoff {folder} {
+  file mkdir $folder
+  file delete $folder/routed.spef
+  write_def $folder/routed.def
+  if {[catch {exec env METRICS_DEF=$folder/routed.def METRICS_SPEF=$folder/routed.spef \
+      openroad -no_init -no_splash -threads 1 -exit scripts/extract_rc.tcl >& $folder/extract.log}]} {
+    error "OpenROAD's extraction failed, see $folder/extract.log"
+  }
+  read_spef $folder/routed.spef
+}
