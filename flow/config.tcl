@@ -6,9 +6,11 @@ proc default {name value} {
 
 # SPEED GRADE
 # A grade's own settings are read first, so that they take the place of the
-# defaults below.
-if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
-  source $::env(GRADE_SETTINGS)
+# defaults below. A derivative lists its own file ahead of its grade's.
+if {[info exists ::env(GRADE_SETTINGS)]} {
+  foreach settings $::env(GRADE_SETTINGS) {
+    source $settings
+  }
 }
 
 # DESIGN
@@ -61,15 +63,20 @@ default PLACE_SITE asap7sc7p5t
 # Outline frozen with the RTL: a 3:2 die sized for 54% starting utilization.
 default DIE_AREA {0 0 234.900 156.600}
 default CORE_AREA {4.806 2.160 230.094 154.440}
+default DIE_ASPECT_RANGE {1.47 1.53}        ;# width over height, 3:2 within 2%
+default TARGET_UTILIZATION 0.54             ;# synthesized cells and macros over core
 default TAP_CELL_NAME TAPCELL_ASAP7_75t_L
 default TAP_DISTANCE 25
 default MACRO_ROWS_HALO_X 1.0
 default MACRO_ROWS_HALO_Y 1.5
 default MACRO_CHANNEL 10.8                  ;# between the pin edges of a pair
+default MACRO_CHANNEL_MIN 10.0              ;# um, from the placed trial of one pair
 default MACRO_BACK_GAP 0.072                ;# M4 spacing of wide shapes
 default WEST_MARGIN_SHARE 0.35              ;# of the width left beside the band
+default BAND_MARGINS_MIN 20.0               ;# um left beside the band, west and east together
 
 # PLACEMENT
+default SPARE_PITCH 20.0                    ;# um between spare-cell clusters
 default PORT_FANOUT_COPIES {}               ;# port and copies of its first gate
 default PLACE_SETUP_MARGIN 0                ;# ps, ideal clocks
 
@@ -83,3 +90,10 @@ default MAX_ROUTING_LAYER M7
 default VDD_VOLTAGE 0.70                    ;# typical corner
 default WORKLOAD_POWER_MW 75.0              ;# walk workload, macros included
 default MACRO_POWER_MW {fakeram_256x128 4.5 fakeram7_256x34 1.5}
+
+# ROUTED TIMING
+# At 1 the routed wires are extracted as sign-off extracts them, and the port
+# budgets then take their reference registers again on those wires. At 0 the
+# router's own extraction stands, with the references chosen before it.
+default SIGNOFF_EXTRACTION 0
+default VIA_RESISTANCE {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} ;# ohms a cut

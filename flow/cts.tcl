@@ -187,6 +187,13 @@ foreach {clock inputs buffer} $::env(PORT_REGISTER_DELAY) {
     [llength $pins] $index $before [mean_arrival $pins func_slow $clock]]
 }
 
+# SCAN RESTITCH
+# The chains were stitched before the tree. Linking flops of one leaf net
+# spares the hold buffers that shift mode needs between leaves.
+if {$::env(SCAN_RESTITCH)} {
+  source [file join [file dirname [info script]] scan_restitch.tcl]
+}
+
 # CONSTRAINTS WITH THE TREE
 set ::clock_tree_built 1
 read_sdc -mode func [mode_sdc func]

@@ -17,7 +17,7 @@ foreach mode {func shift} {
   read_sdc -mode $mode [mode_sdc $mode]
 }
 set_dont_use $::env(DONT_USE_CELLS)
-extract_for_timing $platform/rcx_patterns.rules
+extract_routed_wires $platform/rcx_patterns.rules
 
 # VIOLATIONS
 # The routed database is judged on its extracted wires. The ECO edits it only
@@ -153,7 +153,7 @@ while {$setup_short || $hold_short || $electrical_misses} {
   global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
   detailed_route -output_drc $reports/9_eco_drc.rpt {*}[route_options]
   check_routed_wiring
-  extract_for_timing $platform/rcx_patterns.rules
+  extract_routed_wires $platform/rcx_patterns.rules
 
   lassign [worst_slacks] worst_setup worst_hold
   with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}

@@ -28,7 +28,7 @@ foreach mode {func shift} {
   define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
   read_sdc -mode $mode [mode_sdc $mode]
 }
-extract_for_timing $platform/rcx_patterns.rules
+extract_routed_wires $platform/rcx_patterns.rules
 
 set file [open $results/eco1_nets.txt]
 set eco_nets [split [string trim [read $file]] \n]

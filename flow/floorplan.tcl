@@ -187,7 +187,7 @@ if {$band_bottom % $y_grid != 0} {
 }
 set utilization [expr {($cell_area + $macro_area) / double($core_width) / $core_height}]
 set spare [expr {$core_width - $band_width}]
-if {$spare < 2 * round(10 * $dbu)} {
+if {$spare < round($::env(BAND_MARGINS_MIN) * $dbu)} {
   error "the band ([um $band_width] um) leaves [um $spare] um of a [um $core_width] um core"
 }
 puts "die [um $die_width] x [um $die_height] um, core [um $core_width] x [um $core_height] um,\

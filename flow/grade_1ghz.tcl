@@ -19,5 +19,7 @@ default SETUP_MARGIN 30
 # CLOCK TREE
 # The TBU port registers are clocked about 50 ps ahead of the block's mean,
 # which costs tbu_rsp_ready's paths to the egress registers as much.
-default PORT_REGISTER_DELAY {core_clk tbu_rsp_ready BUFx4_ASAP7_75t_L}
+if {![info exists ::env(PORT_REGISTER_DELAY)]} {
+  set ::env(PORT_REGISTER_DELAY) {core_clk tbu_rsp_ready BUFx4_ASAP7_75t_L}
+}
 default HOLD_MARGIN 14                      ;# ps; signoff-10 read 2.2 ps less than the flow at tap_tdi

@@ -238,3 +238,19 @@ proc report_stage {stage reports} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
   report_design_area
 }
+
+# ROUTED PARASITICS
+
+proc extract_routed_wires {rules} {
+  if {!$::env(SIGNOFF_EXTRACTION)} {
+    extract_for_timing $rules
+    return
+  }
+  extract_as_signoff $::env(RESULTS_DIR)/signoff_rc
+
+  # Each port budget took its reference register on the wires that the
+  # session had when the constraints were read, so they are read again.
+  foreach mode {func shift} {
+    read_sdc -mode $mode [mode_sdc $mode]
+  }
+}

@@ -55,7 +55,7 @@ write_db $results/8_route.odb
 write_def $results/8_route.def
 
 # ROUTED TIMING
-extract_for_timing $platform/rcx_patterns.rules
+extract_routed_wires $platform/rcx_patterns.rules
 report_stage 8_route $reports
 set macro_names {}
 foreach inst [[ord::get_db_block] getInsts] {

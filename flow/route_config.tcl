@@ -19,6 +19,7 @@ default PORT_REGISTER_SPREAD 20             ;# ps at SS, from the interface mean
 default PORT_REGISTER_DELAY {}              ;# clock, late input and delay buffer
 default SETUP_MARGIN 10                     ;# ps, for the routed wires
 default HOLD_MARGIN 12                      ;# ps, the block keeps 10 at FF for flat timing at the top
+default SCAN_RESTITCH 0                     ;# 1 links the chains by clock leaf after the tree
 
 # ROUTING
 default MIN_CLOCK_ROUTING_LAYER M4

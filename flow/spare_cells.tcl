@@ -84,17 +84,21 @@ proc bin_load {key} {
 }
 
 # The emptiest open bin of the nine around a point, the nearest on a tie.
+# Where a narrow margin beside the band leaves none open, the square grows
+# by a bin at a time.
 proc free_bin {x y} {
   lassign [bin_of $x $y] centre_i centre_j
   set best ""
-  for {set i [expr {$centre_i - 1}]} {$i <= $centre_i + 1} {incr i} {
-    for {set j [expr {$centre_j - 1}]} {$j <= $centre_j + 1} {incr j} {
-      if {$i < 0 || $j < 0 || $i >= $::columns || $j >= $::rows || [dict exists $::blocked "$i $j"]} continue
-      set distance [expr {abs($i - $centre_i) + abs($j - $centre_j)}]
-      set score [list [bin_load "$i $j"] $distance $i $j]
-      if {$best eq "" || [lindex $score 0] < [lindex $best 0] ||
-          ([lindex $score 0] == [lindex $best 0] && $distance < [lindex $best 1])} {
-        set best $score
+  for {set reach 1} {$best eq "" && $reach <= max($::columns, $::rows)} {incr reach} {
+    for {set i [expr {$centre_i - $reach}]} {$i <= $centre_i + $reach} {incr i} {
+      for {set j [expr {$centre_j - $reach}]} {$j <= $centre_j + $reach} {incr j} {
+        if {$i < 0 || $j < 0 || $i >= $::columns || $j >= $::rows || [dict exists $::blocked "$i $j"]} continue
+        set distance [expr {abs($i - $centre_i) + abs($j - $centre_j)}]
+        set score [list [bin_load "$i $j"] $distance $i $j]
+        if {$best eq "" || [lindex $score 0] < [lindex $best 0] ||
+            ([lindex $score 0] == [lindex $best 0] && $distance < [lindex $best 1])} {
+          set best $score
+        }
       }
     }
   }
@@ -172,9 +176,9 @@ foreach interface {tbu axi} {
 }
 
 # STRIP AND EAST MARGIN
-# A grid of clusters at about 20 um pitch over the strip, and on over the
+# A grid of clusters at about SPARE_PITCH over the strip, and on over the
 # east margin up to the core's top.
-set pitch [expr {round(20.0 * $dbu)}]
+set pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
 proc grid {name x0 y0 x1 y1} {
   set across [expr {max(1, round(double($x1 - $x0) / $::pitch))}]
   set up [expr {max(1, round(double($y1 - $y0) / $::pitch))}]

@@ -7,14 +7,8 @@ import re
 import sys
 from collections import defaultdict
 
-TARGET_UTILIZATION = 0.54
 UTILIZATION_TOLERANCE = 0.01
-ASPECT = 1.5
-ASPECT_TOLERANCE = 0.02
-FROZEN_DIE_UM = (234.900, 156.600)
-FROZEN_CORE_UM = (4.806, 2.160, 230.094, 154.440)
 OUTLINE_TOLERANCE_UM = 0.0005
-MIN_CHANNEL_UM = 10.0
 CHAIN_COUNT = 16
 CHAINS_PER_GROUP = 4
 CHAIN_BALANCE = 0.01
@@ -131,28 +125,37 @@ def is_physical(master):
     return master.startswith(("TAPCELL", "FILLER", "DECAP"))
 
 
-def check_outline(check, design, floorplan, cells):
+def check_outline(check, design, floorplan, cells, outline):
+    """Die and core against the outline that the flow settings freeze."""
+    if outline is None:
+        check.expect(False, "outline, aspect range or target utilization missing from the flow settings")
+        return
     die_width = design.die[2] - design.die[0]
     die_height = design.die[3] - design.die[1]
-    check.expect(abs(die_width / die_height - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
-                 "die %.1f x %.1f um is 3:2 (%.3f)" % (die_width, die_height, die_width / die_height))
+    low, high = outline["aspect"]
+    check.expect(low - 1e-9 <= die_width / die_height <= high + 1e-9,
+                 "die %.1f x %.1f um has an aspect ratio of %.3f, within %.3f to %.3f"
+                 % (die_width, die_height, die_width / die_height, low, high))
+    frozen_die = outline["die"][2:]
+    frozen_core = outline["core"]
     x0, y0, x1, y1, _ = core_box(design)
     width, height = x1 - x0, y1 - y0
     check.expect(design.die[:2] == [0, 0]
-                 and abs(die_width - FROZEN_DIE_UM[0]) <= OUTLINE_TOLERANCE_UM
-                 and abs(die_height - FROZEN_DIE_UM[1]) <= OUTLINE_TOLERANCE_UM,
-                 "die %.3f x %.3f um is the frozen %.3f x %.3f um" % (die_width, die_height, *FROZEN_DIE_UM))
-    check.expect(all(abs(a - b) <= OUTLINE_TOLERANCE_UM for a, b in zip((x0, y0, x1, y1), FROZEN_CORE_UM)),
+                 and abs(die_width - frozen_die[0]) <= OUTLINE_TOLERANCE_UM
+                 and abs(die_height - frozen_die[1]) <= OUTLINE_TOLERANCE_UM,
+                 "die %.3f x %.3f um is the frozen %.3f x %.3f um" % (die_width, die_height, *frozen_die))
+    check.expect(all(abs(a - b) <= OUTLINE_TOLERANCE_UM for a, b in zip((x0, y0, x1, y1), frozen_core)),
                  "core (%.3f %.3f) to (%.3f %.3f) um is the frozen core, %.3f x %.3f um"
-                 % (x0, y0, x1, y1, FROZEN_CORE_UM[2] - FROZEN_CORE_UM[0], FROZEN_CORE_UM[3] - FROZEN_CORE_UM[1]))
+                 % (x0, y0, x1, y1, frozen_core[2] - frozen_core[0], frozen_core[3] - frozen_core[1]))
     if floorplan is None:
         check.expect(False, "floorplan DEF for the starting utilization is missing")
         return
     area = sum(cells[c["master"]].width * cells[c["master"]].height
                for c in floorplan.components.values() if not is_physical(c["master"]))
     utilization = area / (width * height)
-    check.expect(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 "starting utilization (synthesized cells and macros over core) %.1f%%" % (100 * utilization))
+    check.expect(abs(utilization - outline["utilization"]) <= UTILIZATION_TOLERANCE,
+                 "starting utilization (synthesized cells and macros over core) %.1f%%, target %.0f%%"
+                 % (100 * utilization, 100 * outline["utilization"]))
     placed = sum(cells[c["master"]].width * cells[c["master"]].height
                  for c in design.components.values() if not is_physical(c["master"]))
     print("      placed utilization %.1f%%" % (100 * placed / (width * height)))
@@ -183,7 +186,7 @@ def category(name, master):
     return "unknown"
 
 
-def check_macros(check, design, cells):
+def check_macros(check, design, cells, min_channel):
     boxes = macro_boxes(design, cells)
     x0, y0, x1, y1, row_height = core_box(design)
     check.expect(len(boxes) == 10, "ten macros placed (%d)" % len(boxes))
@@ -222,7 +225,7 @@ def check_macros(check, design, cells):
         if left["side"] == "east" or right["side"] == "west":
             width = right["x0"] - left["x1"]
             facing = left["side"] == "east" and right["side"] == "west"
-            check.expect(facing and width >= MIN_CHANNEL_UM,
+            check.expect(facing and min_channel is not None and width >= min_channel,
                          "channel %.1f-%.1f um is %.1f um wide with pins on both sides" %
                          (left["x1"], right["x0"], width))
             channels.append((left["x1"], right["x0"], band_bottom, y1))
@@ -402,11 +405,29 @@ def setting(text, name):
     return float(match.group(1)) if match else None
 
 
+def setting_list(text, name):
+    match = re.search(r"%s\s+\{([\d.\s]+)\}" % name, text or "")
+    return [float(value) for value in match.group(1).split()] if match else None
+
+
+def read_outline(settings):
+    """The outline that the settings freeze, or None where one is missing."""
+    outline = {"die": setting_list(settings, "DIE_AREA"), "core": setting_list(settings, "CORE_AREA"),
+               "aspect": setting_list(settings, "DIE_ASPECT_RANGE"),
+               "utilization": setting(settings, "TARGET_UTILIZATION")}
+    if None in outline.values() or len(outline["die"]) != 4 or len(outline["core"]) != 4 \
+            or len(outline["aspect"]) != 2:
+        return None
+    return outline
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check a placed DEF against the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
     parser.add_argument("--floorplan", help="floorplan DEF (default: 1_floorplan.def beside --def)")
-    parser.add_argument("--settings", default="flow/config.tcl", help="flow settings with the routing layers")
+    parser.add_argument("--settings", action="append",
+                        help="flow settings, a derivative's own ahead of flow/config.tcl; the first to set a"
+                             " value gives it, as in the flow (default: flow/config.tcl)")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "asap7", "lef"))
     args = parser.parse_args()
@@ -416,15 +437,16 @@ def main():
         design = Def(args.def_path)
         floorplan_path = args.floorplan or os.path.join(os.path.dirname(args.def_path), "1_floorplan.def")
         floorplan = Def(floorplan_path) if os.path.exists(floorplan_path) else None
-        settings = open(args.settings).read() if os.path.exists(args.settings) else None
+        paths = args.settings or ["flow/config.tcl"]
+        settings = "\n".join(open(path).read() for path in paths) if all(map(os.path.exists, paths)) else None
     except (OSError, AttributeError) as error:
         print("MISS  cannot read the inputs: %s" % error)
         return 1
 
     check = Checker()
     try:
-        check_outline(check, design, floorplan, cells)
-        channels = check_macros(check, design, cells)
+        check_outline(check, design, floorplan, cells, read_outline(settings))
+        channels = check_macros(check, design, cells, setting(settings, "MACRO_CHANNEL_MIN"))
         halo = (setting(settings, "MACRO_ROWS_HALO_X"), setting(settings, "MACRO_ROWS_HALO_Y"))
         check_keepouts(check, design, cells, None if None in halo else halo)
         check_taps(check, design, channels)

@@ -6,6 +6,16 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(METRICS_DEF)
 
+# The technology LEF gives the cuts no resistance, and the extractor takes it
+# from the database. Sign-off sets the platform's values there.
+if {$::env(SIGNOFF_EXTRACTION)} {
+  foreach {layer ohms} $::env(VIA_RESISTANCE) {
+    set cut [[ord::get_db_tech] findLayer $layer]
+    if {$cut eq "NULL"} { error "the technology has no layer $layer" }
+    $cut setResistance $ohms
+  }
+}
+
 # The platform's rules hold one process corner, so the one file serves SS,
 # FF and TT alike.
 define_process_corner -ext_model_index 0 X

@@ -326,8 +326,8 @@ def utilization(args, masters):
         "figures show what the flow has added since and have no limit. Spare cells",
         "are left out of the layout figure and shown on their own line.",
     ]
-    passed = abs(starting - UTILIZATION_TARGET_PCT) <= UTILIZATION_TOLERANCE_PCT
-    return verdict(f"{starting:.2f}%", f"{UTILIZATION_TARGET_PCT:.0f}% +/- {UTILIZATION_TOLERANCE_PCT:.0f}",
+    passed = abs(starting - args.target) <= UTILIZATION_TOLERANCE_PCT
+    return verdict(f"{starting:.2f}%", f"{args.target:.0f}% +/- {UTILIZATION_TOLERANCE_PCT:.0f}",
                    passed, "\n".join(lines))
 
 
@@ -508,6 +508,8 @@ def main():
     parser.add_argument("--used", metavar="FILE",
                         help="spare cells that a metal fix has put to work, one instance a line; their inputs may "
                              "be driven by logic and they may be on a chain, but each must drive a load")
+    parser.add_argument("--target", type=float, default=UTILIZATION_TARGET_PCT,
+                        help="starting utilization that sized the core, in percent")
     args = parser.parse_args()
 
     try:
