@@ -337,7 +337,7 @@ def check_chains(check, design, cells):
     def next_links(net):
         """Scan inputs and scan outputs that a net reaches through buffers and inverters."""
         found, frontier = [], [net]
-        for _ in range(8):
+        for _ in range(64):
             following = []
             for current in frontier:
                 for inst, pin in design.nets.get(current, []):
