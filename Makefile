@@ -44,7 +44,8 @@ CHECK_DESIGN  ?= $(DESIGN)
 CHECK_SOURCES := $(filter-out ./,$(dir $(CHECK_DESIGN)))
 CHECK_RTL     := $(call design_files,$(CHECK_DESIGN))
 
-.PHONY: all bench model signoff ci ci-function ci-eco1 ci-place ci-equiv ci-early ci-floorplan ci-1ghz ci-1ghz-early clean
+.PHONY: all bench model signoff ci ci-function ci-eco1 ci-place ci-equiv ci-early ci-floorplan ci-1ghz ci-1ghz-early \
+        ci-compact ci-compact-early clean
 
 all: place
 
@@ -56,10 +57,12 @@ STAMPS := $(BUILD)/stamps
 .PHONY: FORCE
 stamp = $(eval STAMP_FILES_$(1) := $(2))$(eval $(STAMPS)/$(1).sha: $(2))$(STAMPS)/$(1).sha
 
+# Levels of a sign-off run side by side and may check one stamp at once, so
+# each writes its own temporary file.
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(STAMPS)
-	@sha1sum $(STAMP_FILES_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha1sum $(STAMP_FILES_$*) > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 include tools/synth.mk
 include tools/layout.mk
@@ -90,6 +93,9 @@ metrics_spef        = $(if $(SIGNOFF_PARASITICS),$(SIGNOFF_PARASITICS)/$(1).spef
 .PHONY: slvt-share hold-buffers utilization spare-cells port-skew port-skew-SS port-skew-FF ir-shift \
         slvt-share-bad hold-buffers-bad utilization-bad spare-cells-bad spare-cells-used-bad port-skew-bad ir-shift-bad
 
+# Bump array options for scripts/bumps.py; the default centres it on the die.
+BUMP_ARGS ?=
+
 # Extracted again only when the DEF is newer than the SPEF.
 $(METRICS_DIR)/rcx.spef: FORCE
 	@mkdir -p $(METRICS_DIR)
@@ -104,12 +110,13 @@ slvt-share hold-buffers:
 	@mkdir -p $(METRICS_DIR)
 	set -o pipefail; $(PYTHON) scripts/layout_metrics.py $@ $(METRICS_DEF) | tee $(METRICS_DIR)/$@.txt
 
-METRICS_NETLIST ?= $(SYNTH_NETLIST)
+METRICS_NETLIST    ?= $(SYNTH_NETLIST)
+UTILIZATION_TARGET ?= 54
 
 utilization:
 	@mkdir -p $(METRICS_DIR)
 	set -o pipefail; $(PYTHON) scripts/layout_metrics.py $@ $(METRICS_DEF) --netlist $(METRICS_NETLIST) \
-	  | tee $(METRICS_DIR)/$@.txt
+	  --target $(UTILIZATION_TARGET) | tee $(METRICS_DIR)/$@.txt
 
 METRICS_CHAINS ?= $(BUILD)/layout/scan_chains.json
 # Spare cells that a metal fix has put to work, one instance a line.
@@ -131,7 +138,7 @@ port-skew-SS port-skew-FF: port-skew-%: $(call metrics_spef,%)
 
 ir-shift: $(call metrics_spef,TT)
 	@mkdir -p $(METRICS_DIR)
-	$(PYTHON) scripts/bumps.py $(METRICS_DEF) $(METRICS_DIR)/bumps.toml
+	$(PYTHON) scripts/bumps.py $(METRICS_DEF) $(METRICS_DIR)/bumps.toml $(BUMP_ARGS)
 	METRICS_DEF=$(METRICS_DEF) METRICS_SPEF=$< IR_SOURCES=$(METRICS_DIR)/bumps.toml IR_DIR=$(METRICS_DIR)/ir_shift \
 	  $(METRICS_OPENROAD) scripts/ir_shift.tcl > $(METRICS_DIR)/ir_shift.log 2>&1 \
 	  || { tail -n 30 $(METRICS_DIR)/ir_shift.log; exit 1; }
@@ -187,7 +194,7 @@ port-skew-bad: $(call metrics_spef,SS)
 # Each net keeps only the first feed point of its bumps.
 ir-shift-bad: $(call metrics_spef,TT)
 	@mkdir -p $(METRICS_DIR)
-	$(PYTHON) scripts/bumps.py $(METRICS_DEF) $(METRICS_DIR)/bumps.toml
+	$(PYTHON) scripts/bumps.py $(METRICS_DEF) $(METRICS_DIR)/bumps.toml $(BUMP_ARGS)
 	sed -E 's/= \[(\["M9", [0-9.]+, [0-9.]+\]).*\]$$/= [\1]/' $(METRICS_DIR)/bumps.toml > $(METRICS_DIR)/bumps_bad.toml
 	! METRICS_DEF=$(METRICS_DEF) METRICS_SPEF=$< IR_SOURCES=$(METRICS_DIR)/bumps_bad.toml \
 	  IR_DIR=$(METRICS_DIR)/ir_shift_bad $(METRICS_OPENROAD) scripts/ir_shift.tcl > $(METRICS_DIR)/ir_shift_bad.log 2>&1
@@ -227,6 +234,14 @@ routed-picture-1ghz: $(G1_DESIGN)
 	$(MAKE) $(G1_BUILD)/layout/final.png $(G1_VARS)
 	$(PYTHON) scripts/shrink_png.py $(G1_BUILD)/layout/final.png doc/layout_routed_1ghz.png
 
+# BUMPS
+# Feed points of the bump array over the floorplan's M8 and M9 straps, as
+# the [power] sources of a sign-off configuration.
+.PHONY: bumps
+
+bumps: $(BUILD)/layout/bumps.toml
+	cat $<
+
 # SCAN SHIFT
 # The routed netlist's 16 chains, the test-mode exit and a first translation.
 # The bad case must fail on chain 5 alone, 200 flops short: a pass there means
@@ -250,6 +265,26 @@ scan-shift-bad: $(SCAN_NETLIST)
 	    $(SCAN_DIR)/bad/scan_shift.rpt
 	test $$(awk '$$3 ~ /^scan_clk_/ && $$NF == "PASS"' $(SCAN_DIR)/bad/scan_shift.rpt | wc -l) -eq 15
 	@echo "scan shift rejects the bad netlist: chain 5 is 200 flops short"
+
+# SCAN LINKS
+# Chain links whose two flops sit on different clock leaf nets, with every
+# chain traced in the DEF against the chain list. The bad case swaps two
+# flops of chain 5 in the list and must fail on that chain.
+.PHONY: scan-links scan-links-bad
+
+scan-links:
+	@mkdir -p $(METRICS_DIR)
+	$(PYTHON) scripts/scan_links.py $(METRICS_DEF) --chains $(SCAN_CHAINS) --out $(METRICS_DIR)/scan_links.txt
+
+scan-links-bad:
+	@mkdir -p $(METRICS_DIR)
+	$(PYTHON) -c "import json; chains = json.load(open('$(SCAN_CHAINS)')); flops = chains[5]['flops']; \
+	    flops[10], flops[11] = flops[11], flops[10]; json.dump(chains, open('$(METRICS_DIR)/scan_chains_bad.json', 'w'))"
+	$(PYTHON) scripts/scan_links.py $(METRICS_DEF) --chains $(METRICS_DIR)/scan_chains_bad.json \
+	    > $(METRICS_DIR)/scan_links_bad.txt; test $$? -eq 1
+	grep -q '^result: MISS' $(METRICS_DIR)/scan_links_bad.txt
+	test -z "$$(grep '^  chain ' $(METRICS_DIR)/scan_links_bad.txt | grep -v '^  chain 5: ')"
+	@echo "scan links rejects the bad list: $$(grep -c '^  chain 5: ' $(METRICS_DIR)/scan_links_bad.txt) faults on chain 5"
 
 # IJTAG AND MEMORY BIST ON THE NETLIST
 # The simulator's command line, IJTAG_SIMULATOR, is set in tools/sim.mk.
@@ -346,7 +381,7 @@ HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full
 HANDOFF_CHECKS  ?= $(BUILD)
 HANDOFF_RESULTS := $(HANDOFF_DIR)/results
 
-ifneq ($(filter handoff eco1-handoff handoff-1ghz,$(MAKECMDGOALS)),)
+ifneq ($(filter handoff eco1-handoff handoff-1ghz handoff-compact,$(MAKECMDGOALS)),)
 ifeq ($(strip $(HANDOFF_RUN)),)
 $(error name the run of the hand-off set: make handoff HANDOFF_RUN=name)
 endif
@@ -511,13 +546,54 @@ handoff-1ghz: $(G1_DESIGN)
 	$(MAKE) handoff $(G1_VARS) HANDOFF_SIGNOFF=$(BUILD)/signoff/g1ghz HANDOFF_CHECKS=$(G1_BUILD) \
 	    HANDOFF_RUN=$(HANDOFF_RUN)
 
+# COMPACT DERIVATIVE
+# The 1 GHz grade's logic, clocks and limits in a smaller outline, with its
+# own floorplan, pins and abstract. It shares the grade's synthesis inputs
+# and mode files, and reads its own settings ahead of the grade's. Four bump
+# columns fit across its die where the centred array gives three.
+CP_BUILD  := $(BUILD)/compact
+CP_VARS   := BUILD=$(CP_BUILD) DESIGN=$(G1_DESIGN) SDC_NAME=$(TOP)_1ghz \
+             GRADE_SETTINGS="flow/compact.tcl flow/grade_1ghz.tcl" LIMITS=signoff/$(TOP)_1ghz.limits.toml \
+             BUMP_ARGS="--origin 74.927 78.300" SCAN_CHAINS=$(CP_BUILD)/layout/scan_chains_tree.json \
+             METRICS_CHAINS=$(CP_BUILD)/layout/scan_chains_tree.json
+SIGNOFF_CP := signoff run signoff/$(TOP)_compact.toml
+
+.PHONY: project-checks-compact handoff-compact routed-picture-compact
+
+# make compact-TARGET runs TARGET on the derivative, as compact-place,
+# compact-final or compact-bumps.
+compact-%: $(G1_DESIGN)
+	$(MAKE) $* $(CP_VARS)
+
+# The derivative's checks hold its own outline and its 64% starting
+# utilization, and count the chain links that cross clock leaves.
+CP_CHECK_VARS = FLOORPLAN_CHECK_DEF=$(CP_BUILD)/layout/final.def UTILIZATION_TARGET=64 \
+                PROJECT_CHECKS="$(PROJECT_CHECKS) scan-links scan-links-bad"
+
+project-checks-compact: $(G1_DESIGN)
+	$(MAKE) project-checks $(CP_VARS) $(CP_CHECK_VARS)
+
+# The derivative's hand-off set, with the results of its sign-off run and
+# project checks: make handoff-compact HANDOFF_RUN=name
+handoff-compact: $(G1_DESIGN)
+	$(MAKE) handoff $(CP_VARS) HANDOFF_SIGNOFF=$(BUILD)/signoff/compact HANDOFF_CHECKS=$(CP_BUILD) \
+	    HANDOFF_RUN=$(HANDOFF_RUN)
+
+routed-picture-compact: $(G1_DESIGN)
+	$(MAKE) $(CP_BUILD)/layout/final.png $(CP_VARS)
+	$(PYTHON) scripts/shrink_png.py $(CP_BUILD)/layout/final.png doc/layout_routed_compact.png
+
 # SIGN-OFF
-# Rebuilds what changed and signs off release 1.0, ECO 1 and the 1 GHz grade, each with
-# the project's own checks of its layout and their bad cases beside it. The
-# levels run one after the other, because the memory of two sign-off runs at
-# once has not been measured.
+# Rebuilds what changed and signs off release 1.0, ECO 1, the 1 GHz grade and
+# the compact derivative, each with the project's own checks of its layout
+# and their bad cases beside it. Every layout is built first, one after the
+# other at THREADS, so that each stays the same byte for byte. The levels
+# then run in the waves that SIGNOFF_WAVES lists, the levels of a wave side
+# by side, each sign-off run pinned to its share of the machine's cores.
 SIGNOFF_CORES  ?= $(LAYOUT_CORES)
+SIGNOFF_PIN    ?=
 SIGNOFF_FLAGS  ?=
+SIGNOFF_WAVES  ?= full+eco1 1ghz+compact
 SIGNOFF_TIME   := $(BUILD)/signoff/wall_time.txt
 PROJECT_CHECKS := check-floorplan check-floorplan-bad check-floorplan-moved scan-shift scan-shift-bad ijtag-sim ijtag-sim-bad \
                   reset-x reset-x-bad slvt-share slvt-share-bad hold-buffers hold-buffers-bad \
@@ -533,31 +609,54 @@ define signoff_level
 	@mkdir -p $(BUILD)/signoff
 	$(MAKE) -k $(3) > $(if $(DRY_RUN),/dev/null,$(4)) 2>&1 & checks=$$!; \
 	status=0; \
-	$(DRY_RUN) signoff run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(2) || status=1; \
+	$(DRY_RUN) $(if $(SIGNOFF_PIN),taskset -c $(SIGNOFF_PIN)) signoff run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	  --out $(2) || status=1; \
 	wait $$checks || { status=1; echo "project checks failed: see $(4)"; }; \
 	$(DRY_RUN) grep '^PROJECT CHECK' $(4); \
 	exit $$status
 endef
 
-.PHONY: signoff signoff-full signoff-eco1 signoff-1ghz release project-checks
+.PHONY: signoff signoff-builds signoff-full signoff-eco1 signoff-1ghz signoff-compact release project-checks
 
-# The wall time covers the builds and both runs, and is written whatever
-# their result.
+# The wall time covers the builds and every level, and is written whatever
+# their result. Each level's output goes to its own log, and its verdict and
+# project checks are printed at the end.
 signoff:
 	@mkdir -p $(BUILD)/signoff
 	@started=$$(date +%s); status=0; \
-	$(MAKE) signoff-full || status=1; \
-	$(MAKE) signoff-eco1 || status=1; \
-	$(MAKE) signoff-1ghz || status=1; \
+	$(MAKE) signoff-builds || status=1; \
+	cores=$$(nproc); \
+	for wave in $(SIGNOFF_WAVES); do \
+	  levels=$$(echo $$wave | tr + ' '); \
+	  share=$$(( cores / $$(echo $$levels | wc -w) )); \
+	  first=0; pids=""; \
+	  for level in $$levels; do \
+	    echo "sign-off level $$level on cores $$first-$$(( first + share - 1 ))"; \
+	    $(MAKE) signoff-$$level SIGNOFF_CORES=$$share SIGNOFF_PIN=$$first-$$(( first + share - 1 )) \
+	      > $(BUILD)/signoff/level_$$level.log 2>&1 & pids="$$pids $$!"; \
+	    first=$$(( first + share )); \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	done; \
+	for wave in $(SIGNOFF_WAVES); do \
+	  for level in $$(echo $$wave | tr + ' '); do \
+	    echo "== $$level"; grep -E '^(SIGNOFF |PROJECT CHECK|project checks failed)' $(BUILD)/signoff/level_$$level.log; \
+	  done; \
+	done; \
 	seconds=$$(( $$(date +%s) - started )); \
 	if [ -z "$(DRY_RUN)" ]; then \
 	  echo "make signoff$(if $(SIGNOFF_FLAGS), SIGNOFF_FLAGS=$(SIGNOFF_FLAGS)): $$seconds s" \
 	       "($$(( seconds / 60 )) min $$(( seconds % 60 )) s) wall time, exit $$status," \
 	       "started $$(date -u -d @$$started '+%Y-%m-%d %H:%M UTC'), commit $$(git describe --always --dirty 2>/dev/null)," \
-	       "$$(nproc) cores" > $(SIGNOFF_TIME); \
+	       "$$(nproc) cores, waves $(SIGNOFF_WAVES)" > $(SIGNOFF_TIME); \
 	  cat $(SIGNOFF_TIME); \
 	fi; \
 	exit $$status
+
+# Every level's layout and views, and the sources of the patched copy.
+signoff-builds: final handoff-views eco1-layout eco1-synth eco1-handoff-views $(G1_DESIGN)
+	$(MAKE) final handoff-views $(G1_VARS)
+	$(MAKE) final $(CP_VARS)
 
 signoff-full: final handoff-views
 	$(call signoff_level,signoff/$(TOP).toml,$(BUILD)/signoff/full,project-checks,$(BUILD)/signoff/project_checks.log)
@@ -568,6 +667,10 @@ signoff-eco1: eco1-layout eco1-synth handoff-views eco1-handoff-views
 signoff-1ghz: $(G1_DESIGN) handoff-views
 	$(MAKE) final handoff-views $(G1_VARS)
 	$(call signoff_level,signoff/$(TOP)_1ghz.toml,$(BUILD)/signoff/g1ghz,project-checks-1ghz,$(BUILD)/signoff/project_checks_1ghz.log)
+
+signoff-compact: $(G1_DESIGN)
+	$(MAKE) final $(CP_VARS)
+	$(call signoff_level,signoff/$(TOP)_compact.toml,$(BUILD)/signoff/compact,project-checks-compact,$(BUILD)/signoff/project_checks_compact.log)
 
 # The release bars: nothing may stand open.
 release:
@@ -583,14 +686,17 @@ project-checks:
 
 # CI
 
-# The two early sign-offs run side by side once both placements are done.
-CI_STEPS := ci-function ci-eco1 ci-place ci-equiv ci-floorplan ci-1ghz
-CI_EARLY := ci-early ci-1ghz-early
+# The grade and the derivative are placed side by side, and the three early
+# sign-offs run side by side once every placement is done.
+CI_STEPS := ci-function ci-eco1 ci-place ci-equiv ci-floorplan
+CI_SIDE  := ci-1ghz ci-compact
+CI_EARLY := ci-early ci-1ghz-early ci-compact-early
 
 ci:
 	$(MAKE) $(CI_STEPS)
-	$(MAKE) -j2 $(CI_EARLY)
-	@echo "$(words $(CI_STEPS) $(CI_EARLY)) passed, 0 failed"
+	$(MAKE) -j2 $(CI_SIDE)
+	$(MAKE) -j3 $(CI_EARLY)
+	@echo "$(words $(CI_STEPS) $(CI_SIDE) $(CI_EARLY)) passed, 0 failed"
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
@@ -618,6 +724,18 @@ ci-1ghz: $(G1_DESIGN)
 
 ci-1ghz-early: $(G1_DESIGN)
 	$(SIGNOFF_G1) --early $(G1_BUILD)/layout/5_place.def --out $(BUILD)/signoff/ci-1ghz-early
+
+# The derivative: its lock and design list (its bench is the grade's, run
+# above on the same design list), its flow through placement with
+# equivalence of the placed netlist and the floorplan check on its own
+# outline, and its early sign-off.
+ci-compact: $(G1_DESIGN)
+	$(SIGNOFF_CP) --only lock,design --out $(BUILD)/signoff/ci-compact
+	$(MAKE) place equiv-place check-floorplan check-floorplan-bad check-floorplan-moved $(CP_VARS) \
+	    PLACED_NETLIST=$(CP_BUILD)/layout/5_place.v
+
+ci-compact-early: $(G1_DESIGN)
+	$(SIGNOFF_CP) --early $(CP_BUILD)/layout/5_place.def --out $(BUILD)/signoff/ci-compact-early
 
 clean:
 	rm -rf $(BUILD)/*
