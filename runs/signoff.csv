@@ -29,6 +29,21 @@ halong_tcu_1ghz,setup_slack_ns,0.031013
 halong_tcu_1ghz,synth_cells,45107
 halong_tcu_1ghz,timed_endpoints,40014
 halong_tcu_1ghz,wire_length_um,748341
+halong_tcu_compact,bench_issue_latency_cycles,7
+halong_tcu_compact,bench_walk_interval_cycles,6.15
+halong_tcu_compact,cell_area_um2,8475.24
+halong_tcu_compact,core_area_um2,28970.1
+halong_tcu_compact,die_area_um2,31297.1
+halong_tcu_compact,excepted_endpoints,1344
+halong_tcu_compact,exceptions,19
+halong_tcu_compact,hold_slack_ns,0.010668
+halong_tcu_compact,max_delays_ns,1
+halong_tcu_compact,period_ns,1
+halong_tcu_compact,power_mw,84.6607
+halong_tcu_compact,setup_slack_ns,0.026087
+halong_tcu_compact,synth_cells,45107
+halong_tcu_compact,timed_endpoints,40017
+halong_tcu_compact,wire_length_um,756041
 halong_tcu_eco1,bench_issue_latency_cycles,7
 halong_tcu_eco1,bench_walk_interval_cycles,6.15
 halong_tcu_eco1,cell_area_um2,8713.29
