@@ -516,3 +516,105 @@ was done.
        synthesizes the gate into the hit logic and reads the class from its
        sign-off run.
      - The grade's sign-off slack check.
+
+Compact derivative review
+-------------------------
+
+The plan's section "Compact derivative" went to a reviewer with the
+specification and the plan only. The rows give the faults shown and what
+was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The drop was expected from bump counts alone (1.8% and 1.5%), but
+       release 2.0's own rails differ by 1.38 times at counts 8/7 apart,
+       and moving the array changed the first floorplan's drop from 0.98%
+       to 2.01%. With 12 bumps the die takes no more, and the plan did not
+       say which rail takes which site.
+     - medium
+     - The floorplan's drop was computed for both checkerboard phases and
+       three row positions. The plan takes the placement with the lowest
+       worse rail, a VDD bump at (74.927, 78.3) um with release 2.0's rows
+       (1.17% and 1.27% against 1.04% and 0.95% for release 2.0), scales
+       its expectation from that, and the integration notes give each
+       bump's rail.
+     - Sign-off's drop check on the derivative and the shift IR project
+       check; the floorplan runs in the run record.
+   * - C2
+     - Release 1.0's spare grid, applied to the smaller strip, gives about
+       170 um2 of spares, 1.9% to 2.0% of the routed cells, at or under the
+       2% floor, and the narrow west margin leaves no open bin beside the
+       request port tiles.
+     - medium
+     - The spare grid pitch is a setting, 18 um for the derivative (2.73%
+       of cell area on cp-route-3), and a cluster with no open bin beside
+       its tile takes the nearest open one. cp-route-1 read 1.98% at 20 um.
+     - The spare-cell project check on the derivative.
+   * - C3
+     - A restitch after the tree could take in the spare flops on the group
+       clock leaves, unbalance the chains past 1%, and the leaf order and
+       the 6% budget rested on nothing measured.
+     - medium
+     - The restitch reorders only each chain's own flops, traced in the
+       netlist, so membership, lengths, groups and ends are kept, and it
+       stops on any difference when it traces the chains again. The plan
+       states the leaf order. On cp-route-3 hold buffers are 3.22% and hold
+       at FF +11.1 ps in func and +11.3 ps in shift.
+     - The floorplan check (chains, balance, no spare on a chain), the
+       scan-link count and the scan shift simulation on the derivative.
+   * - C4
+     - Without the late clock on tbu_rsp_ready's registers and with a tree
+       rebuilt in a narrower die, the block's clock arrivals move, and the
+       plan gave the SoC no figure for them.
+     - medium
+     - The integration notes give the derivative's clock insertion by
+       clock and corner, which the SoC balances at the port. The budget at
+       the TBU port is still the specification's 650 ps.
+     - ``make compact-clock-insertion``; sign-off's clock check of port
+       skew.
+   * - C5
+     - The grade's floorplan check holds release 1.0's frozen die and core
+       and its LEF, and the plan's channels of 10 um or more, all of which
+       the derivative fails by design.
+     - low
+     - The derivative has its own settings, sign-off configuration without
+       a frozen table, outline held by the floorplan check from those
+       settings, and a channel minimum of 8.0 um from its placed trial.
+     - The floorplan check and its moved-outline bad case on the
+       derivative.
+   * - C6
+     - The section called the pin order new and then kept, and listed only
+       the abstract of what the SoC receives, not the bump map with rails,
+       the chain description or the timing models.
+     - low
+     - The order is kept and the positions are new. The integration notes
+       list every deliverable that changes.
+     - Integration notes, "Compact derivative".
+   * - C7
+     - The south edge seemed not to hold AHB-Lite, irq and scan group 1 in
+       its second quarter.
+     - low
+     - No change: the groups' stretches are set from the quarter points
+       and do not overlap. The plan now gives them in um.
+     - The floorplan check of pin sides and the floorplan's own rule check.
+   * - C8
+     - The interface specification gave core_clk as 900 MHz only.
+     - low
+     - Its clock row names both periods.
+     - The specification.
+   * - C9
+     - The scaling estimate predicted C's strip use equal to release 2.0's,
+       but C had more congestion than B before repair, and B's 29.8 ps was
+       a distance from the mean, not a spread.
+     - low
+     - The plan chooses on the trial's figures and says what the estimate
+       missed.
+     - The run record's outline table.

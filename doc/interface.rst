@@ -27,7 +27,9 @@ Ports
    * - core_clk
      - in
      - 
-     - Core clock, 900 MHz (1.111 ns).
+     - Core clock, 900 MHz (1.111 ns) in releases 1.0 and 1.1, and
+       1 GHz (1.0 ns) in the 1 GHz grade and its compact derivative. The
+       ports and registers behave the same at either clock.
    * - core_rst_n
      - in
      - core_clk

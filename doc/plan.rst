@@ -915,6 +915,244 @@ because tbu_rsp_ready's registers are clocked later on purpose, and each
 interface's registers stay within 30 ps of their own mean (22.5 ps for the
 TBU at SS).
 
+Compact derivative
+------------------
+
+The compact derivative is release 2.0's logic in a smaller outline, for an
+SoC die that carries four of these blocks and wants the area back. It is
+release 1.1's RTL at core_clk 1.0 ns, synthesized as the 1 GHz grade is,
+with the grade's clocks, modes, budgets and limits unchanged. What is new
+is the outline, the floorplan, the pin order, the bump map and so the
+abstract, with the pins in release 2.0's order along shorter edges.
+Releases 1.0, 1.1 and 2.0 stay as they are.
+
+Outline
+~~~~~~~
+
+The die may cover at most 31,300 um2, 15% under release 2.0's 36,785 um2,
+with a width to height ratio between 1:1 and 3:2. We count utilization as
+release 1.0 did, synthesized cells and macros over the core. The grade's
+synthesis gives 6,562 um2 of cells and the ten macros 11,990 um2, so 64%
+asks for a core of 28,990 um2. The core keeps release 1.0's margins, 4.806
+um at each side and 2.160 um at the bottom and top, so the die is 9.612 um
+wider and 4.320 um taller than its core.
+
+The band of macros sets the shape. It is 186.3 um wide with 10.8 um
+channels and 85.3 um tall, and it fits in one row along the north edge
+only where the core is about 196 um wide, a ratio of 1.36 or more. Two
+rows of 84 um macros need a core at least 172 um tall, which at 31,300 um2
+leaves a die 176 um wide with no strip between the rows, and macros along
+the west or east edge would stand between the ports and the logic that
+serves them. We therefore keep one band, in lookup order from west to east,
+and let the outline trade the strip's height against the band's margins
+and channels.
+
+Routing estimate
+~~~~~~~~~~~~~~~~
+
+Release 2.0's global route (g1-route-8) is short of horizontal tracks only.
+1,271 of its 1,283 congested gcells are horizontal, and all of them lie in
+the strip under the walk and stage-2 caches, where the east-west traffic
+between the TBU ports, the lookup stages, the walkers and AXI4 passes. We
+counted the routed wires that cross cut lines of that layout with
+``scripts/routing_demand.py`` (signoff-12's layout, the script's own run):
+
+- At the worst vertical cut under the band, 2,268 wires cross the 67.0 um
+  strip on M2, M4 and M6, 52.7% of its 4,301 tracks, with M4 at 71% and M6
+  at 62%.
+- The busiest channel carries 156 wires on M3 and 124 on M5 across the
+  band's bottom edge, 52% and 55% of its tracks at 10.8 um.
+- The margins beside the band use 13% (west) and 21% (east) of their
+  vertical tracks.
+
+With the same arrangement the same wires cross each cut, so a cut's use
+scales with the inverse of its length. That gave three outlines to try,
+all at about 31,300 um2 and 64%:
+
+================================  ==================  ==================  ==================
+outline                           A                   B                   C
+================================  ==================  ==================  ==================
+die (um)                          214.596 x 145.800   208.440 x 150.120   199.854 x 156.600
+die area (um2), ratio             31,288, 1.47        31,291, 1.39        31,297, 1.28
+core (um)                         204.984 x 141.480   198.828 x 145.800   190.242 x 152.280
+channels                          10.8 um             10.8 um             8.1 um
+margins beside the band, W / E    6.5 / 12.2 um       4.4 / 8.2 um        5.1 / 9.6 um
+strip under the band              56.2 um             60.5 um             67.0 um
+estimated strip use (M4)          62.8% (85%)         58.3% (79%)         52.7% (71%)
+estimated worst channel           55%                 55%                 73% (M5)
+================================  ==================  ==================  ==================
+
+A keeps release 2.0's channels and gives up strip height, C keeps the
+strip and narrows the channels to 8.1 um, and B lies between. Outlines
+squarer than C leave margins too narrow for the TBU and AXI4 port
+registers beside the band, and A is nearly the 3:2 limit.
+
+Each was laid out from the same netlist up to detailed routing, and judged
+at global route (runs/compact.rst):
+
+=========================================  ==============  ==============  ==============
+at global route and after                  A               B               C
+=========================================  ==============  ==============  ==============
+congested gcells before repair, overflow   2,379, 3,018    1,285, 1,549    1,704, 2,091
+congested gcells after repair              1,090           744             452
+setup at SS before repair                  -55.0 ps        -53.0 ps        -6.4 ps
+routed: setup at SS, hold at FF            +23.2, +12.7    +20.1, +9.9     +26.5, +13.1
+routed DRC markers                         0               0               0
+TBU port registers, spread at SS           20.1 ps         29.8 ps         20.6 ps
+hold buffers, share of cell area           5.75%           6.04%           6.84%
+measured strip use (M4), worst channel     57.7% (72%),    53.7% (72%),    53.1% (63%),
+                                           57%             65%             63%
+=========================================  ==============  ==============  ==============
+
+Release 2.0 had 1,283 congested gcells before repair and -12.4 ps at the
+same point. The estimate ranked the strips rightly but not the whole
+outline: C had more congestion than B before repair, in the channels of
+the walk cache, which the cut model does not see. We chose C on the trial's
+figures. Its strip is as tall as release 2.0's, so its lookup and walker
+paths keep their lengths and it starts repair nearly met, and it leaves
+the least congestion after repair. Its channels carry 63% of their M5
+tracks at most, under the 73% estimated, because the wires leave them on
+M7 as well. B put the TBU request registers into its 4.4 um west margin,
+and their clock arrived up to 29.8 ps from the interface's mean, at the
+edge of the 30 ps limit. C's cost was hold: hold buffers rose to 6.84%,
+which the restitch below takes back.
+
+Macro arrangement and channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The band keeps release 1.0's order and orientation, west to east: the
+configuration tags stacked two high, the configuration data pair, the two
+walk cache pairs and the stage-2 pair. Pairs face 8.1 um channels, whose
+rows are 6.1 um wide between the 1.0 um halos and get their taps by
+script. The band stands flush with the core's north edge, 175.5 um wide,
+which leaves 5.1 um of core at the west and 9.6 um at the east. The strip
+under it is 67.0 um high. Every macro pin still lands on an M4 track.
+
+Pins
+~~~~
+
+The pins keep release 1.0's sides and order, on the new die's edges, so
+the abstract is new. Each group is spread evenly over its stretch of the
+edge, on M4 and M6 in turn at the west and east edges and on M5 at the
+south. The south edge is cut in quarters of 49.96 um. Each scan group
+takes 12 um at the centre of its quarter, the clocks 12 um at the die's
+centre, AHB-Lite and irq the 37.96 um between the first two scan groups
+(x = 30.98 to 68.94 um) and the TAP the same stretch between the third and
+fourth (x = 130.91 to 168.87 um).
+
+=====  ====================================  ====  ==================
+edge   group                                 pins  pitch
+=====  ====================================  ====  ==================
+west   TBU request, upper half               106   0.74 um
+west   TBU response, lower half              82    0.95 um
+east   AXI4 R channel, upper half            137   0.57 um
+east   AXI4 AR channel, lower half           78    1.00 um
+south  AHB-Lite and irq, second quarter      86    0.44 um
+south  scan, per group under its quarter    9     1.33 um
+south  clocks, resets and scan_en, centre   6     2.0 um
+south  TAP, third quarter                    4     9.5 um
+=====  ====================================  ====  ==================
+
+The AHB-Lite pitch is nine M5 tracks, against 11 in release 2.0.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps release 1.0's straps and pitches. The bumps stay at 50 um
+with VDD and VSS in a checkerboard, each bump fed at the nine crossings of
+its rail's M8 and M9 straps under its 16 um pad. The die is 199.9 um wide
+and 156.6 um tall, so the pads fit four columns and three rows at most,
+and an array centred on the die fits only three columns. Four columns need
+the array half a pitch off the centre, which leaves 12 bumps, six for each
+rail, against release 2.0's seven and eight.
+
+Bump count alone does not set the drop, since release 2.0's rails differ
+by 1.38 times with counts 8/7 apart. We therefore ran the floorplan's own
+drop analysis (``make compact-ir``, uniform cell power, 83.0 mW with the
+macros at their 1 GHz power) for both checkerboard phases and three row
+positions:
+
+==============================  ====================  ==============  =========
+VDD bump at (um)                rows at y (um)        VDD / VSS       worse
+==============================  ====================  ==============  =========
+(74.927, 78.3)                  28.3, 78.3, 128.3     1.17% / 1.27%   1.27%
+(24.927, 78.3)                  28.3, 78.3, 128.3     1.32% / 1.16%   1.32%
+(74.927, 90.3)                  40.3, 90.3, 140.3     1.28% / 1.22%   1.28%
+(24.927, 90.3)                  40.3, 90.3, 140.3     1.27% / 1.24%   1.27%
+(74.927, 66.3)                  16.3, 66.3, 116.3     1.44% / 1.52%   1.52%
+(24.927, 66.3)                  16.3, 66.3, 116.3     1.61% / 1.41%   1.61%
+==============================  ====================  ==============  =========
+
+The same analysis gives release 2.0's floorplan 1.04% and 0.95%. We take
+the first placement, with the rows of release 2.0 and a VDD bump at
+(74.927, 78.3) um, because it has the lowest worse rail and keeps the rows
+on the die's centre line. Scaled by the ratio of the two floorplan runs,
+release 2.0's sign-off figures of 1.54% and 1.12% become about 1.7% on
+VDD and 1.5% on VSS, against the 2.4% that leaves the specification's 3%
+at 1.25 times. Sign-off's drop on the routed layout decides.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare clusters keep release 1.0's mixes and rules. With the grid at
+20 um, the derivative's strip and east margin take 30 and 4 clusters and
+the port tiles 10, 169 um2 in all, which the routed layout's 8,700 um2 of
+cells would put at 1.98%, under the 2% floor. The grid pitch is therefore a
+setting, and the derivative uses 18 um, which gives 49 grid clusters and
+10 at the port tiles, 225 um2, 2.73% of cp-route-3's routed cells. Where
+the narrow west margin leaves no open bin beside a port tile, the cluster
+goes to the nearest open bin, in the strip below.
+
+Clock tree and port skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree keeps the grade's structure: the four group multiplexers at the
+centres of their quarters, the macros clocked ahead by their own buffers,
+and the port registers balanced to their interface's mean. Release 2.0
+clocked the registers that tbu_rsp_ready reaches about 40 ps late to close
+that input's paths, which cost 46.9 ps of sign-off's 50 ps port skew. Here
+the egress registers sit closer to the west pins and the strip is less
+crowded, so the derivative leaves them on the tree's own arrival. The
+trial without the delay closed that path at +25.4 ps on the flow's
+extraction, over the 20 ps margin, with the TBU port registers within
+10.5 ps of their mean (runs/compact.rst). The SoC sees the change only as
+the block's own insertion delay, which the integration notes give.
+
+Hold buffers and scan links
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification allows 8% of cell area for hold buffers. Release 2.0
+used 6.15%, most of it on scan links between flops on different clock
+leaves, because the chains are stitched before the tree is built. At 64%
+that area is taken from the strip that routing needs, and outline C's
+trial used 6.84%.
+
+The derivative links the chains again once the tree is built. Each chain
+keeps exactly its own flops, so its stagger group, its length and its
+ends stay as stitched and the 1% balance holds. Spare flops were never on
+a chain and stay off. Within each clock domain of a chain, the chain goes
+on to the clock leaf that holds the flop nearest to where it stands, and
+through that leaf's flops by nearest neighbour. The last flop stays last,
+so no chain ends on a synchronizer stage. The step traces every chain in
+the netlist again afterwards and stops on any difference from the new
+order, and it writes the chain description again. We budget hold buffers
+at 6% of cell area, which leaves two points of the limit for repair after
+routing and for ECOs.
+
+Routed timing and the hold target
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 repaired hold to 14 ps because sign-off read tap_tdi's input
+hold 2.2 ps worse than the flow. The difference is the extraction and the
+port's reference register. The router's own extractor reads the tap_tck
+trunk about 2 fF lighter than sign-off's, so the TAP registers' clock comes
+early, and the port budget's reference register was chosen before the
+wires were extracted. The derivative extracts the routed wires as sign-off
+does and reads its constraints again on them, which brought the flow's
+reading of that path within 0.4 ps of sign-off's on release 2.0's layout.
+Hold repair then goes back to the plan's 12 ps, and the ECO stage keeps
+11 ps on the routed wires.
+
 Ordering rules
 --------------
 

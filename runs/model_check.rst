@@ -420,3 +420,42 @@ pass with the arcs of held pins disabled::
     shift mode, SS: 70 port checks judged, 0 missed, 483 set aside
     shift mode, FF: 70 port checks judged, 0 missed, 483 set aside
     result: PASS
+
+Releases 1.0 and 1.1 with the corrected flat run
+------------------------------------------------
+
+The hand-off sets of releases 1.0 and 1.1 that signoff-6 and signoff-8
+wrote still carry the miss, because they were made before the flat run
+disabled the arcs of held pins. Both were built again in the release clone
+of release 2.0 (commit 67557a6, tree clean), from route-10 and eco1-1 as
+that clone had rebuilt them byte for byte, with that clone's sign-off
+results: ``make handoff HANDOFF_RUN=signoff-12`` and ``make eco1-handoff
+HANDOFF_RUN=signoff-12``, on one core, 92 minutes for both. Each manifest
+lists 87 files of run signoff-12. Both model checks pass::
+
+    release 1.0 (route-10)
+    func mode, SS: 960 port checks judged, 0 missed, 33 set aside
+    func mode, FF: 960 port checks judged, 0 missed, 33 set aside
+    shift mode, SS: 70 port checks judged, 0 missed, 483 set aside
+    shift mode, FF: 70 port checks judged, 0 missed, 483 set aside
+    result: PASS
+
+    release 1.1 (eco1-1)
+    (the same four lines)
+    result: PASS
+
+==========  ==============================  ==============================
+release     largest, model better           largest, model worse
+==========  ==============================  ==============================
+1.0         +2.17 ps, scan_in[13] setup,    -7.57 ps, tbu_rsp_ready setup,
+            shift at SS                     func at SS
+1.1         +2.20 ps, scan_in[13] setup,    -7.52 ps, tbu_rsp_ready setup,
+            shift at SS                     func at SS
+==========  ==============================  ==============================
+
+The 21 and 20 misses of signoff-6 and signoff-8 are gone, and the hold
+checks of the AXI4 read channel that missed read within 0.5 ps. What those
+two sets recorded was the flat run's own error. The sets themselves are
+build results and are not committed. The views of the two new sets were
+written by the release clone before this run and were not compared with
+the sets of signoff-6 and signoff-8 file by file.

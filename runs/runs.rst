@@ -44,12 +44,30 @@ g1-route-5     see      GDS, ECO       +40.8       0           +11.1  0         
                record
 g1-route-7     47b2fe1  GDS, ECO       +42.1       0           +11.0  0         0      8,405.8
 g1-route-8     61454f6  GDS, ECO       +39.4       0           +13.2  0         0      8,459.3
+cp-outline-a   see      detailed       +23.2       0           +12.7  1,090     0      8,454.0
+               record   route
+cp-outline-b   see      detailed       +20.1       0           +9.9   744       0      8,432.6
+               record   route
+cp-outline-c   see      detailed       +26.5       0           +13.1  452       0      8,559.2
+               record   route
+cp-route-1     see      GDS, ECO       +20.1       0           +12.1  --        0      8,548.6
+               record
+cp-route-2     see      GDS, ECO       +31.3       0           +11.8  506       0      8,217.1
+               record
+cp-route-3     b487a97  GDS, ECO       +25.4       0           +11.1  444       0      8,250.0
 =============  =======  =============  ==========  ==========  =====  ========  =====  ===========
 
 The g1 rows are the 1 GHz grade, timed at its own period. Their areas are
 the flow's report less the 180.6 um2 of spare cells. g1-route-2 and
 g1-route-3 ran with the settings that their record names, which c9fcf47
 holds as they were for g1-route-4 but for the delay buffers' registers.
+
+The cp rows are the compact derivative, timed at 1.0 ns, their areas the
+flow's report less the spare cells. Their overflow is the count of gcells
+over their adjusted capacity in the router's congestion report after
+repair at global route, which the earlier rows did not record.
+cp-route-3 is timed on the sign-off extraction, the others on the
+router's.
 
 Records:
 
@@ -72,6 +90,8 @@ Records:
   stopped. signoff-11 recorded g1-route-8's figures, and ``make release``
   of all three levels, signoff-12, signed it off: "Release 2.0" in the
   release record.
+- cp-outline-a to cp-route-3, the compact derivative's outlines and runs:
+  "Compact derivative: closure".
 - ``make release`` of both levels from a fresh clone of release 1.1,
   signoff-8, and the hand-off set of eco1-1: "Release 1.1" (in the release
   record) and "Release 1.1" of the model check's record.
