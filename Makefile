@@ -583,6 +583,59 @@ routed-picture-compact: $(G1_DESIGN)
 	$(MAKE) $(CP_BUILD)/layout/final.png $(CP_VARS)
 	$(PYTHON) scripts/shrink_png.py $(CP_BUILD)/layout/final.png doc/layout_routed_compact.png
 
+# SYNCHRONIZER MTBF
+# Resolution time constant and window of the synchronizer flops from ngspice
+# runs of the kit's cell netlists at SS, and the MTBF of each crossing at
+# both grades. A synchronizer's resolution time is the setup slack from its
+# first to its second stage on the routed layout, with the flow's extraction
+# (make port-skew writes it). The figures are estimates.
+MTBF_DIR       := $(BUILD)/mtbf
+MTBF_CORES     ?= $(SIDE_CORES)
+MTBF_JOBS      ?= 3
+MTBF_900_DEF   ?= $(BUILD)/layout/final.def
+MTBF_900_SPEF  ?= $(METRICS_DIR)/rcx.spef
+MTBF_1GHZ_DEF  ?= $(G1_BUILD)/layout/final.def
+MTBF_1GHZ_SPEF ?= $(G1_BUILD)/metrics/rcx.spef
+MTBF_OPENROAD  := taskset -c $(MTBF_CORES) openroad -no_init -threads 1 -exit
+MTBF_PYTHON    := taskset -c $(MTBF_CORES) $(PYTHON) scripts/mtbf.py --jobs $(MTBF_JOBS)
+
+.PHONY: mtbf mtbf-bad
+
+# $(call sync_paths,DEF,SPEF,SDC name,grade settings)
+# The paths are read again when the layout, its extraction, the script or a
+# constraint file is newer. The layout is never rebuilt from here.
+define sync_paths
+	@mkdir -p $(@D)
+	@for file in $(1) $(2); do test -f $$file || { echo "$$file is missing" >&2; exit 1; }; done
+	@stale=0; for file in $(1) $(2) scripts/sync_paths.tcl $(wildcard constraints/*.sdc); do \
+	  [ $@ -nt $$file ] || stale=1; \
+	done; \
+	if [ $$stale = 1 ]; then \
+	  echo "reading the synchronizer paths of $(1)"; \
+	  SDC_NAME=$(3) GRADE_SETTINGS=$(4) MTBF_DEF=$(1) MTBF_SPEF=$(2) MTBF_PATHS=$@.new \
+	    $(MTBF_OPENROAD) scripts/sync_paths.tcl > $(@:.tsv=.log) 2>&1 && mv $@.new $@ \
+	    || { tail -n 20 $(@:.tsv=.log); exit 1; }; \
+	fi
+endef
+
+$(MTBF_DIR)/paths_900mhz.tsv: FORCE
+	$(call sync_paths,$(MTBF_900_DEF),$(MTBF_900_SPEF),$(TOP),)
+
+$(MTBF_DIR)/paths_1ghz.tsv: FORCE
+	$(call sync_paths,$(MTBF_1GHZ_DEF),$(MTBF_1GHZ_SPEF),$(TOP)_1ghz,flow/grade_1ghz.tcl)
+
+mtbf: $(MTBF_DIR)/paths_900mhz.tsv $(MTBF_DIR)/paths_1ghz.tsv
+	$(MTBF_PYTHON) --paths 900MHz=$< --paths 1GHz=$(word 2,$^) --out $(MTBF_DIR)
+
+# Scan enable held high, so the scan flop takes SI and never the data edge.
+# Both edges must fail: a pass means the check has gone blind.
+mtbf-bad:
+	! $(MTBF_PYTHON) --cell SDFHx1_ASAP7_75t_L --deck-include $(CHECK_SOURCES)tests/cases/mtbf_bad/scan_enable.sp \
+	    --out $(MTBF_DIR)/bad > /dev/null
+	grep -q '^result: MISS (.*SDFHx1_ASAP7_75t_L_fall: captured' $(MTBF_DIR)/bad/mtbf.txt
+	grep -q '^result: MISS (.*SDFHx1_ASAP7_75t_L_rise: no capture' $(MTBF_DIR)/bad/mtbf.txt
+	@echo "MTBF check rejects the deck with scan enable held high"
+
 # SIGN-OFF
 # Rebuilds what changed and signs off release 1.0, ECO 1, the 1 GHz grade and
 # the compact derivative, each with the project's own checks of its layout

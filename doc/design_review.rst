@@ -479,9 +479,11 @@ was done.
        gives tau or an MTBF target.
      - medium
      - The integration notes require fab_clk from a source asynchronous to
-       core_clk, as the specification states. MTBF is not computed.
-     - Open for MTBF, listed in the README. The crossing check of the
-       grade's sign-off run judges the synchronizers' structure.
+       core_clk, as the specification states, and estimate the MTBF at both
+       grades from SS simulations of the flop cells ("Synchronizer MTBF").
+     - ``make mtbf``, an estimate with no target to meet, listed in the
+       README. The crossing check of the grade's sign-off run judges the
+       synchronizers' structure.
    * - G6
      - The macro clock advance has a lower bound only, and the stage-2
        address pins pay the whole lead at SS (about 60 to 90 ps). The read

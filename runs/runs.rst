@@ -101,3 +101,5 @@ Records:
 - The early sign-off of the constraints: "Early sign-off of the constraints".
 - The hand-off set of route-7 and the check of its timing models: "Hand-off
   set and model check of route-7".
+- The synchronizers' resolution time constant, window and MTBF on route-10
+  and g1-route-8, ``make mtbf``: "Synchronizer MTBF".
