@@ -596,8 +596,8 @@ inside, and the grade does not close at that (review row G3).
 fab_clk must stay asynchronous to core_clk, as the specification states.
 With fab_clk taken as core_clk divided by two from one PLL, every register
 transfer would meet the synchronizers at one phase, which their design does
-not cover. The synchronizers' MTBF at 1 GHz has not been computed (review
-row G5).
+not cover. The synchronizers' MTBF at both grades is estimated in
+"Synchronizer MTBF" below (review row G5).
 
 Both grades answer IDCODE 0x24A10001 and IDR version 0x11, because they
 hold the same logic. Nothing on the die tells them apart, and their scan
@@ -626,6 +626,331 @@ budget, and they stay within 30 ps of the TBU interface's mean (22.5 ps at
 SS in the project's check). Sign-off's port skew over all 416 core_clk port
 registers reads 46.9 ps against its 50 ps. The top balances core_clk at the port to the mean above, as for
 release 1.0.
+
+Compact derivative
+------------------
+
+Release 3.0 is the 1 GHz grade's logic in a smaller outline (Halong-TCU
+plan, "Compact derivative"). It is release 1.1's RTL at core_clk 1.0 ns
+with the grade's budgets, laid out again on a die of 199.854 x 156.600 um
+(31,297 um2, 15% under release 2.0's 36,785 um2), with its own floorplan,
+pin positions, bump map and abstract. It is a new mask set and a new
+abstract, so the SoC's floorplan must make room for it as a block of its
+own. Layout figures here come from cp-route-3, which ``make compact-final``
+builds into ``build/compact/layout``, and sign-off figures from signoff-13 (``make signoff-compact``) and the release run ("Release 3.0").
+
+=========================  =====================================================
+item                       compact derivative against release 2.0
+=========================  =====================================================
+die                        199.854 x 156.600 um, 31,297 um2, against
+                           234.900 x 156.600 um; core 190.242 x 152.280 um
+                           at 4.806 um from the west and east edges and
+                           2.160 um from the south and north
+clocks, budgets, limits    the grade's: core_clk 1.0 ns, 650 ps at the TBU
+                           channels, 450 ps at AXI4, 1.0 ns for crossings,
+                           the same mode files
+                           (``constraints/halong_tcu_1ghz_func.sdc`` and
+                           ``_shift.sdc``)
+pins                       the same ports on the same sides and in the same
+                           order, at new positions (table below)
+abstract (LEF)             new, ``make compact-handoff-views`` into
+                           ``build/compact/handoff/``
+bumps                      12 on the 50 um array, six for each net, against
+                           15 (table below)
+GDS, netlist, SPEF, DEF    new
+timing models              new, ``make handoff-compact`` into
+                           ``build/compact/handoff/``
+IDCODE and IDR             0x24A10001 and version 0x11, as releases 1.1 and
+                           2.0
+scan                       16 new chains of the derivative's own layout,
+                           linked by clock leaf after the tree
+                           (``build/compact/layout/scan_chains_tree.json``);
+                           patterns are made from it
+=========================  =====================================================
+
+Pins by edge
+~~~~~~~~~~~~
+
+Each group is spread evenly over its stretch, on M4 and M6 in turn at the
+west and east edges and on M5 at the south edge, in the port order of
+release 1.0.
+
+=====  ==================================  ====  =====================  =========
+edge   group                               pins  stretch (um)           pitch
+=====  ==================================  ====  =====================  =========
+west   TBU request (tbu_req_*)             106   y = 78.3 to 156.6      0.74 um
+west   TBU response (tbu_rsp_*)            82    y = 0 to 78.3          0.95 um
+east   AXI4 R channel (axi_r*)             137   y = 78.3 to 156.6      0.57 um
+east   AXI4 AR channel (axi_ar*)           78    y = 0 to 78.3          1.00 um
+south  scan group g (scan_clk_g, four      9     x = 24.98 + 49.96 g    1.33 um
+       scan_in and scan_out pairs)               +/- 6
+south  AHB-Lite and irq                    86    x = 30.98 to 68.94     0.44 um
+south  clocks, resets and scan_en          6     x = 93.93 to 105.93    2.00 um
+south  TAP but tap_tck                     4     x = 130.91 to 168.87   9.49 um
+=====  ==================================  ====  =====================  =========
+
+Bumps and power
+~~~~~~~~~~~~~~~
+
+Four columns of the 50 um array fit across the die only when the array is
+moved half a pitch off the die's centre, so the derivative puts a VDD bump
+at (74.927, 78.300) um and not at the centre. Each bump feeds its net at
+the nine M8 and M9 strap crossings under its 16 um pad, 54 points for each
+net (``make compact-bumps``, the power sources of
+``signoff/halong_tcu_compact.toml``). Of the six placements of the array
+that the floorplan's drop was computed for, this one gave the lowest worse
+rail (runs/compact.rst).
+
+=====  ==========================================================================
+net    bump centres in the block (um)
+=====  ==========================================================================
+VDD    (74.927, 78.3), (24.927, 28.3), (24.927, 128.3), (124.927, 28.3),
+       (124.927, 128.3), (174.927, 78.3)
+VSS    (24.927, 78.3), (124.927, 78.3), (74.927, 28.3), (74.927, 128.3),
+       (174.927, 28.3), (174.927, 128.3)
+=====  ==========================================================================
+
+The pattern is not symmetric about the die's centre, so a mirrored copy
+needs its own bump map and its own drop run.
+
+Of the SoC's static IR budget the derivative takes the same 3% of the
+supply at 1.25 times its power, 2.4% at its power itself.
+
+=============================  ===============  ===============  =====================
+case                           power            drop VDD / VSS   run
+=============================  ===============  ===============  =====================
+walk workload at 1 GHz         84.66 mW         1.43% / 1.50%    signoff-13
+                               (macros 71.70)
+walk workload at 1.25 times    105.83 mW        1.79% / 1.88%    scaled from the above
+full-rate shift, random fill   12.27 mW         0.49% / 0.50%    cp-route-3,
+                               (macros 1.0)                      ``make compact-ir-shift``
+shift at 1.25 times            15.34 mW         0.62% / 0.63%    cp-route-3,
+                                                                 ``make compact-ir-shift``
+=============================  ===============  ===============  =====================
+
+Leakage is 1.47 mW of the workload figure, against release 2.0's 1.49 mW.
+Both powers and drops are estimates, see "Estimates and checks for the
+top". With six bumps for each net in place of seven and eight, the drop
+rises from release 2.0's 1.54% and 1.12%.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The derivative's clock insertion delays, from the flow's extraction of
+cp-route-3 (``make compact-clock-insertion``), which extracts as sign-off
+does:
+
+==========  =====  =====================  ==============  =====================  ==============
+clock       mode   registers at SS (ps)   macros at SS    registers at FF (ps)   macros at FF
+                   min / mean / max       (ps)            min / mean / max       (ps)
+==========  =====  =====================  ==============  =====================  ==============
+core_clk    func   308.4 / 323.0 / 339.3  233.4 to 265.3  177.6 / 188.0 / 201.9  136.9 to 152.2
+fab_clk     func   99.9 / 101.5 / 102.6   none            57.2 / 58.2 / 59.1     none
+tap_tck     both   172.4 / 174.6 / 177.3  none            99.7 / 101.7 / 104.4   none
+scan_clk_0  shift  205.0 / 234.5 / 276.7  181.2 to 201.2  113.6 / 133.3 / 163.0  104.7 to 112.9
+scan_clk_1  shift  243.6 / 257.5 / 276.3  175.1 to 177.4  136.5 / 147.9 / 162.7  102.9 to 104.7
+scan_clk_2  shift  246.5 / 255.4 / 264.6  160.0 to 169.0  144.3 / 147.4 / 154.0  93.3 to 100.8
+scan_clk_3  shift  273.5 / 284.7 / 293.5  202.3 to 203.8  152.1 / 159.3 / 166.6  112.0 to 113.1
+==========  =====  =====================  ==============  =====================  ==============
+
+core_clk reaches the registers 11.3 ps sooner at SS than in release 2.0
+(323.0 against 334.3 ps) and 2.6 ps sooner at FF. No register is clocked
+late on purpose: the registers that tbu_rsp_ready reaches keep the tree's
+arrival, and every TBU port register lies within 10.9 ps of the interface's
+mean at SS in the project's check. Sign-off's port skew over all core_clk
+port registers reads 24.3 ps against its 50 ps (release 2.0: 46.9 ps).
+The top balances core_clk at the port to the mean above.
+
+What the SoC changes
+~~~~~~~~~~~~~~~~~~~~
+
+To take the derivative in place of release 2.0, the SoC must:
+
+- give each of the four copies the new outline and LEF, and the pins at
+  their new positions, with the TBU and AXI4 routes still inside 650 and
+  450 ps of core_clk;
+- put the block on a bump map with a VDD bump at (74.927, 78.300) um in the
+  block, and take its 12 bumps in place of 15;
+- balance core_clk at the port to the derivative's own insertion above,
+  which is shorter than release 2.0's;
+- take the new timing models, SPEF, netlist and GDS, and the new chain
+  description for the test patterns, which no IDCODE tells apart from
+  release 2.0's (review rows G4 and C6).
+
+fab_clk stays asynchronous to core_clk and the synchronizers are the same
+cells as in release 2.0 (see "Synchronizer MTBF").
+
+Synchronizer MTBF
+-----------------
+
+Five single-bit crossings pass the two-stage synchronizer ``tcu_sync``. The
+buses beside them are held stable until their synchronized edge, so they
+need no MTBF of their own. In both routed netlists the four synchronizers on
+core_clk and fab_clk are LVT scan flops (SDFHx1_ASAP7_75t_L), and the one on
+tap_tck is off the chains (DFFHQNx1_ASAP7_75t_L, with a DFFHQNx2 as second
+stage in route-10). The cells have an inverted output only, so an INVx1
+sits between the two stages.
+
+We estimate the MTBF of each synchronizer as::
+
+   MTBF = exp(t_r / tau) / (Tw * f_clk * f_data)
+
+with f_clk the destination clock, f_data the number of changes per second
+at the first stage's input, t_r the resolution time, and tau and Tw the
+resolution time constant and window of the first stage's flop. All figures
+in this section are estimates from ``make mtbf``, run of 2026-12-21 (run
+record "Synchronizer MTBF").
+
+Time constant and window
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+We simulated each flop in ngspice 45 from the kit's cell netlist, which
+holds the cell's own extracted parasitics, with the kit's BSIM-CMG models
+at SS and 0.63 V and 100 C, the corner of the SS Liberty. The clock and data
+are ramps of 40 and 30 ps, and QN drives an INVx1 and 1 fF. For each cell
+and data edge, 33 bisections of the data edge against the clock edge find
+the capture boundary to about 1e-20 s, and 12 more runs capture at set
+distances d from it. Near the boundary the clock to output delay follows::
+
+   tcq = t0 + tau * ln(T0 / d)
+
+with t0 the nominal delay. We fit tau and T0 on captures that take more than
+80 ps beyond t0 and lie at least 8e-18 s from the boundary, which spans
+tcq from about 150 to 210 ps. Closer to the boundary the simulator's own
+error reaches a few ps. The window counts both sides of the boundary, so
+Tw = 2 T0.
+
+=====================  =========  ========  =======  ========  ==========  ======
+cell                   data edge  tau (ps)  T0 (ps)  Tw (ps)   t0 (ps)     points
+=====================  =========  ========  =======  ========  ==========  ======
+SDFHx1_ASAP7_75t_L     rise       12.40     1.22     2.45      60.0        12
+SDFHx1_ASAP7_75t_L     fall       12.10     1.53     3.07      60.1        14
+DFFHQNx1_ASAP7_75t_L   rise       12.12     0.75     1.50      57.7        12
+DFFHQNx1_ASAP7_75t_L   fall       11.93     1.46     2.92      58.3        12
+=====================  =========  ========  =======  ========  ==========  ======
+
+Every fit has R2 of 0.9998 or better. One capture of SDFHx1's rising edge
+lay 5.8 ps off the line and was left out. The MTBF takes the larger tau and
+the larger Tw of a cell's two edges, 12.40 and 3.07 ps for the scan flop
+and 12.12 and 2.92 ps for DFFHQNx1.
+
+Data rates and resolution time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The data rates are the most that the RTL's handshakes allow, not the
+expected traffic:
+
+- A register access is a four-phase handshake, and each phase waits for a
+  synchronizer and a register on the far side, so an access takes at least
+  8 fab_clk cycles (16 ns) at either grade. The request and the acknowledge
+  change twice in each, 125 million changes per second.
+- The interrupt level falls only on a write to IRQ_STATUS or IRQ_ENABLE and
+  rises at most once between two writes, so it changes at most twice per
+  access, as the request does.
+- A new run bit drops the BIST start for one tap_tck cycle and raises it
+  again, and Update-DR comes at most every 4 tap_tck cycles, so start
+  changes at most twice in 80 ns.
+- BIST done rises only after a full run of the march, drain and sweep,
+  3,844 core_clk cycles, and falls once after it.
+
+The resolution time is the setup slack from the first to the second stage
+on the routed layout at SS, with the sign-off derates and clock
+uncertainty, from OpenSTA on the flow's extraction. It is the period less
+the first stage's clock to output and the inverter, the second stage's
+setup, the skew between the two and the uncertainty. At 1 GHz the request's
+864.0 ps is 1,000 ps less 83.6, 22.0, 0.4 and 30 ps. The 900 MHz figures
+come from route-10, whose synchronizers and their clock tree ECO 1 left as
+they were, and the 1 GHz figures from g1-route-8.
+
+MTBF
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 12 16 12 12
+
+   * - Crossing (synchronizer)
+     - Source, destination
+     - Data rate (changes/s)
+     - t_r at 900 MHz, 1 GHz (ps)
+     - MTBF at 900 MHz (years)
+     - MTBF at 1 GHz (years)
+   * - AHB request toggle (u_regs.u_req_sync)
+     - fab_clk to core_clk
+     - 125 M
+     - 969.6, 864.0
+     - 8.6e20
+     - 1.5e17
+   * - Register acknowledge toggle (u_ahb_bridge.u_ack_sync)
+     - core_clk to fab_clk
+     - 125 M
+     - 1,829.5, 1,838.0
+     - 2.1e51
+     - 4.1e51
+   * - Interrupt level (u_ahb_bridge.u_irq_sync)
+     - core_clk to fab_clk
+     - 125 M
+     - 1,828.9, 1,828.5
+     - 2.0e51
+     - 1.9e51
+   * - BIST start (u_mbist.u_start_sync)
+     - tap_tck to core_clk
+     - 25 M
+     - 976.5, 866.3
+     - 7.5e21
+     - 9.3e17
+   * - BIST done (u_test_access.u_done_sync)
+     - core_clk to tap_tck
+     - 0.47 M, 0.52 M
+     - 19,808, 19,888
+     - 4.1e700
+     - 2.7e703
+   * - One block, all five
+     -
+     -
+     -
+     - 7.7e20
+     - 1.3e17
+   * - The SoC's four copies
+     -
+     -
+     -
+     - 1.9e20
+     - 3.3e16
+
+The two synchronizers on core_clk set the block's figure, the request
+above all. The grade loses a factor of about 6,000 against 900 MHz, because
+their resolution time is 106 to 110 ps shorter. Every 12.4 ps less
+resolution time divides a scan flop's MTBF by e. The four copies at 1 GHz
+would stay above 1e9 years with 200 ps less resolution time, and above
+1e11 years with a tau 20% larger than fitted. A tau 50% larger would leave
+them 2.7e6 years.
+
+The compact derivative (release 3.0) has the same cells in a layout of its
+own. The same run with its routed layout for the 1 GHz paths (``make mtbf
+MTBF_1GHZ_DEF=build/compact/layout/final.def`` with its extraction, run of
+2026-12-21 11:14 UTC) gives the request 861.4 ps and BIST start 862.2 ps
+of resolution time, 1.3e17 and 6.7e17 years, and 1.1e17 years for one
+block and 2.6e16 years for the SoC's four copies.
+
+The figures rest on the following, and none of it was checked further:
+
+- The SS models alone. TT, FF and a cold slow corner were not run, so a
+  tau that grows at low temperature would not show.
+- The kit's cell netlists with their own parasitics, but no routed wire.
+  The first stage's load is an INVx1 and 1 fF, where the routed net also
+  reaches the next flop's scan input.
+- Ideal clock and data ramps, no supply noise, and no device mismatch, for
+  which the kit has no models.
+- A fit over two decades of d, with delays up to about 0.2 ns, extrapolated
+  to resolution times of 0.86 to 20 ns, and a window that takes the miss
+  side of the boundary as equal to the capture side, which was not fitted.
+- Data rates bounded from the RTL, not simulated.
+- Clocks that are asynchronous with a random phase. A fab_clk derived from
+  core_clk at a fixed phase is not covered (see "1 GHz grade").
+
+tap_trst_n's release is not synchronized and has no MTBF here (see
+"Resets").
 
 Estimates and checks for the top
 --------------------------------
@@ -662,3 +987,5 @@ Estimates and checks for the top
   no device ("First SIGNOFF PASS"). The top's runs on the merged layout are
   the first full ones.
 - The IR drop was computed for copies in R0 with a VDD bump on the centre.
+- The synchronizers' MTBF comes from SS simulations of the flop cells
+  alone, see "Synchronizer MTBF".

@@ -137,3 +137,21 @@ Not checked
   synchronizers' cells or nets.
 - ``make mtbf`` is not among the project checks that sign-off runs beside
   each level, because it needs both grades' layouts.
+
+The compact derivative
+----------------------
+
+The same target ran again on the main tree at 8cde319's parent with the
+derivative's routed layout cp-route-3 for the 1 GHz paths, in a folder of
+its own::
+
+    make mtbf MTBF_DIR=build/mtbf-compact MTBF_CORES=11-14 \
+      MTBF_1GHZ_DEF=build/compact/layout/final.def MTBF_1GHZ_SPEF=build/compact/metrics/rcx.spef
+
+It fitted the same tau and windows, to the digits above, in 9 min 30 s.
+At 1 GHz the request's resolution time is 861.4 ps, BIST start's 862.2 ps,
+and the acknowledge's and interrupt level's 1,834.6 and 1,829.2 ps::
+
+    1GHz    u_regs.u_req_sync           fab_clk   core_clk     1000.0    125.000   861.4   12.40   3.068    1.3e+17
+    1GHz    u_mbist.u_start_sync        tap_tck   core_clk     1000.0     25.000   862.2   12.40   3.068    6.7e+17
+    1GHz: one block 1.1e+17 years, 4 copies 2.6e+16 years
