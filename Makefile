@@ -643,10 +643,13 @@ mtbf-bad:
 # other at THREADS, so that each stays the same byte for byte. The levels
 # then run in the waves that SIGNOFF_WAVES lists, the levels of a wave side
 # by side, each sign-off run pinned to its share of the machine's cores.
+# One level with its checks took up to 25 GB, and two side by side filled
+# 47 GB until the kernel stopped one, so by default each wave holds one
+# level, on every core.
 SIGNOFF_CORES  ?= $(LAYOUT_CORES)
 SIGNOFF_PIN    ?=
 SIGNOFF_FLAGS  ?=
-SIGNOFF_WAVES  ?= full+eco1 1ghz+compact
+SIGNOFF_WAVES  ?= full eco1 1ghz compact
 SIGNOFF_TIME   := $(BUILD)/signoff/wall_time.txt
 PROJECT_CHECKS := check-floorplan check-floorplan-bad check-floorplan-moved scan-shift scan-shift-bad ijtag-sim ijtag-sim-bad \
                   reset-x reset-x-bad slvt-share slvt-share-bad hold-buffers hold-buffers-bad \
