@@ -922,8 +922,8 @@ The compact derivative is release 2.0's logic in a smaller outline, for an
 SoC die that carries four of these blocks and wants the area back. It is
 release 1.1's RTL at core_clk 1.0 ns, synthesized as the 1 GHz grade is,
 with the grade's clocks, modes, budgets and limits unchanged. What is new
-is the outline, the floorplan, the pin order, the bump map and so the
-abstract, with the pins in release 2.0's order along shorter edges.
+is the outline, the floorplan, the pin positions, the bump map and so the
+abstract. The pins keep release 2.0's sides and order along shorter edges.
 Releases 1.0, 1.1 and 2.0 stay as they are.
 
 Outline
