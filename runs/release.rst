@@ -249,3 +249,147 @@ commit 67557a6, tree clean. Its model check passes in all four runs, with
 
 What this run leaves out is what signoff-6 and signoff-8 left out, and the
 grade's own items ("1 GHz grade: closure", "What was not tried").
+
+Release 3.0
+===========
+
+Release 3.0 is commit ``4bc10e1``: the compact derivative of the 1 GHz
+grade on cp-route-3 (the record of the compact derivative), with releases
+1.0, 1.1 and 2.0 as they were. ``make release`` now signs off four levels:
+release 1.0 on route-10, ECO 1 on eco1-1, the grade on g1-route-8 and the
+derivative on cp-route-3, each with the release bars and with its project
+checks beside it.
+
+Two attempts came before the run that signs it off:
+
+- signoff-14, in a fresh clone, ran the levels in waves of two side by
+  side, as ``SIGNOFF_WAVES`` gave before ``4fae161``. Release 1.0's and
+  ECO 1's levels, each with its project checks beside it, filled the
+  47 GB machine: the project checks' builds and ECO 1's sign-off were
+  paused with SIGSTOP to let release 1.0's level go on, and the kernel
+  then killed ECO 1's sign-off process all the same ("Out of memory:
+  Killed process 7542 (python3) ... anon-rss:9806392kB", 11:28:40 UTC).
+  The run was stopped. Since ``4fae161`` each wave holds one level, on
+  every core.
+- signoff-15, in a fresh clone of ``4fae161``: its first invocation rebuilt
+  route-10 (``final.def`` md5 ``d5f4bcc5``, ``final.v`` ``fc60387a``),
+  eco1-1 (``eefb804b``, ``df47c81d``) and g1-route-8 (``1a6c0249``,
+  ``a351d6fa``) byte for byte, and then stopped in the derivative's
+  synthesis on a full disk, which older build folders had filled. Once
+  they were deleted, ``make release`` was invoked again in the same clone,
+  and that second invocation was cut off in release 1.0's level when the
+  machine was shut down and replaced. Nothing of it was kept.
+- signoff-16 is the release run, below, on the new machine with an empty
+  build folder.
+
+``make release`` ran in a fresh clone of ``4bc10e1`` with an empty build
+folder (run signoff-16). Every layout was built first, one after the
+other at eight threads, and the four levels then ran one after the other
+on all 15 cores::
+
+    make signoff SIGNOFF_FLAGS=--release: 22462 s (374 min 22 s) wall time,
+    exit 0, started 2026-12-21 12:21 UTC, commit 4bc10e1, 15 cores, waves
+    full eco1 1ghz compact
+
+The builds took 55 minutes and the four levels 76 to 84 minutes each, of
+which the sign-off runs took 53 to 58 and the project checks, one after
+the other beside them, the rest. While ECO 1's level ran, the derivative's
+hand-off views and its model check's timing runs were made in the same
+clone on core 13, so that the hand-off set could follow the release at
+once. Neither writes a file that a level reads.
+
+The clone rebuilt every layout byte for byte in the first 55 minutes:
+route-10 (``final.def`` md5 ``d5f4bcc5``, ``final.v`` ``fc60387a``),
+eco1-1 (``eefb804b``, ``df47c81d``), g1-route-8 (``1a6c0249``,
+``a351d6fa``) and the derivative's cp-route-3 (``971221aa``,
+``47d040ab``), the layout that signoff-13 signed off.
+
+Release 1.0's level on route-10, ECO 1's level on eco1-1 and the grade's
+level on g1-route-8 gave the figures of signoff-6, signoff-8 and
+signoff-12 again::
+
+    SIGNOFF PASS halong_tcu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS halong_tcu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS halong_tcu_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The derivative's level, on cp-route-3::
+
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  placement    4 of 4 items passed, 81 s
+    PASS  size         2 of 2 items passed, 84 s
+    PASS  structure    7 of 7 items passed, 115 s
+    PASS  design       14 of 14 items passed, 119 s
+    PASS  grid         7 of 7 items passed, 122 s
+    PASS  bench        21 of 21 items passed, 191 s
+    PASS  macros       11 of 11 items passed, 216 s
+    PASS  coverage     3 of 3 items passed, 255 s
+    PASS  equiv        6 of 6 items passed, 339 s
+    PASS  crossings    8 of 8 items passed, 394 s
+    PASS  lvs          7 of 7 items passed, 774 s
+    PASS  electrical   13 of 13 items passed, 798 s
+    PASS  parasitics   3 of 3 items passed, 798 s
+    PASS  rtl          6 of 6 items passed, 798 s
+    PASS  corners      11 of 11 items passed, 804 s
+    PASS  slack        42 of 42 items passed, 804 s
+    PASS  routing      6 of 6 items passed, 1275 s
+    PASS  gatesim      24 of 24 items passed, 1289 s
+    PASS  power        4 of 4 items passed, 1380 s
+    PASS  drc          3 of 3 items passed, 1439 s
+    PASS  mutants      2 of 2 items passed, 1515 s
+    PASS  ir           2 of 2 items passed, 1595 s
+    PASS  exceptions   3 of 3 items passed, 3152 s
+    PASS  clocks       28 of 28 items passed, 3153 s
+    PASS  constrained  19 of 19 items passed, 3153 s
+    PASS  sdc          28 of 28 items passed, 3154 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS halong_tcu_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The die-area goal and the plan's integration margins are among its six
+goals, and the record check found the figures that signoff-13 recorded::
+
+    figures: die_area_um2=31297 core_area_um2=28970 cell_area_um2=8475.2
+      wire_length_um=7.5604e+05 power_mw=84.661 period_ns=1
+      setup_slack_ns=0.026087 hold_slack_ns=0.010668
+
+The project checks passed on all four layouts: the 21 of release 1.0 on
+route-10, the 24 of ECO 1 on eco1-1, the 23 of the grade on g1-route-8,
+and on cp-route-3 the 21 with release 1.1's bench, cases and expected
+values and the scan-link count with its bad case, 23 in all.
+
+=================================  ====================  ====================
+figure                             g1-route-8 (2.0)      cp-route-3 (3.0)
+=================================  ====================  ====================
+die                                234.9 x 156.6 um,     199.854 x 156.600 um,
+                                   36,785.3 um2          31,297.1 um2
+core_clk period                    1.0 ns                1.0 ns
+setup slack, func SS               +31.0 ps              +26.1 ps
+hold slack, FF                     +12.3 ps              +10.7 ps
+cell area (sign-off)               --                    8,475.2 um2
+power, workload at TT (estimate)   84.4 mW               84.7 mW
+wire length                        748,341 um            756,041 um
+=================================  ====================  ====================
+
+The project checks on cp-route-3 read the figures of the derivative's
+record again (hold buffers 3.42% of cell area, SLVT 18.1%, spare cells
+2.73%, utilization 64.04%, sign-off's port skew 24.3 ps, 1,225 chain links
+between clock leaves).
+
+The derivative's hand-off set was completed in the same clone after the
+run, with ``make handoff-compact HANDOFF_RUN=signoff-16``: 87 files of
+signoff-16 at commit 4bc10e1, tree clean. Its model check passes in all
+four runs, with 0 of 2,060 port checks missed::
+
+    func mode, SS: 960 port checks judged, 0 missed, 33 set aside
+    func mode, FF: 960 port checks judged, 0 missed, 33 set aside
+    shift mode, SS: 70 port checks judged, 0 missed, 483 set aside
+    shift mode, FF: 70 port checks judged, 0 missed, 483 set aside
+    result: PASS
+
+It replaces the set built from signoff-13 in the working tree, whose
+manifest was first written while the tree held uncommitted changes and
+then written again once they were committed.
+
+What this run leaves out is what signoff-6, signoff-8 and signoff-12 left
+out, and the derivative's own items (the record of the compact
+derivative, "What was not checked").

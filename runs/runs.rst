@@ -91,7 +91,13 @@ Records:
   of all three levels, signoff-12, signed it off: "Release 2.0" in the
   release record.
 - cp-outline-a to cp-route-3, the compact derivative's outlines and runs:
-  "Compact derivative: closure".
+  "Compact derivative: closure". signoff-13 signed off cp-route-3 and
+  recorded its figures. signoff-14, the first ``make release`` of four
+  levels, ran two levels side by side and was stopped when the kernel
+  killed one for memory; signoff-15 stopped on a full disk and, invoked
+  again, was cut off when the machine was replaced; signoff-16, ``make
+  release`` of all four levels in a fresh clone on the new machine, is
+  release 3.0: "Release 3.0" in the release record.
 - ``make release`` of both levels from a fresh clone of release 1.1,
   signoff-8, and the hand-off set of eco1-1: "Release 1.1" (in the release
   record) and "Release 1.1" of the model check's record.

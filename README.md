@@ -9,32 +9,38 @@ hold stream entries and descriptors, stage-1 table entries and stage-2
 translations. Memory is read over an AXI4 manager, registers sit on
 AHB-Lite, and a 1149.1 TAP with an IJTAG network gives access to the scan
 configuration and the memory BIST. The block is built flat in ASAP7 for
-900 MHz, with full scan, and in a second speed grade for 1 GHz on the same
-outline, pins and power grid.
+900 MHz, with full scan, in a second speed grade for 1 GHz on the same
+outline, pins and power grid, and as a compact derivative of that grade in
+an outline 15% smaller.
 
-![Routed layout of release 1.0, run route-10](doc/layout_routed.png)
+![Routed layout of release 3.0, run cp-route-3](doc/layout_routed_compact.png)
 
-The picture is the routed design of release 1.0 (run route-10): the macro
-band along the north edge, in lookup order from the configuration cache's
-tags in the west to the stage-2 cache in the east, and the logic below it,
-with the M5 to M7 wires. Release 1.1 differs from it in 60 nets on M2 to
-M5, which the picture does not show. Release 2.0, the 1 GHz grade, is a
-layout of its own with the same macro band, pins and grid.
+The picture is the routed design of release 3.0, the compact derivative
+(run cp-route-3, 199.9 x 156.6 um): the macro band along the north edge,
+in lookup order from the configuration cache's tags in the west to the
+stage-2 cache in the east, the macro pairs facing 8.1 um channels, and the
+logic below it, with the M5 to M7 wires. Release 1.0's layout (route-10)
+is in `doc/layout_routed.png` and release 2.0's in
+`doc/layout_routed_1ghz.png`, with the same band on a 234.9 um die.
+Release 1.1 differs from release 1.0 in 60 nets on M2 to M5.
 
 The RTL is frozen at commit cb683f7. The outline is frozen with it, and
 since then the die of 234.9 x 156.6 um (36,785.3 um2) and the core of
 225.288 x 152.280 um (34,306.9 um2) are settings of the flow, which the
-floorplan check holds (`runs/rtl_freeze.rst`).
+floorplan check holds (`runs/rtl_freeze.rst`). The compact derivative has
+its own, a die of 199.854 x 156.600 um (31,297.1 um2) and a core of
+190.242 x 152.280 um, in `flow/compact.tcl`.
 
 ## Targets and results
 
-Three releases are signed off, and all three build from this repository.
+Four releases are signed off, and all four build from this repository.
 
 | release | commit | layout | sign-off runs |
 |---|---|---|---|
 | 1.0 | 19ba745 | route-10, `make final` | signoff-6, `make release` in a fresh clone of 19ba745 (`runs/release.rst`) |
 | 1.1 | 75f295a | eco1-1, ECO 1 on route-10 by spare cells and metal, `make eco1-layout` | signoff-7 on eco1-1 (`runs/eco1.rst`); signoff-8, `make release` of both levels in a fresh clone of 75f295a (`runs/release.rst`) |
 | 2.0 | 67557a6 | g1-route-8, the 1 GHz grade of release 1.1's logic, `make g1ghz-final` | signoff-9 to signoff-11 on the grade's layouts (`runs/grade_1ghz.rst`); signoff-12, `make release` of all three levels in a fresh clone of 67557a6 (`runs/release.rst`) |
+| 3.0 | 4bc10e1 | cp-route-3, the compact derivative of the 1 GHz grade, `make compact-final` | signoff-13 on cp-route-3 (`runs/compact.rst`); signoff-16, `make release` of all four levels in a fresh clone of 4bc10e1 (`runs/release.rst`) |
 
 Release 1.1 carries ECO 1 (interface version 0x11: CR.WALK_CACHE_DIS, IDR
 version 0x11, IDCODE version 2), made on route-10's routed database in 13
@@ -43,38 +49,41 @@ masks of M1 to M5 and V1 to V4 (`runs/eco1.rst`). Release 2.0 is the same
 logic as release 1.1 with core_clk at 1.0 ns, synthesized and laid out
 again as a new mask set, with the specification's limits for the grade
 (`signoff/halong_tcu_1ghz.limits.toml`: 650 and 450 ps at the TBU and AXI4
-ports, 1.0 ns for crossings). The runs are listed in
+ports, 1.0 ns for crossings). Release 3.0 is release 2.0's logic, clocks
+and limits laid out again in an outline of 31,297 um2, 15% under release
+2.0's, with its own floorplan, pin positions, bump map and abstract
+(Halong-TCU plan, "Compact derivative"). The runs are listed in
 `runs/runs.rst`. "Estimate" marks a figure that rests on the kit's
 typical-only SRAM views or on the specification's SRAM power.
 
-| target | required | release 1.0, signoff-6 | release 1.1, signoff-7 and signoff-8 | release 2.0, 1 GHz grade, signoff-12 |
-|---|---|---|---| --- |
-| core_clk setup at SS, 5% OCV | met, 1.111 ns; the plan keeps 20 ps | +35.1 ps | +35.7 ps | at 1.0 ns: +31.0 ps (the plan keeps 20) |
-| hold at SS and FF, func and shift | met; the plan keeps 10 ps at FF | +10.9 ps at FF in both modes, +24.4 ps at SS | the same | +12.3 ps at FF in both modes, +30.4 ps at SS |
-| size | about 50,000 cells | 45,090 logic cells synthesized; 59,560 routed, with 1,682 spare cells besides | 45,273 synthesized from the patched RTL; the same 61,242 placed cells, 12 spare gates and one spare flop in use | 45,107 cells synthesized at 1.0 ns (45,019 logic cells); 60,783 placed on the flow's count, with 1,582 spare cells besides |
-| metal-only change | no cell added, moved, removed or resized; base layers, M6 to M9, pins, outline and clock tree kept | -- | frozen check passes: 0 moved, 0 resized; the one spare flop renamed to the RTL's register counts as 1 removed and 1 added; 48 nets rerouted | a new layout; sign-off's frozen check holds the ports, pin shapes, pin order and outline to release 1.0's: 0 changes |
-| walk interval | 9.5 cycles at most | 6.15 cycles (12 walkers; 74/N = 6.17 specified) | 6.15 cycles | 6.15 cycles at 1.0 ns |
-| issue latency | 8 cycles at most | 7 cycles | 7 cycles | 7 cycles |
-| coverage | 90% of lines and branches | 99.0% of lines, 97.5% of branches | 99.0%, 97.5% | 99.0%, 97.5% (release 1.1's RTL) |
-| mutants | 85% over all modules, 70% in control | 100%, 95.0% | 100%, 95.0% | 100%, 95.0% |
-| die area | 36,785.4 um2 at most, the frozen outline | 36,785.3 um2 | 36,785.3 um2 | 36,785.3 um2 |
-| SLVT cells | 35% at most | 7.2% | 7.2% | 15.9% |
-| hold buffers | under 8% of cell area | 6.10% | 6.10% | 6.15% |
-| utilization as the plan counts it | 54% at the start | 54.01% | 54.03% against the patched synthesis | 54.07% against the grade's synthesis |
-| spare cells | 2% to 3% of cell area, inputs tied, flops clocked and off the chains | 1,682 in 51 clusters, 2.32% of cell area | 1,681, 2.32%, with the 12 in use listed | 1,582, 2.13% of cell area, none in use |
-| macro clock ahead of its registers | 35 ps at FF | 41.0 ps least, macro by macro | 41.0 ps | 41.4 ps least, macro by macro |
-| port registers of one interface | within 30 ps of their mean | 24.2 ps at SS (TBU), 8.9 ps at FF (AXI4); sign-off's port skew 28.4 ps | the same | 22.5 ps at SS (TBU), 11.0 ps (AXI4); sign-off's port skew 46.9 ps against its 50 ps, with tbu_rsp_ready's registers clocked about 40 ps later on purpose |
-| static IR drop, workload | 2.4% at workload power (3% at 1.25 times) | 1.39% VDD, 0.93% VSS at 76.2 mW, fed at the bumps (estimate) | the same (estimate) | 1.54% VDD, 1.12% VSS at 84.4 mW, fed at the same bumps (estimate) |
-| static IR drop, shift | 3% at 1.25 times shift power | 0.48% VDD, 0.50% VSS at 1.25 times 12.3 mW (estimate) | the same (estimate) | 0.52% VDD, 0.53% VSS at 1.25 times 12.4 mW (estimate) |
-| workload power at TT | reported | 76.2 mW, of it 1.42 mW leakage (estimate) | the same (estimate) | 84.4 mW, of it 1.49 mW leakage (estimate) |
-| scan | 16 chains within 1%, one scan clock each | 16 chains of 571 flops; the shift simulation passes on all 16 | chain 2 of 572 flops, no longer inverting, the others 571; passes on all 16 | 16 new chains: chain 0 of 572 flops, not inverting, the others 571; passes on all 16 |
-| BIST and IJTAG | every segment, BIST on each macro | 4 segments, 10 macros pass, an injected stuck cell caught | the same, IDCODE 0x24A10001 | the same, IDCODE 0x24A10001 as release 1.1 |
-| control outputs after reset, tap_tck still | known | known, on the RTL and the routed netlist | the same | known, on the RTL and the routed netlist |
-| pin sides, macro band, taps, outline | as planned | floorplan check, 70 of 70 items, and a moved outline fails it | the same | floorplan check, 70 of 70 items, on the grade's layout |
-| abstract | unchanged by the ECO | -- | the same LEF as 1.0, pin by pin (`make lef-compare`) | the same LEF as 1.0, pin by pin (`make lef-compare`), and 0 changes of ports, pin shapes, pin order and outline in sign-off's frozen check |
-| routing layers | signals to M7 | M2 to M7, no overflow, 0 router violations, DRC and LVS pass | the same; the ECO's routes on M2 to M5 | M2 to M7, no overflow, 0 router violations, DRC and LVS pass |
-| hand-off timing models | within 3 ps better and 10 ps worse than the flat netlist | MISS: 21 of 2,060 port checks read 3.0 to 4.0 ps better than OpenSTA's flat timing; against the router's own flat timing all lie within +2.1 and -0.6 ps | MISS as on 1.0: 20 of 2,060 port checks read 3.0 to 4.0 ps better than OpenSTA's flat timing, at the same AXI4 read-channel and scan_in holds (`make eco1-handoff`, signoff-8) | PASS: 0 of 2,060 port checks missed (`make handoff-1ghz`, signoff-12) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks, and the 21 project checks pass | SIGNOFF PASS with the release bars, 30 checks (the recorded figures among them), and the 24 project checks of the ECO layout pass; release 1.0's level passes again beside it (signoff-8) | SIGNOFF PASS with the release bars, 30 checks (the recorded figures among them), and the 23 project checks of the grade's layout pass |
+| target | required | release 1.0, signoff-6 | release 1.1, signoff-7 and signoff-8 | release 2.0, 1 GHz grade, signoff-12 | release 3.0, compact derivative, signoff-13 and signoff-16 |
+|---|---|---|---| --- | --- |
+| core_clk setup at SS, 5% OCV | met, 1.111 ns; the plan keeps 20 ps | +35.1 ps | +35.7 ps | at 1.0 ns: +31.0 ps (the plan keeps 20) | at 1.0 ns: +26.1 ps (the plan keeps 20) |
+| hold at SS and FF, func and shift | met; the plan keeps 10 ps at FF | +10.9 ps at FF in both modes, +24.4 ps at SS | the same | +12.3 ps at FF in both modes, +30.4 ps at SS | +10.7 ps at FF in func mode and +11.3 ps in shift, +20.8 ps at SS |
+| size | about 50,000 cells | 45,090 logic cells synthesized; 59,560 routed, with 1,682 spare cells besides | 45,273 synthesized from the patched RTL; the same 61,242 placed cells, 12 spare gates and one spare flop in use | 45,107 cells synthesized at 1.0 ns (45,019 logic cells); 60,783 placed on the flow's count, with 1,582 spare cells besides | the grade's netlist, 45,107 cells; 59,349 placed on the flow's count, 2,014 of them spare cells |
+| metal-only change | no cell added, moved, removed or resized; base layers, M6 to M9, pins, outline and clock tree kept | -- | frozen check passes: 0 moved, 0 resized; the one spare flop renamed to the RTL's register counts as 1 removed and 1 added; 48 nets rerouted | a new layout; sign-off's frozen check holds the ports, pin shapes, pin order and outline to release 1.0's: 0 changes | a new layout and abstract; no frozen table |
+| walk interval | 9.5 cycles at most | 6.15 cycles (12 walkers; 74/N = 6.17 specified) | 6.15 cycles | 6.15 cycles at 1.0 ns | 6.15 cycles at 1.0 ns |
+| issue latency | 8 cycles at most | 7 cycles | 7 cycles | 7 cycles | 7 cycles |
+| coverage | 90% of lines and branches | 99.0% of lines, 97.5% of branches | 99.0%, 97.5% | 99.0%, 97.5% (release 1.1's RTL) | 99.0%, 97.5% (release 1.1's RTL) |
+| mutants | 85% over all modules, 70% in control | 100%, 95.0% | 100%, 95.0% | 100%, 95.0% | 100%, 95.0% |
+| die area | 36,785.4 um2 at most, the frozen outline | 36,785.3 um2 | 36,785.3 um2 | 36,785.3 um2 | 31,300 um2 at most, its own goal: 31,297.1 um2, 199.854 x 156.600 um, 1.28:1 |
+| SLVT cells | 35% at most | 7.2% | 7.2% | 15.9% | 17.4% on the flow's count, 18.1% in the project's check |
+| hold buffers | under 8% of cell area | 6.10% | 6.10% | 6.15% | 3.42% (3.22% on the flow's count), with the chains linked by clock leaf after the tree |
+| utilization as the plan counts it | 54% at the start | 54.01% | 54.03% against the patched synthesis | 54.07% against the grade's synthesis | 64.04% against the derivative's 64% |
+| spare cells | 2% to 3% of cell area, inputs tied, flops clocked and off the chains | 1,682 in 51 clusters, 2.32% of cell area | 1,681, 2.32%, with the 12 in use listed | 1,582, 2.13% of cell area, none in use | 2,014, 2.73% of cell area, none in use |
+| macro clock ahead of its registers | 35 ps at FF | 41.0 ps least, macro by macro | 41.0 ps | 41.4 ps least, macro by macro | 38.7 ps least at FF, macro by macro |
+| port registers of one interface | within 30 ps of their mean | 24.2 ps at SS (TBU), 8.9 ps at FF (AXI4); sign-off's port skew 28.4 ps | the same | 22.5 ps at SS (TBU), 11.0 ps (AXI4); sign-off's port skew 46.9 ps against its 50 ps, with tbu_rsp_ready's registers clocked about 40 ps later on purpose | 10.9 ps at SS (TBU), 12.3 ps (AXI4); sign-off's port skew 24.3 ps, with no register clocked late on purpose |
+| static IR drop, workload | 2.4% at workload power (3% at 1.25 times) | 1.39% VDD, 0.93% VSS at 76.2 mW, fed at the bumps (estimate) | the same (estimate) | 1.54% VDD, 1.12% VSS at 84.4 mW, fed at the same bumps (estimate) | 1.43% VDD, 1.50% VSS at 84.7 mW, fed at its own 12 bumps (estimate) |
+| static IR drop, shift | 3% at 1.25 times shift power | 0.48% VDD, 0.50% VSS at 1.25 times 12.3 mW (estimate) | the same (estimate) | 0.52% VDD, 0.53% VSS at 1.25 times 12.4 mW (estimate) | 0.62% VDD, 0.63% VSS at 1.25 times 12.3 mW (estimate) |
+| workload power at TT | reported | 76.2 mW, of it 1.42 mW leakage (estimate) | the same (estimate) | 84.4 mW, of it 1.49 mW leakage (estimate) | 84.7 mW, of it 1.47 mW leakage (estimate) |
+| scan | 16 chains within 1%, one scan clock each | 16 chains of 571 flops; the shift simulation passes on all 16 | chain 2 of 572 flops, no longer inverting, the others 571; passes on all 16 | 16 new chains: chain 0 of 572 flops, not inverting, the others 571; passes on all 16 | the grade's 16 chains linked again by clock leaf: chain 0 of 572 flops, the others 571; 1,225 of 9,121 links between leaves, against 5,109 before; passes on all 16 |
+| BIST and IJTAG | every segment, BIST on each macro | 4 segments, 10 macros pass, an injected stuck cell caught | the same, IDCODE 0x24A10001 | the same, IDCODE 0x24A10001 as release 1.1 | the same, IDCODE 0x24A10001 |
+| control outputs after reset, tap_tck still | known | known, on the RTL and the routed netlist | the same | known, on the RTL and the routed netlist | known, on the RTL and the routed netlist |
+| pin sides, macro band, taps, outline | as planned | floorplan check, 70 of 70 items, and a moved outline fails it | the same | floorplan check, 70 of 70 items, on the grade's layout | floorplan check, 70 of 70 items, against its own outline; a moved outline fails it |
+| abstract | unchanged by the ECO | -- | the same LEF as 1.0, pin by pin (`make lef-compare`) | the same LEF as 1.0, pin by pin (`make lef-compare`), and 0 changes of ports, pin shapes, pin order and outline in sign-off's frozen check | new: the same ports, sides and order at new positions |
+| routing layers | signals to M7 | M2 to M7, no overflow, 0 router violations, DRC and LVS pass | the same; the ECO's routes on M2 to M5 | M2 to M7, no overflow, 0 router violations, DRC and LVS pass | M2 to M7, 0 router violations, DRC and LVS pass |
+| hand-off timing models | within 3 ps better and 10 ps worse than the flat netlist | the set of signoff-6 records a MISS, 21 of 2,060 port checks 3.0 to 4.0 ps better than OpenSTA's flat timing, which was the flat run's error; built again from signoff-12 with the corrected flat run: PASS, 0 of 2,060 (`make handoff`) | the set of signoff-8 records a MISS as on 1.0 (20 of 2,060); built again from signoff-12 with the corrected flat run: PASS, 0 of 2,060 (`make eco1-handoff`) | PASS: 0 of 2,060 port checks missed (`make handoff-1ghz`, signoff-12) | PASS: 0 of 2,060 port checks missed (`make handoff-compact`, signoff-16) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks, and the 21 project checks pass | SIGNOFF PASS with the release bars, 30 checks (the recorded figures among them), and the 24 project checks of the ECO layout pass; release 1.0's level passes again beside it (signoff-8) | SIGNOFF PASS with the release bars, 30 checks (the recorded figures among them), and the 23 project checks of the grade's layout pass | SIGNOFF PASS, 28 checks (the recorded figures written), and the 23 project checks of its layout pass (signoff-13); SIGNOFF PASS with the release bars, 29 checks (the recorded figures among them), and the 23 project checks pass (signoff-16) |
 
 ## Status
 
@@ -91,7 +100,16 @@ configurations (29, 30 and 30 checks), with the 21, 24 and 23 project checks
 passing beside them, in 177 min 56 s on 15 cores, and rebuilt route-10,
 eco1-1 and g1-route-8 byte for byte. The grade's hand-off set, built in
 that clone with `make handoff-1ghz HANDOFF_RUN=signoff-12`, holds 87 files
-of signoff-12, and its model check passes. What rests on estimates is the macros'
+of signoff-12, and its model check passes. Release 3.0 (4bc10e1), the
+compact derivative, is signed off on cp-route-3: signoff-16, `make release` in
+a fresh clone of 4bc10e1, gave SIGNOFF PASS under the release bars for all four
+configurations (29, 30, 30 and 29 checks), with the 21, 24, 23 and 23
+project checks passing beside them, and rebuilt route-10, eco1-1,
+g1-route-8 and cp-route-3 byte for byte. The derivative's hand-off set,
+built in that clone with `make handoff-compact HANDOFF_RUN=signoff-16`,
+holds 87 files of signoff-16, and its model check passes. The hand-off sets of releases
+1.0 and 1.1, built again in release 2.0's clone with the corrected model
+check, pass it with 0 of 2,060 port checks missed. What rests on estimates is the macros'
 timing (typical-only views with a 10% derate) and power (the specification's
 figures), and with them the paths through the macros, the power and the IR
 drop. The items below stay open, each with its reason, and none is on
@@ -153,8 +171,26 @@ Closed:
   with a passing model check (`make handoff-1ghz`); and CI of its bench at
   1.0 ns, its flow through placement with equivalence, and its early
   sign-off.
-- The cause of the model check's miss on releases 1.0 and 1.1, and its fix
-  in the check's flat run (below, and `runs/model_check.rst`).
+- The cause of the model check's miss on releases 1.0 and 1.1, its fix in
+  the check's flat run, and the two hand-off sets built again with it,
+  which pass (`runs/model_check.rst`).
+- The compact derivative (release 3.0): its section of the plan with the
+  outline derived, three outlines compared at global route from release
+  2.0's wire demand, the bump placement chosen by the floorplan's drop, and
+  its review (rows C1 to C9); the outline, aspect range, utilization
+  target, channel minimum and spare grid as settings that the floorplan
+  check holds, with the moved outline as its bad case; the chains linked
+  again by clock leaf after the tree (5,109 links between leaves before,
+  1,225 after, hold buffers from 6.6% to 3.4%); the routed wires
+  extracted as sign-off extracts them, which brought tap_tdi's hold within
+  0.4 ps of sign-off and hold repair back to 12 ps; no late clock on
+  tbu_rsp_ready's registers (sign-off's port skew 24.3 ps, was 46.9); its
+  sign-off configuration with the 31,300 um2 goal, project checks, hand-off
+  set, routed picture and CI; and the integration notes of what the SoC
+  changes to take it (`runs/compact.rst`).
+- An estimate of the synchronizers' MTBF at both grades from ngspice runs
+  of the kit's flop netlists at SS (`make mtbf`, integration notes
+  "Synchronizer MTBF").
 
 Open, each with its reason:
 
@@ -173,17 +209,28 @@ Open, each with its reason:
   the test program must take the grade from the lot (review row G4).
 - The grade's budgets of 650 and 450 ps hold only if the SoC's TBU and AXI4
   wiring fits them at 1 GHz (review row G3), and fab_clk must stay
-  asynchronous to core_clk. The synchronizers' MTBF at 1 GHz is not
-  computed (review row G5).
-- The grade's scan chains are stitched in placement order before the tree
-  exists. 5,100 of g1-route-4's 9,121 chain links join flops on different
-  leaf nets (5,200 in route-10), and the hold repair pads them. Stitching
-  neighbours on one leaf after the tree, the step that the closure record
-  names, was not done for release 2.0.
-- Sign-off read the grade's input hold at tap_tdi 2.2 ps under the flow's
-  own timing (signoff-10), so the grade's hold repair works to 14 ps where
-  releases 1.0 and 1.1 use 12. The cause of that difference was not
-  traced.
+  asynchronous to core_clk. The synchronizers' MTBF is an estimate from SS
+  simulations of the flop cells alone, 1.3e17 years for one block at 1 GHz
+  (`make mtbf`, run record "Synchronizer MTBF"), and no document sets a
+  target for it (review row G5).
+- Releases 1.0, 1.1 and 2.0 keep their chains as stitched before the tree
+  (5,100 of g1-route-8's 9,121 links join flops on different leaf nets)
+  and the router's own extraction, and release 2.0 its hold repair to
+  14 ps, since their layouts must rebuild byte for byte. The derivative
+  has the restitch and the sign-off extraction. The cause of the 2.2 to
+  3.3 ps gap at tap_tdi was traced to the router's extraction of the
+  tap_tck trunk and the port's reference register chosen before
+  extraction (`runs/compact.rst`, the plan's "Routed timing and the hold
+  target").
+- The derivative's 12 bumps are placed on an array half a pitch off the
+  die's centre, so the SoC's bump map must follow it, and a mirrored copy
+  needs its own map and drop run. It answers the same IDCODE as releases
+  1.1 and 2.0 with new chains (review rows G4 and C6).
+- The derivative keeps 10.7 ps of hold at FF at sign-off, 0.7 ps over the
+  plan's 10, where the flow read 11.1 ps on the sign-off extraction.
+- 1,225 of the derivative's chain links still join two leaves, because a
+  chain of 571 flops passes through 57 to 125 leaves; moving flops between
+  the chains of a group was not tried.
 - g1-route-1 ran its tree and routing stages on four threads and is not
   reproducible at the flow's eight.
 
@@ -228,19 +275,18 @@ Open, each with its reason:
   clock latency inside, so the top must bound those ports itself
   (`runs/model_check.rst`, `doc/integration.rst`).
 - No spares stand in the macro channels.
-- The hand-off sets of releases 1.0 and 1.1, as signoff-6 and signoff-8
-  wrote them, record a miss of the model check (21 and 20 of 2,060 port
+- The hand-off sets of releases 1.0 and 1.1 as signoff-6 and signoff-8
+  wrote them record a miss of the model check (21 and 20 of 2,060 port
   checks 3.0 to 4.0 ps better with the model than with OpenSTA's flat
-  timing). The cause is OpenSTA's flat run, which merged the slew of the
+  timing). The cause was OpenSTA's flat run, which merged the slew of the
   held select pin of group 1's clock multiplexer (285 ps) into the
-  multiplexer's output and so delayed the whole group-1 clock by 3 to 4 ps.
-  The flat run now disables the arcs of pins held by a case value, and
-  release 1.1's views, checked again outside the hand-off target, pass with
-  0 misses (`runs/model_check.rst`, "Cause of the hold miss at SS"). The
-  sets of 1.0 and 1.1 were not rebuilt, so their manifests still carry the
-  miss. A top timed in OpenSTA sees the same 3 to 4 ps on the group-1
-  clock unless it drives the multiplexer's select with a sharp edge or
-  disables those arcs as the check does.
+  multiplexer's output. Built again in release 2.0's clone with signoff-12's
+  results and the corrected flat run, both sets pass, 0 of 2,060 missed,
+  largest differences +2.2 and -7.6 ps (`runs/model_check.rst`). The sets
+  as released with 1.0 and 1.1 were not replaced. A top timed in OpenSTA
+  sees the same 3 to 4 ps on the group-1 clock unless it drives the
+  multiplexer's select with a sharp edge or disables those arcs as the
+  check does.
 
 ## Use
 
@@ -255,33 +301,48 @@ with its bad case, and the lock, design and bench checks of ECO 1 on its
 patched sources. For the 1 GHz grade it runs the lock, design and bench
 checks with the bench at 1.0 ns, the grade's flow through detailed
 placement, the equivalence proof of its placed netlist, and its early
-sign-off.
+sign-off. For the compact derivative it runs the lock and design checks
+(its bench is the grade's, on the same design list), its flow through
+detailed placement, the equivalence proof of its placed netlist, the
+floorplan check against its own outline with the bad case and the moved
+outline, and its early sign-off. The grade and the derivative are placed
+side by side, and the three early sign-offs run side by side. CI leaves to
+`make signoff` every level's clock tree, routing, ECO and GDS, the whole
+sign-off of each level (timing on extracted wires, power, IR drop, DRC,
+LVS, gatesim), and the project checks of the routed layouts.
 
-`make signoff` rebuilds what changed and signs off three levels, one after
-the other: release 1.0 (`signoff/halong_tcu.toml`, into
-`build/signoff/full`), ECO 1 on release 1.0's layout
-(`signoff/halong_tcu_eco1.toml`, into `build/signoff/eco1`), and the 1 GHz
-grade (`signoff/halong_tcu_1ghz.toml`, into `build/signoff/g1ghz`). Each
-level is built first, from synthesis to GDS and the hand-off views, and the
-project's own checks of its layout run with their bad cases beside its
-sign-off (`build/signoff/project_checks.log`, `project_checks_eco1.log` and
-`project_checks_1ghz.log`). The target fails if any sign-off or any project
-check fails. `make release` does the same with the release bars,
-under which nothing may stand open. Both write their wall time, result and
-commit to `build/signoff/wall_time.txt`. `make release` of the three levels
-from a clean checkout took 177 min 56 s on 15 cores (signoff-12): synthesis to GDS
-and the views of release 1.0, its sign-off with its project checks beside
-it, then the ECO, its synthesis and views, and its sign-off with its
-project checks, then the grade's synthesis, layout and views and its
-sign-off with its project checks. CI, `make ci` in a clean clone of
-653ecbd with an empty HOME, took 18 min 24 s while that release run was
-going on. The layout is built at eight threads (THREADS), the count that
+`make signoff` rebuilds what changed and signs off four levels: release
+1.0 (`signoff/halong_tcu.toml`, into `build/signoff/full`), ECO 1 on
+release 1.0's layout (`signoff/halong_tcu_eco1.toml`, into
+`build/signoff/eco1`), the 1 GHz grade (`signoff/halong_tcu_1ghz.toml`,
+into `build/signoff/g1ghz`) and the compact derivative
+(`signoff/halong_tcu_compact.toml`, into `build/signoff/compact`). Every
+layout and view is built first, one after the other at eight threads. The
+levels then run in the waves of `SIGNOFF_WAVES` (`full eco1 1ghz
+compact` by default: one level a wave, on every core). Levels joined by
+`+` in a wave run side by side, each sign-off run pinned to its share of
+the cores, but one level with its project checks took up to 25 GB and the
+machine has 47, and two side by side ran out of memory in the first
+attempt at release 3.0 (`runs/release.rst`). Each level's log is
+`build/signoff/level_NAME.log`, and the project's own checks of its layout
+run with their bad cases beside its sign-off
+(`build/signoff/project_checks.log`, `_eco1`, `_1ghz` and `_compact`). The
+target fails if any sign-off or any project check fails. `make release`
+does the same with the release bars, under which nothing may stand open.
+Both write their wall time, result, commit, cores and waves to
+`build/signoff/wall_time.txt`. `make release` of the four levels from a
+clean checkout took 374 min 22 s on 15 cores (signoff-16). CI, `make ci` in a clean
+clone of 4bc10e1 with an empty HOME, took 9 min 35 s with the machine
+otherwise idle, and 19 min 7 s in a clean clone of b487a97 while the
+derivative's own sign-off (signoff-13) was running. The layout is built at eight threads (THREADS), the count that
 made the recorded layout, and pinned runs take their cores from what the
 machine has. Other targets: `make bench` (the bench's twelve runs), `make
 model` (the Murphi models), `make synth`, `make floorplan`, `make ir`, `make
 place`, `make final` (clock tree, routing, ECO, fill and GDS), `make
 handoff-views`, `make layout-picture`, `make routed-picture`, `make
-signoff-full`, `make signoff-eco1` and `make signoff-1ghz` (one level each), and each project
+signoff-full`, `make signoff-eco1`, `make signoff-1ghz` and `make signoff-compact` (one level each), `make mtbf`
+(the synchronizers' resolution time constant, window and MTBF at both
+grades, with its `mtbf-bad` twin), and each project
 check by name (`scan-shift`, `ijtag-sim`, `reset-x`, `slvt-share`,
 `hold-buffers`, `utilization`, `spare-cells`, `port-skew`, `ir-shift`,
 `model-check`, each with a `-bad` twin).
@@ -307,6 +368,29 @@ period and budgets are set. Its flow settings are `flow/grade_1ghz.tcl`.
 The grade's sign-off compares its ports, pin shapes, pin order and outline
 with release 1.0's layout (`[frozen]`), and the LEF comparison holds its
 abstract to release 1.0's pin by pin.
+
+### Compact derivative
+
+The derivative is the 1 GHz grade's logic in its own outline. It takes the
+grade's design list and mode files, and its flow settings are
+`flow/compact.tcl`, read ahead of the grade's `flow/grade_1ghz.tcl`: the
+outline, 8.1 um channels, the spare grid, the chains linked again by clock
+leaf after the tree, the routed wires extracted as sign-off extracts them,
+hold repair to 12 ps, and no delay on tbu_rsp_ready's registers.
+
+| target | result |
+|---|---|
+| `make compact-TARGET` | any target of this Makefile on the derivative, in `build/compact`, as `make compact-place`, `compact-final`, `compact-ir` or `compact-bumps` |
+| `make project-checks-compact` | the project checks on the derivative's layout against its own outline and 64% utilization, with the count of chain links between clock leaves (`scan-links`, with its bad case) |
+| `make signoff-compact` | the derivative built and signed off, with its project checks beside it |
+| `make handoff-compact HANDOFF_RUN=name` | the derivative's hand-off set in `build/compact/handoff`, with its sign-off and project-check results and its model check |
+| `make routed-picture-compact` | `doc/layout_routed_compact.png` |
+
+The derivative's sign-off (`signoff/halong_tcu_compact.toml`) includes the
+grade's limits unchanged and adds the 31,300 um2 die-area goal and the
+integration margins as goals. It has no frozen table, since its abstract is
+new. Its power sources are the feed points of its own 12 bumps, written by
+`make compact-bumps`.
 
 ### ECO 1
 
@@ -376,7 +460,7 @@ in `tools/README.rst`, which also says which tool runs each step.
 | `constraints/` | SDC for the func and shift modes, with each grade's period and budgets in one file |
 | `flow/` | the stage scripts of the layout flow |
 | `scripts/` | Python analysis and checks |
-| `signoff/` | the sign-off configurations of release 1.0, ECO 1 and the 1 GHz grade, and the specification's limits for each clock |
+| `signoff/` | the sign-off configurations of release 1.0, ECO 1, the 1 GHz grade and the compact derivative, and the specification's limits for each clock |
 | `tools/` | tool-specific make includes, scripts and notes |
 | `eco/` | the patches of ECO 1 on release 1.0's sources |
 | `doc/` | specification, plan, review, integration notes, layout picture |
