@@ -332,8 +332,9 @@ does the same with the release bars, under which nothing may stand open.
 Both write their wall time, result, commit, cores and waves to
 `build/signoff/wall_time.txt`. `make release` of the four levels from a
 clean checkout took 374 min 22 s on 15 cores (signoff-16). CI, `make ci` in a clean
-clone of 4bc10e1 with an empty HOME, took 9 min 35 s with the machine
-otherwise idle, and 19 min 7 s in a clean clone of b487a97 while the
+clone of 373ad0f with an empty HOME, took 24 min 18 s on the machine that
+ran signoff-16, with nothing beside it (10 passed), against 9 min 35 s for
+4bc10e1 on the machine before it, and 19 min 7 s in a clean clone of b487a97 while the
 derivative's own sign-off (signoff-13) was running. The layout is built at eight threads (THREADS), the count that
 made the recorded layout, and pinned runs take their cores from what the
 machine has. Other targets: `make bench` (the bench's twelve runs), `make
