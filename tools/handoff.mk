@@ -63,9 +63,17 @@ $(HANDOFF_DIR)/$(TOP).odb: $(HANDOFF_FROM)/final.odb
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The chain description goes with the set where a release names it.
+HANDOFF_CHAINS ?=
+
+$(HANDOFF_DIR)/$(TOP)_scan_chains.json: $(HANDOFF_CHAINS)
+	@mkdir -p $(@D)
+	cp $< $@
+
 .PHONY: handoff-views
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .spef _func.sdc _shift.sdc \
-                 _func_ss.lib _func_ff.lib _shift_ss.lib _shift_ff.lib .v .gds .def .odb)
+                 _func_ss.lib _func_ff.lib _shift_ss.lib _shift_ff.lib .v .gds .def .odb \
+                 $(if $(HANDOFF_CHAINS),_scan_chains.json))
 
 handoff-views: $(HANDOFF_VIEWS)

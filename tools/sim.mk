@@ -6,7 +6,7 @@ MACRO_MODELS   := $(CHECK_SOURCES)tb/models/fakeram_256x128.v $(CHECK_SOURCES)tb
 
 # IJTAG AND MEMORY BIST
 # scripts/ijtag_sim.py appends the files and plusargs and runs this command
-# twice, once clean and once with a stuck cell in one macro.
+# eleven times, once clean and once for each macro with a stuck cell in it.
 IJTAG_SIMULATOR := poppy sim -nospecify --top ijtag_tb --seed 1 --timescale 1ns/1ps
 
 # FOUR-STATE RESET
