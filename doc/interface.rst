@@ -54,7 +54,7 @@ Ports
    * - tbu_rsp_valid, tbu_rsp_ready
      - out, in
      - core_clk
-     - Response handshake.
+     - Response handshake, see `Response channel`_.
    * - tbu_rsp_payload[79:0]
      - out
      - core_clk
@@ -178,6 +178,51 @@ Response
 When fault is not 0, every field other than tag and fault is 0. Responses
 leave in the order in which their walks finish, which need not be the
 order of the requests.
+
+Response channel
+~~~~~~~~~~~~~~~~
+
+A response transfers on a core_clk edge with tbu_rsp_valid and
+tbu_rsp_ready both high. Once tbu_rsp_valid is high it stays high, with
+tbu_rsp_payload unchanged, until the response is taken. Only core_rst_n and
+test_mode end it earlier (see `Resets`_ and `Test access`_). Responses leave
+in order, one on every edge while tbu_rsp_ready is high and responses are
+waiting. The TBU may hold tbu_rsp_ready low for any number of cycles and may
+change it on any edge, also in the cycle after a response is loaded, and no
+response is lost or repeated.
+
+From interface version 0x12 the response leaves through a two-slot output
+buffer. The queue writes the slot that the write pointer names while that
+slot is empty, and the port shows the slot that the read pointer names.
+Each slot holds a payload, an epoch bit and a valid flag. The read pointer
+is one-hot and has a copy for each half of the payload. This gives the SoC
+the following structure at the port, counted in the routed netlist of
+release 3.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Port
+     - Logic inside the block
+   * - tbu_rsp_ready
+     - Its input buffer drives three cell inputs, which reach seven
+       flip-flops through at most two more gates: the four read pointer
+       bits, the two valid flags and the register that holds their OR. It
+       reaches no enable or select of a payload register.
+   * - tbu_rsp_payload[79:0]
+     - One AND-OR cell per bit, whose inputs are the two slot registers and
+       two read pointer bits, some through an inverter or buffer, and then
+       the output buffer. Five to seven cells lie in series from a register
+       to the pin.
+   * - tbu_rsp_valid
+     - One AND cell of the register that holds the valid flags' OR, the
+       core_rst_n pin and test_mode, and then the output buffer. The path
+       from the core_rst_n pin is not timed, as for tbu_req_ready,
+       axi_arvalid and axi_rready (see `Resets`_).
+
+In versions 0x10 and 0x11 the response left from a single port register,
+and tbu_rsp_ready reached the load enables of its 82 bits.
 
 Permissions are combined from both stages. For a requester with privilege
 ``priv`` and a stage-1 leaf with AP1, AP2, PXN and UXN, and a stage-2 leaf
@@ -500,7 +545,7 @@ as 0.
    * - 0x000
      - IDR
      - RO
-     - [7:0] number of walkers, [15:8] 0x11, the interface version.
+     - [7:0] number of walkers, [15:8] 0x12, the interface version.
    * - 0x004
      - CR
      - RW
@@ -777,7 +822,12 @@ Resets
    * - core_rst_n
      - Walkers, lookup pipeline, command queue and registers return to their
        reset values. axi_arvalid, axi_rready, tbu_rsp_valid and
-       tbu_req_ready are 0 during reset. After the release the caches are
+       tbu_req_ready are 0 during reset, forced from the pin, so they fall
+       as the reset is asserted. core_rst_n must stay asserted for at least
+       3 rising edges of core_clk, since it reaches the registers through
+       two retiming stages. A shorter pulse lets these outputs rise again
+       before the registers are reset, and a request or AR handshake in that
+       window is lost. After the release the caches are
        swept invalid in 256 cycles, with SR.SWEEPING set, and tbu_req_ready
        stays 0 until the sweep ends. AHB accesses end with ERROR while
        core_rst_n is asserted. Reads outstanding at the reset are forgotten,
@@ -812,7 +862,7 @@ driven from a register on the falling edge of tap_tck.
    * - IDCODE
      - 0b0001
      - 32-bit IDCODE, the default after reset. Its value is the IDCODE
-       parameter of halong_tcu, 0x24A1_0001 by default. Bits [31:28] are
+       parameter of halong_tcu, 0x34A1_0001 by default. Bits [31:28] are
        the version (see Interface versions).
    * - IJTAG
      - 0b1000
@@ -866,7 +916,8 @@ clears the whole network.
 
 A BIST starts when a run bit is updated from 0 to 1. It tests every macro
 selected in a register whose run bit is 1, with March C- on core_clk. It
-waits until no walk or command is in progress, holds tbu_req_ready at 0,
+waits until no walk or command is in progress and every response has been
+taken by the TBU, holds tbu_req_ready at 0,
 runs, sweeps the caches invalid and then sets done and the fail bit of each
 macro that read a wrong value. done stays 1 until the run bit is updated to
 0, and clearing run after done does not change the caches. Updating every run
@@ -876,9 +927,48 @@ during a test restarts it with the new selection. BIST is run with test_mode
 at 0.
 
 While test_mode is 1, tbu_req_ready, tbu_rsp_valid, axi_arvalid,
-axi_rready and irq are held at 0. To leave test mode, core_rst_n and
-fab_rst_n are asserted, test_mode is cleared, and then both resets are
-released.
+axi_rready and irq are held at 0.
+
+Leaving test mode
+~~~~~~~~~~~~~~~~~
+
+While test_mode is 1 every scan flip-flop is clocked by its scan clock, so
+a scan load leaves any value in any register, CR included. The functional
+resets are synchronous and take effect only on edges of the functional
+clocks, which reach the registers once test_mode is 0. The SoC must
+therefore leave test mode in this order:
+
+1. Assert core_rst_n and fab_rst_n, with the scan clocks stopped and
+   scan_en at 0.
+2. Clear test_mode through the IJTAG network (Update-DR of SCAN_CFG), or
+   by asserting tap_trst_n.
+3. With core_clk and fab_clk running, keep core_rst_n asserted for at least
+   4 rising edges of core_clk, counted from the Update-DR or tap_trst_n
+   edge that clears test_mode, and keep fab_rst_n asserted for at least 4
+   rising edges of fab_clk counted from the same point, of which the last
+   2 come after the fourth core_clk edge.
+4. Release both resets. core_clk must run at least as fast as fab_clk, as
+   the register bridge requires in any case.
+
+core_rst_n reaches the registers through two retiming stages, so the third
+core_clk edge resets them, and the fourth covers an edge that the clock
+multiplexers may shorten when test_mode changes. The fabric registers reset
+on the first fab_clk edge, and the two fab_clk edges after the core half's
+reset empty the synchronizers that come from it (acknowledge and
+interrupt). After step 4 every register holds its reset value, and the
+caches are swept as after any reset. irq is held at 0 by test_mode only, so
+between step 2 and the first fab_clk edge it may show a scanned value, and
+the SoC ignores irq until step 4.
+
+If the resets are shorter or are released before test_mode clears, the
+block leaves test mode with whatever the scan load left in the registers
+that missed their reset. CR may then enable translation and the command
+queue with random bases, the walkers may issue AXI4 reads to random
+addresses, random responses may leave on the TBU port, irq may follow a
+random IRQ_STATUS and IRQ_ENABLE, and an AHB-Lite transfer may end with a
+random HREADYOUT and HRESP. tbu_rsp_valid, tbu_req_ready, axi_arvalid and
+axi_rready are still 0 while core_rst_n is asserted. Nothing but a reset of
+the length above returns the block to its reset state.
 
 Interface versions
 ------------------
@@ -900,3 +990,9 @@ block, so that software and a tester tell the releases apart.
      - 2
      - CR[2] WALK_CACHE_DIS added, reset 0. With the bit at 0 the block
        behaves as version 0x10.
+   * - 0x12
+     - 3
+     - The response leaves through a two-slot output buffer (see
+       `Response channel`_), and leaving test mode has a minimum reset
+       length (see `Leaving test mode`_). Registers and ports behave as in
+       version 0x11.
