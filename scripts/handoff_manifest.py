@@ -18,6 +18,7 @@ DESCRIPTIONS = [
     ("halong_tcu.spef", "parasitics of the routed block, for every corner"),
     ("halong_tcu.odb", "routed database of the router (final.odb)"),
     ("halong_tcu.def", "DEF of the routed database"),
+    ("halong_tcu_scan_chains.json", "scan chain description, each chain's scan clock, group and flops from scan_in"),
     ("halong_tcu_*_*.lib", "timing model, {mode} mode at {corner}, the derates inside"),
     ("halong_tcu_*.sdc", "constraints of the {mode} mode as the routed block was timed"),
     ("model_sdc/*/halong_tcu_*.sdc", "copy of the constraints without set_driving_cell, made for the {dir} model"),
