@@ -8,11 +8,27 @@ import shlex
 import subprocess
 import sys
 import time
-from concurrent.futures import ThreadPoolExecutor
+from concurrent.futures import ThreadPoolExecutor, as_completed
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BENCH = ["tb/models/fakeram_256x128.v", "tb/models/fakeram7_256x34.v", "tb/ijtag/ijtag_tb.sv"]
 REGISTERS = ["BIST_S2", "BIST_WALK", "BIST_CFG"]   # in path order from tap_tdo
+
+# STUCK CELLS
+# One cell a macro as (address, bit, value), over the first and last rows and
+# columns and both values. Macros 0 and 1 are 256x34, the others 256x128.
+STUCK_CELLS = {
+    0: (0, 33, 0),
+    1: (200, 0, 1),
+    2: (255, 127, 1),
+    3: (128, 0, 0),
+    4: (13, 64, 1),
+    5: (96, 31, 0),
+    6: (77, 93, 1),
+    7: (170, 100, 0),
+    8: (1, 7, 1),
+    9: (254, 120, 0),
+}
 
 
 class Checks:
@@ -73,20 +89,25 @@ def sources(design, folder, bench_folder):
 # RUN AND PARSE
 
 def run(command, name, folder, timeout):
-    log = os.path.join(folder, f"{name}.log")
+    log = os.path.join(folder, f"{name.replace(' ', '')}.log")
     started = time.time()
+    problem = None
     with open(log, "w") as handle:
         try:
             code = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout).returncode
         except subprocess.TimeoutExpired:
-            code = -1
+            code, problem = None, f"timed out after {timeout} s"
+        except OSError as error:
+            code, problem = None, f"could not start: {error}"
     with open(log, errors="replace") as handle:
         output = handle.read()
-    if code == -1:
-        output += "\ntimed out\n"
+    if problem:
+        output += f"\n{problem}\n"
+        with open(log, "a") as handle:
+            handle.write(f"\n{problem}\n")
     seconds = time.time() - started
-    print(f"{name} run: exit {code} in {seconds:.0f} s, log {log}")
-    return {"name": name, "code": code, "output": output, "seconds": seconds, "log": log}
+    return {"name": name, "code": code, "status": problem or f"exit {code}", "problem": problem, "output": output,
+            "seconds": seconds, "log": log}
 
 
 def to_int(bits):
@@ -128,7 +149,7 @@ def check_run(run_result, expect, checks, label, fault_macro=None):
     outcome = {}
     lengths = {}
     if not checks.add(f"{label}: bench reached its end", "yes", "yes" if ended and run_result["code"] == 0
-                      else f"no (exit {run_result['code']}, {run_result['log']})"):
+                      else f"no ({run_result['status']}, {run_result['log']})"):
         return lengths, outcome
     macros = expect["macros"]
     segments = expect["segments"]
@@ -234,7 +255,7 @@ def check_run(run_result, expect, checks, label, fault_macro=None):
         expected_fails = "".join("1" if fault_macro == m["number"] else "0" for m in macros)
         checks.add(f"{label}: all ten at once, done of S2, WALK, CFG", "111", dones)
         checks.add(f"{label}: all ten at once, fail of macros 0 to 9", expected_fails, fails)
-        outcome["all"] = fails
+        outcome["all"] = (dones, fails)
 
     # TEST MODE
     for name, value in (("test_mode_read", "1"), ("test_mode_clear", "1"), ("test_mode_cleared", "0")):
@@ -257,34 +278,54 @@ def check_run(run_result, expect, checks, label, fault_macro=None):
 
 # REPORT
 
-def write_report(path, header, checks, expect, results, fault):
-    lines = header + ["", "Segments (length in bits, both runs)", ""]
-    lines.append(f"{'Segment':10}  {'Expected':8}  {'Clean run':9}  {'Fault run':9}  Result")
+def spread(values):
+    """Measured values of one segment over the runs, such as '5 in all 11 runs'."""
+    groups = {}
+    for label, value in values:
+        groups.setdefault("not reached" if value is None else str(value), []).append(label)
+    if len(groups) == 1:
+        return f"{next(iter(groups))} in all {len(values)} runs"
+    return "; ".join(f"{value} in {', '.join(labels)}" for value, labels in groups.items())
+
+
+def run_verdict(checks, label):
+    return "FAIL" if any(item.startswith(f"{label}:") for item, _, _, result in checks.rows
+                         if result == "MISS") else "PASS"
+
+
+def write_report(path, header, checks, expect, runs):
+    lines = header + ["", "Runs", ""]
+    lines.append(f"{'Run':8}  {'Stuck cell':56}  {'Time':>6}  {'Result':6}  Ended")
+    for entry in runs:
+        cell = "none"
+        if entry["macro"] is not None:
+            instance = next(m["instance"] for m in expect["macros"] if m["number"] == entry["macro"])
+            address, bit, value = entry["cell"]
+            cell = f"{instance} cell {address} bit {bit} at {value}"
+        lines.append(f"{entry['label']:8}  {cell:56}  {entry['result']['seconds']:>4.0f} s  "
+                     f"{run_verdict(checks, entry['label']):6}  {entry['result']['status']}")
+
+    lines += ["", "Segments (length in bits)", ""]
+    lines.append(f"{'Segment':10}  {'Expected':8}  {'Measured':40}  Result")
     for name in ["SCAN_CFG", "BIST_CFG", "BIST_WALK", "BIST_S2"]:
         expected = expect["segments"][name]
-        found = [results[0][0].get(name), results[1][0].get(name)]
-        verdict = "PASS" if found == [expected, expected] else "FAIL"
-        cells = ["not reached" if n is None else str(n) for n in found]
-        lines.append(f"{name:10}  {expected:<8}  {cells[0]:9}  {cells[1]:9}  {verdict}")
+        found = [(entry["label"], entry["lengths"].get(name)) for entry in runs]
+        verdict = "PASS" if all(value == expected for _, value in found) else "FAIL"
+        lines.append(f"{name:10}  {expected:<8}  {spread(found):40}  {verdict}")
 
-    lines += ["", "BIST per macro (done, fail)", ""]
-    lines.append(f"{'Macro':5}  {'Instance':32}  {'Register':9}  {'Clean run':10}  {'Fault run':10}  Result")
-    clean, faulty = results[0][1], results[1][1]
-    for macro in expect["macros"]:
-        number = macro["number"]
-        cells = []
-        for outcome in (clean, faulty):
-            cells.append("%d, %d" % outcome[number] if number in outcome else "none")
-        expected = ["1, 0", "1, 1" if fault["macro"] == number else "1, 0"]
-        verdict = "PASS" if cells == expected else "FAIL"
-        lines.append(f"{number:<5}  {macro['instance']:32}  {macro['register']:9}  {cells[0]:10}  {cells[1]:10}  "
-                     f"{verdict}")
-    expected = ["0" * 10, "".join("1" if fault["macro"] == m["number"] else "0" for m in expect["macros"])]
-    cells = [clean.get("all", "none"), faulty.get("all", "none")]
-    lines.append(f"{'all':5}  {'fail bits of macros 0 to 9':32}  {'':9}  {cells[0]:10}  {cells[1]:10}  "
-                 f"{'PASS' if cells == expected else 'FAIL'}")
-    lines.append("")
-    lines.append("Fault run: macro %(macro)d, cell %(address)d, bit %(bit)d stuck at %(value)d" % fault)
+    lines += ["", "BIST outcome (fail bits of macros 0 to 9)", ""]
+    lines.append(f"{'Run':8}  {'Expected':10}  {'One at a time':13}  {'Done':8}  {'All at once':11}  "
+                 f"{'Done (S2, WALK, CFG)':20}  Result")
+    for entry in runs:
+        outcome = entry["outcome"]
+        expected = "".join("1" if entry["macro"] == m["number"] else "0" for m in expect["macros"])
+        alone = "".join(str(int(outcome[m["number"]][1])) if m["number"] in outcome else "-"
+                        for m in expect["macros"])
+        done = sum(1 for m in expect["macros"] if outcome.get(m["number"], (False, False))[0])
+        together_done, together = outcome.get("all", ("none", "none"))
+        verdict = "PASS" if (alone, done, together, together_done) == (expected, 10, expected, "111") else "FAIL"
+        lines.append(f"{entry['label']:8}  {expected:10}  {alone:13}  {f'{done} of 10':8}  {together:11}  "
+                     f"{together_done:20}  {verdict}")
 
     lines += ["", "Checks", ""]
     width = max(len(row[0]) for row in checks.rows)
@@ -301,6 +342,14 @@ def write_report(path, header, checks, expect, results, fault):
     return verdict
 
 
+def macro_list(text):
+    numbers = sorted({int(word) for word in text.split(",") if word.strip()})
+    unknown = [n for n in numbers if n not in STUCK_CELLS]
+    if unknown:
+        raise argparse.ArgumentTypeError(f"no stuck cell for macro {unknown[0]}")
+    return numbers
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", default="build/layout/final.v", help="netlist, or rtl for the RTL of design.json")
@@ -309,7 +358,10 @@ def main():
     parser.add_argument("--out", default="build/ijtag", help="folder of the logs and ijtag.rpt")
     parser.add_argument("--simulator", required=True,
                         help="command that compiles and runs the bench in one call, with the files and plusargs appended")
-    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--jobs", type=int, default=4, help="runs at once")
+    parser.add_argument("--timeout", type=int, default=900, help="seconds a run")
+    parser.add_argument("--macros", type=macro_list, default=sorted(STUCK_CELLS),
+                        help="macros to run with a stuck cell, one run each, such as 4,5 (default: all ten)")
     parser.add_argument("--sources", default=ROOT,
                         help="folder with tb/ and design.json, such as a patched copy of the project's sources")
     args = parser.parse_args()
@@ -319,25 +371,48 @@ def main():
 
     with open(args.expect) as handle:
         expect = json.load(handle)
+    numbers = sorted(m["number"] for m in expect["macros"])
+    if numbers != sorted(STUCK_CELLS):
+        sys.exit(f"{args.expect} lists macros {numbers}, and the stuck cells are for macros {sorted(STUCK_CELLS)}")
     if args.netlist != "rtl" and not os.path.exists(args.netlist):
         sys.exit(f"netlist {args.netlist} not found")
     files, renamed = sources(args.netlist, args.build, args.sources)
-
-    fault = expect["fault"]
-    target = next(m for m in expect["macros"] if m["number"] == fault["macro"])
-    stuck = [f"+sram_stuck={target['instance']}", f"+sram_stuck_addr={fault['address']}",
-             f"+sram_stuck_bit={fault['bit']}", f"+sram_stuck_value={fault['value']}"]
     command = shlex.split(args.simulator) + files
     os.makedirs(args.out, exist_ok=True)
-    with ThreadPoolExecutor(max_workers=2) as pool:
-        clean, faulty = pool.map(lambda job: run(job[1], job[0], args.out, args.timeout),
-                                 [("clean", command), ("fault", command + stuck)])
 
+    runs = [{"label": "clean", "macro": None, "cell": None, "plusargs": []}]
+    for number in args.macros:
+        instance = next(m["instance"] for m in expect["macros"] if m["number"] == number)
+        address, bit, value = STUCK_CELLS[number]
+        runs.append({"label": f"stuck {number}", "macro": number, "cell": STUCK_CELLS[number],
+                     "plusargs": [f"+sram_stuck={instance}", f"+sram_stuck_addr={address}",
+                                  f"+sram_stuck_bit={bit}", f"+sram_stuck_value={value}"]})
+
+    started = time.time()
+    with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        jobs = {pool.submit(run, command + entry["plusargs"], entry["label"], args.out, args.timeout): entry
+                for entry in runs}
+        for job in as_completed(jobs):
+            result = jobs[job]["result"] = job.result()
+            ended = result["problem"] or f"exit {result['code']} in {result['seconds']:.0f} s"
+            print(f"{result['name']} run: {ended}, log {result['log']}", flush=True)
+    wall = time.time() - started
+
+    # Checks and armed cells
     checks = Checks()
-    results = (check_run(clean, expect, checks, "clean"),
-               check_run(faulty, expect, checks, "fault", fault_macro=fault["macro"]))
-    stuck_line = f"{target['instance']}: cell {fault['address']} bit {fault['bit']} stuck at {fault['value']}"
-    checks.add("fault: stuck cell armed in the macro model", "yes", "yes" if stuck_line in faulty["output"] else "no")
+    for entry in runs:
+        entry["lengths"], entry["outcome"] = check_run(entry["result"], expect, checks, entry["label"],
+                                                       fault_macro=entry["macro"])
+        armed = re.findall(r"^(\S+): cell \d+ bit \d+ stuck at \d$", entry["result"]["output"], re.M)
+        if entry["macro"] is None:
+            checks.add(f"{entry['label']}: stuck cells armed", 0, len(armed))
+            continue
+        instance = next(m["instance"] for m in expect["macros"] if m["number"] == entry["macro"])
+        address, bit, value = entry["cell"]
+        line = f"{instance}: cell {address} bit {bit} stuck at {value}"
+        checks.add(f"{entry['label']}: stuck cell armed in the macro model", "yes",
+                   "yes" if line in entry["result"]["output"] else "no")
+        checks.add(f"{entry['label']}: stuck cells armed", 1, len(armed))
 
     header = [
         "IJTAG and memory BIST simulation",
@@ -346,16 +421,16 @@ def main():
                                            if renamed else ""),
         f"expectations  {args.expect}",
         f"simulator     {args.simulator}",
-        f"run times     clean run {clean['seconds']:.0f} s, fault run {faulty['seconds']:.0f} s (side by side)",
+        f"runs          {len(runs)}, {args.jobs} at a time, {wall:.0f} s in all",
     ]
     if os.path.abspath(args.sources) != ROOT:
         header.insert(4, f"bench         {os.path.relpath(os.path.join(args.sources, BENCH[-1]))}")
     report = os.path.join(args.out, "ijtag.rpt")
-    verdict = write_report(report, header, checks, expect, results, fault)
+    verdict = write_report(report, header, checks, expect, runs)
     for line in checks.misses:
         print(line)
     print(f"{verdict}: {len(checks.rows) - len(checks.misses)} checks met, {len(checks.misses)} missed, "
-          f"report {report}")
+          f"{len(runs)} runs in {wall:.0f} s, report {report}")
     return 0 if verdict == "PASS" else 1
 
 
