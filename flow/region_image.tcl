@@ -21,3 +21,4 @@ if {[info exists ::env(LAYOUT_HIGHLIGHT)]} {
   }
 }
 save_image -resolution 0.05 -area $::env(LAYOUT_AREA) {*}$options $::env(LAYOUT_IMAGE)
+exit
