@@ -381,10 +381,12 @@ what was done.
        test_mode clears, so CR could keep scanned data. This predates the
        ECO.
      - medium
-     - None in this change. The test procedure (Test access) stays as it
-       is.
-     - Open. The scan shift simulation runs the exit sequence of review row
-       R9 and checks a first translation, on both layouts.
+     - None in ECO 1. Closed in ECO 2: the specification's "Leaving test
+       mode" gives the resets, their lengths in edges of each clock and
+       what holds if they are shorter.
+     - ECO 2's bench: +test=tap's exit at exactly the specified length
+       after random register values, and the scan shift simulation's exit
+       at that length after a random scan load on the ECO 2 layout.
    * - E6
      - Equivalence register by register holds only if the RTL gates
        rsp_hit alone and the IDCODE's capture term is the RTL's.
@@ -470,8 +472,11 @@ was done.
      - None in the design. The grade keeps release 1.1's logic, IDCODE and
        IDR by its requirement. The integration notes say that the test
        program must select the grade from the lot's product code, since
-       the die cannot tell it.
-     - Open, listed in the README.
+       the die cannot tell it. Closed for later parts in ECO 2, whose
+       IDCODE 0x34A10001 no earlier release answers. 1.1, 2.0 and 3.0 keep
+       their shared IDCODE on their masks.
+     - The integration notes' table of every release's IDCODE, IDR version
+       and chain description; ECO 2's bench reads the new IDCODE and IDR.
    * - G5
      - At 1 GHz the obvious fab_clk is core_clk divided by two from one
        PLL, and a fixed phase defeats the synchronizers' MTBF argument.
@@ -598,8 +603,9 @@ was done.
        the chain description or the timing models.
      - low
      - The order is kept and the positions are new. The integration notes
-       list every deliverable that changes.
-     - Integration notes, "Compact derivative".
+       list every deliverable that changes. The chain description that no
+       IDCODE told apart from release 2.0's gets its own IDCODE in ECO 2.
+     - Integration notes, "Compact derivative" and "ECO 2".
    * - C7
      - The south edge seemed not to hold AHB-Lite, irq and scan group 1 in
        its second quarter.
@@ -620,3 +626,182 @@ was done.
      - The plan chooses on the trial's figures and says what the estimate
        missed.
      - The run record's outline table.
+
+ECO 2 review
+------------
+
+The plan's section "ECO 2" and the specification went to a reviewer with
+those two documents only. The reviewer worked the response channel, the
+SYNC, resets, the exit from test mode and the tester's view through them.
+The rows give the faults shown and what was done. ECO 2 also closes rows
+E5, G4 and C6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - core_rst_n had no minimum length. It reaches the registers two
+       edges after the pin while the port controls follow the pin, so a
+       pulse of one or two edges lets tbu_req_ready or axi_arvalid rise
+       before the reset lands, and that request or AR handshake is lost.
+       This predates ECO 2.
+     - high
+     - The specification's Resets table gives core_rst_n a minimum of 3
+       core_clk edges and says what a shorter pulse does.
+     - The specification only. No bench run holds core_rst_n for exactly 3
+       edges.
+   * - H2
+     - The rule for a new flop's leaf allowed a leaf behind a clock gate,
+       which would stop a pointer or valid flag with the gate.
+     - high
+     - The edit takes only leaves of the group clocks
+       (clknet_leaf_*_core_clk_group0 to 3) whose sinks are all flops. The
+       plan says so.
+     - Sign-off's equivalence of the ECO netlist with the patched RTL,
+       with the clock gates in the netlist; the bench's netlist
+       simulation.
+   * - H3
+     - The specification gave tbu_rsp_ready two cell inputs and three
+       flops, the plan three gates and seven flops.
+     - medium
+     - Both give the routed netlist's count: the input buffer, three cell
+       inputs, seven flops by name.
+     - The specification's "Response channel" and the run record's count
+       on the routed netlist.
+   * - H4
+     - tbu_rsp_valid's cell takes the core_rst_n pin, an input, so the
+       path from core_rst_n to tbu_rsp_valid runs from port to port, and
+       neither document named its exception.
+     - medium
+     - The specification names the path as untimed, as for the other three
+       port controls, whose false path from core_rst_n has its written
+       reason in the constraints. The valid flags reach the output through
+       one AND cell.
+     - The constraints' reason; sign-off's exceptions check.
+   * - H5
+     - The specification said a two-input multiplexer per bit, the plan an
+       AND-OR gate with buffered selects and an output buffer, and the
+       placement of the gate was not fixed.
+     - medium
+     - The specification gives the routed structure: one AND-OR cell per
+       bit, the selects and data from registers directly or through an
+       inverter or buffer, the output buffer, five to seven cells in series.
+       The gates go to the mean place of their nets.
+     - The run record's depth count on the routed netlist; sign-off's
+       setup and hold at the outputs.
+   * - H6
+     - The plan said that sync_busy and the BIST wait for an empty egress,
+       did not say that slot 1 carries an epoch bit, and the specification
+       let the BIST wait only for walks and commands, though a TBU that
+       holds tbu_rsp_ready low would hold it off.
+     - medium
+     - Each slot carries its epoch and valid flag, and the SYNC counts
+       both slots by epoch as it counted the port register. The
+       specification now says that the BIST also waits until every
+       response has been taken, as every release did.
+     - +test=inval (SYNC behind held responses), +test=bist_traffic.
+   * - H7
+     - No verification was named for the ECO, and the Murphi models still
+       hold one port register.
+     - medium
+     - The plan lists the equivalence runs, the bench cases and the
+       project checks. The models are not changed: they hold the egress as
+       a queue whose entries carry the epoch to the handshake, and the
+       second slot adds an entry without changing a rule.
+     - Sign-off's equiv and rtl on the ECO; the bench patch; the project
+       checks on the ECO layout. The models: open, argued only.
+   * - H8
+     - test_mode also clears through tap_trst_n, which the exit rule did
+       not count from, and the plan's reason for leaving the rule to the
+       SoC justified the length, not the choice.
+     - medium
+     - The count starts at the Update-DR or the tap_trst_n edge that
+       clears test_mode. The plan gives the reason that the SoC's test
+       controller drives all three signals, and that a counter in the
+       block would need flops off the chains ahead of the clock
+       multiplexers.
+     - The specification's "Leaving test mode"; +test=tap's last section
+       (random values in every writable register, five responses held,
+       exit at exactly 4 edges of each clock, every register read back at
+       its reset value and a first translation), which fails on a 4-stage
+       reset pipe and on a reset filter of 5 samples.
+   * - H9
+     - irq is held only by test_mode, so it may pulse between the
+       Update-DR and the first fab_clk edge, and the list of what breaks
+       with a short reset left out AHB-Lite and a lasting irq.
+     - medium
+     - The specification tells the SoC to ignore irq until the resets are
+       released, and lists irq and HREADYOUT and HRESP among the effects
+       of a short reset.
+     - The specification.
+   * - H10
+     - The bound of 4,000 rerouted nets lay under its own derivation
+       (2,158 and as many again) and left out the repair's nets.
+     - medium
+     - The bound is 2 x 2,154 + 3 x 346 = 5,400, with the repair's three
+       nets for each of at most 346 endpoints.
+     - Sign-off's goal on nets_rerouted.
+   * - H11
+     - The bound of 50 moved cells was asserted, not derived.
+     - medium
+     - The plan counts the endpoints the edit can leave under 11 ps (170
+       D inputs and 176 scan links) and two cells pushed aside per buffer,
+       700.
+     - Sign-off's goal on cells_moved.
+   * - H12
+     - The balance moves 35 new flops into another group's column, and the
+       plan gave no distances or effect on the leaves.
+     - medium
+     - The plan gives each group's new flops, their distance to the leaf
+       buffer and to slot 0's bit, and why the balance wins.
+     - The plan's table; sign-off's setup and hold on those flops' paths;
+       the scan shift simulation.
+   * - H13
+     - 4 fab_clk edges did not ensure that the core half had reset before
+       the synchronizers towards the fabric half emptied.
+     - low
+     - The last 2 of the 4 fab_clk edges come after the fourth core_clk
+       edge.
+     - The specification.
+   * - H14
+     - The one spare core_clk edge holds only if test_mode reaches all the
+       clock multiplexers within a core_clk period, which nothing
+       constrains.
+     - low
+     - None in this change. test_mode is a static control that is not
+       timed.
+     - Open.
+   * - H15
+     - The free area counted the macro band.
+     - low
+     - The plan counts the placement rows only (1,155 and 1,281 um2 free)
+       and gives the edit's 85 um2 of added cells.
+     - The plan.
+   * - H16
+     - The timing estimates took the port mean and not its latest allowed
+       arrival, and gave no breakdown for tbu_rsp_ready or its hold.
+     - low
+     - The plan uses the mean plus 10 ps, breaks down both paths and says
+       what follows a miss.
+     - The run record's worst paths before and after.
+   * - H17
+     - Counts disagreed: 948 new cells, 166 slot registers, three modules.
+     - low
+     - The plan lists the 170 registers and four files and gives the
+       edit's counts from its own summary.
+     - The plan.
+   * - H18
+     - The plan did not list every deliverable, and nothing held the power
+       grid below M8 or the bumps.
+     - low
+     - The plan and the integration notes list the netlist, SPEF, GDS,
+       DEF, models, chain description, patterns and reset rule. The grid
+       and bump feeds are compared with the start's.
+     - ``make grid-compare`` and its bad case; the hand-off set with the
+       chain description.

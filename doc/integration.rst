@@ -780,6 +780,103 @@ To take the derivative in place of release 2.0, the SoC must:
 fab_clk stays asynchronous to core_clk and the synchronizers are the same
 cells as in release 2.0 (see "Synchronizer MTBF").
 
+ECO 2
+-----
+
+Release 3.1 is ECO 2, a functional change on release 3.0's routed database
+(Halong-TCU plan, "ECO 2"). It keeps release 3.0's outline, pins, abstract,
+bump map, power grid, clocks and budgets, and changes three things that the
+SoC sees: the TBU response port's inside, the IDCODE and IDR, and a rule
+for leaving test mode. Layout figures come from eco2-2, which ``make
+eco2-layout`` builds into ``build/eco2/layout``, and sign-off figures from
+signoff-17 (``make signoff-eco2``).
+
+=========================  =====================================================
+item                       release 3.1 against release 3.0
+=========================  =====================================================
+die, pins, abstract (LEF)  the same, pin by pin (``make eco2-lef-compare``)
+bumps and power grid       the same, every special wire compared with release
+                           3.0's (``make eco2-grid-compare``)
+clocks, budgets, limits    the same: the 1 GHz grade's
+TBU response port          a two-slot output buffer: tbu_rsp_ready reaches
+                           seven flops, each payload bit leaves through one
+                           AND-OR cell (interface specification, "Response
+                           channel")
+IDCODE and IDR             0x34A10001 and version 0x12
+scan                       the same 16 chains with 88 new flops, 573 to 578
+                           flops each, in a new chain description
+                           (``build/eco2/layout/scan_chains.json``, and
+                           ``halong_tcu_scan_chains.json`` in the hand-off
+                           set)
+GDS, netlist, SPEF, DEF    new
+timing models              new, ``make handoff-eco2`` into
+                           ``build/eco2/handoff/``
+leaving test mode          a minimum reset length (below)
+=========================  =====================================================
+
+Releases and identification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tester selects the chain description by IDCODE. Releases 1.1, 2.0 and
+3.0 share one IDCODE, which their masks keep, so for them the test program
+must still take the release from the lot's product code (review row G4).
+
+=======  ==========  ==========  ===========  ===============================================
+release  layout      IDCODE      IDR version  chain description
+=======  ==========  ==========  ===========  ===============================================
+1.0      route-10    0x14A10001  0x10         route-10's, ``build/layout/scan_chains.json``
+1.1      eco1-1      0x24A10001  0x11         ECO 1's, ``build/eco1/layout/scan_chains.json``
+2.0      g1-route-8  0x24A10001  0x11         the grade's,
+                                              ``build/g1ghz/layout/scan_chains.json``
+3.0      cp-route-3  0x24A10001  0x11         the derivative's, linked by leaf,
+                                              ``build/compact/layout/scan_chains_tree.json``
+3.1      eco2-2      0x34A10001  0x12         ECO 2's, ``build/eco2/layout/scan_chains.json``
+=======  ==========  ==========  ===========  ===============================================
+
+Leaving test mode
+~~~~~~~~~~~~~~~~~
+
+The SoC's test controller must end test mode as the interface
+specification's "Leaving test mode" gives it: both resets asserted with the
+scan clocks stopped, test_mode cleared, then core_rst_n held for at least
+4 core_clk edges and fab_rst_n for at least 4 fab_clk edges, the last 2 of
+them after the fourth core_clk edge, before both are released. irq is to be
+ignored until then. The rule holds for every release, and release 3.1 is
+the first whose specification states it. core_rst_n alone needs at least 3
+core_clk edges.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The ECO keeps release 3.0's tree and adds its new flops to existing leaves,
+at most four to a leaf. From the flow's extraction of eco2-2 (``make
+eco2-clock-insertion``), core_clk reaches the registers at 308.6 / 323.6 /
+340.1 ps at SS (min / mean / max; release 3.0: 308.4 / 323.0 / 339.3) and
+177.6 / 188.3 / 202.4 ps at FF (177.6 / 188.0 / 201.9), and the macros at
+233.5 to 265.6 ps at SS as before. fab_clk and tap_tck are unchanged. The
+scan clocks move by up to 2.7 ps in mean, as new flops join each group.
+The TBU port registers, 270 now, lie within 10.9 ps of their mean at SS
+in the project's check, and sign-off's port skew over all core_clk port
+registers reads 14.5 ps against its 50 ps. The SoC keeps release 3.0's
+clock balance.
+
+What the SoC changes
+~~~~~~~~~~~~~~~~~~~~
+
+To take release 3.1 in place of release 3.0, the SoC must:
+
+- take the new netlist, SPEF, GDS and DEF for its flat timing and LVS, and
+  the new timing models;
+- take the new chain description and make its test patterns from it, and
+  select it by IDCODE 0x34A10001;
+- have its test controller hold the resets for the lengths above when it
+  leaves test mode;
+- read IDR version 0x12 in its driver, which needs nothing else: the
+  registers behave as in version 0x11.
+
+The floorplan, pins, bump map, power, clock balance and the TBU and AXI4
+routes stay as for release 3.0.
+
 Synchronizer MTBF
 -----------------
 

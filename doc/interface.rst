@@ -207,9 +207,9 @@ release 3.1.
      - Logic inside the block
    * - tbu_rsp_ready
      - Its input buffer drives three cell inputs, which reach seven
-       flip-flops through at most two more gates: the four read pointer
-       bits, the two valid flags and the register that holds their OR. It
-       reaches no enable or select of a payload register.
+       flip-flops through two to five cells: the four read pointer bits,
+       the two valid flags and the register that holds their OR. It reaches
+       no enable or select of a payload register.
    * - tbu_rsp_payload[79:0]
      - One AND-OR cell per bit, whose inputs are the two slot registers and
        two read pointer bits, some through an inverter or buffer, and then

@@ -1153,6 +1153,227 @@ reading of that path within 0.4 ps of sign-off's on release 2.0's layout.
 Hold repair then goes back to the plan's 12 ps, and the ECO stage keeps
 11 ps on the routed wires.
 
+ECO 2
+-----
+
+ECO 2 is a functional change on the compact derivative's routed database,
+released as 3.1. It closes three findings that every release so far has
+carried: tbu_rsp_ready reaches the load enables of the port register, the
+releases since 1.1 answer one IDCODE, and nothing bounds the resets that
+end test mode. The SoC keeps release 3.0's abstract, bump map and budgets,
+and takes new timing models, a new IDCODE and a new chain description.
+
+The change
+~~~~~~~~~~
+
+The RTL change is a patch on top of ECO 1's and touches four files.
+
+- tcu_egress: the port register becomes a two-slot output buffer. The
+  queue writes the empty slot that write_q names, so no enable of a payload
+  register depends on tbu_rsp_ready. The read pointer is one-hot, with a
+  copy for each half of the payload, so each payload bit leaves through one
+  AND-OR gate whose selects and data come from registers. Each slot has its
+  own epoch bit and valid flag, so the SYNC and the memory BIST, which wait
+  through the egress's epoch and empty outputs, count both slots as they
+  counted the port register. any_valid_q holds the OR of the two valid
+  flags, and tbu_rsp_valid is that register gated by port_off (test_mode
+  or the core_rst_n pin), as before. tbu_rsp_ready then reaches seven
+  flops: the four read pointer bits, the two valid flags and any_valid_q.
+- tcu_regs: IDR[15:8] becomes 0x12.
+- halong_tcu and tcu_tap: IDCODE becomes 0x34A1_0001.
+
+The queue keeps its four entries and a slot is loaded from the queue head
+as the port register was, so a response takes as many cycles from its
+walk's grant to the port as before, and the walk interval is the same. The slots hold one response more than the port register did,
+which only lengthens the SYNC's wait for responses that the TBU holds back.
+
+Leaving test mode is left to the SoC's test controller, which drives both
+resets and test_mode and can count the edges. The functional resets are
+synchronous, so once test_mode clears they must stay asserted for the
+edges that carry them to the registers. The specification now asks for 4
+core_clk edges, counted from the Update-DR or tap_trst_n edge that clears
+test_mode: two retiming stages of core_rst_n, the edge that resets, and
+one edge that the clock multiplexers may shorten as they switch. fab_rst_n
+takes 4 fab_clk edges, the last 2 after the fourth core_clk edge, so that
+the synchronizers from the core half are empty. Logic in the block would
+need a counter off the chains on both functional clocks ahead of the
+multiplexers, which the ECO's cone edit cannot place as cleanly, and would
+not serve a controller that ignores the rule anyway. The specification
+also gives core_rst_n alone a minimum of 3 core_clk edges, which every
+release needed and none stated.
+
+Netlist points
+~~~~~~~~~~~~~~
+
+The edit is taken from the synthesis of the patched RTL rather than drawn
+by hand (``scripts/eco_netlist.py``). Every register and output that the
+changed registers or tbu_rsp_ready reach, in the routed netlist or in the
+new one, takes its whole fan-in cone from the new synthesis, down to
+registers and input ports. These are 200 registers and 81 outputs: the 166
+slot registers, the read and write pointers, any_valid_q, the queue's
+count, head and entry flags, the lookup's sync_busy and the memory BIST's
+state (which wait for an empty egress), IDR bits 8 and 9 and IDCODE bit 28.
+The routed gates of those cones go where nothing else loads them. A gate
+that also drives other logic, such as an inverter that carries a scan
+link, stays.
+
+===============================================  ==========
+edit (eco2-2)                                    count
+===============================================  ==========
+gates taken from the new synthesis               869
+registers added                                  88
+registers renamed (slot 0)                       82
+routed gates removed                             766
+routed gates kept for other loads                260
+===============================================  ==========
+
+The 170 registers of the buffer are the 160 payload bits of both slots,
+two valid flags, two epoch bits, four read pointer bits, write_q and
+any_valid_q. Slot 0's 80 payload bits, valid flag and epoch bit are the
+port register's cells, renamed. A net that synthesis kept by name and the
+layout holds under the same name ends a cone, so test_mode keeps one net
+and its case analysis reaches every load.
+
+The removed gates include the AOI21 behind tbu_rsp_ready and the buffer
+tree of 322 loads that release 3.0 built behind it. The slot 0 registers are the port registers renamed, so they
+keep their cells, places, clocks and chain links.
+
+Placement
+~~~~~~~~~
+
+A new cell goes to the mean place of the cells on its nets, found a few
+times while the new cells pull towards the start cells they connect. Most
+go to the egress area beside the west pins, and the rest by their
+registers, mostly by the 33 slot 0 registers that the derivative placed
+116 to 126 um from the west edge (bits 21 to 53), and by the BIST, IDR and
+IDCODE registers whose cones change. Counted over the placement rows, the
+start's cells fill 1,598 of the 2,753 um2 in the egress box (x 4.8 to 45
+um, y 2.2 to 80 um, below and beside the macro band) and 1,348 of 2,629
+um2 in the box around those registers (x 100 to 140 um, y 2.2 to 70 um),
+so 1,155 and 1,281 um2 are free. The edit adds 85 um2 of cells net, 8,475
+to 8,560 um2 over the whole block. The start's cells are held while the
+new ones are legalized, so the legalization moves none of them.
+
+Repair before routing works on the new cones only, with every start net
+and cell held, and buffers their fan-out. After routing, the derivative's
+own repair and fill stages run unchanged.
+
+Bounds
+~~~~~~
+
+The edit moves no start cell, so cells move only when the derivative's
+repair legalizes a buffer it adds, and nets are routed again only where the
+edit or the repair changes them, or where the router moves them aside.
+
+- Endpoints that the edit can leave under the repair's 11 ps of hold are
+  the D inputs of the 170 slot, pointer and valid registers and the scan
+  links into and out of the 88 new flops, 176, so 346 at most. The repair
+  puts one buffer before each, and a buffer pushes aside at most the two
+  cells beside it in its row. We bound moved cells at 700.
+- The edit rewires 2,154 nets. The incremental global route may move at
+  most as many again around the gcells that the edit overflows, and each
+  repair buffer changes three nets. We bound rerouted nets at
+  2 x 2,154 + 3 x 346, so 5,400.
+
+Both bounds are goals in the ECO's sign-off configuration, which also
+freezes the ports, pins, pin order, outline and everything on M8 and M9.
+The power grid on M1 to M7 and the bump feeds are held by
+``scripts/grid_compare.py``, which compares every special wire with the
+start's (``make grid-compare``, with a bad case that moves one stripe).
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+A new flop takes a leaf of its group's ungated clock
+(clknet_leaf_*_core_clk_group0 to 3) whose sinks are all flops, since the
+leaves behind clock gates would stop it with the gate and the macros'
+leaves run early on purpose. A new TBU port register takes only such a
+leaf whose arrival lies within 10 ps of the start's TBU port registers'
+mean at SS and at FF (316.3 and 187.4 ps), which 185 of the 196 flop
+leaves do, so sign-off's port skew stays as it was. A leaf takes at most
+four new sinks. Sign-off's equivalence, with the clock gates in the
+netlist, shows that no new flop sits behind a gate.
+
+Each new flop joins a chain of its clock's stagger group. The groups are
+columns of the core, and the new flops cluster in the west column and by
+bits 21 to 53, so the nearest leaf alone would put most of them in groups
+0 and 2 and break the 1% balance of chains of 571 and 572. The additions of
+each group go to its shortest chains, and while the chains differ by more
+than 1%, the flop of the fullest group that lies nearest to a group with
+shorter chains moves to that group and into that group's column. The
+balance is worth more than the shorter wires, because the tester shifts
+every chain for the longest one. In the ECO this moved 35 flops and left
+27, 28, 25 and 8 in groups 0 to 3, with chains of 573 to 578 flops (0.87%).
+
+==========  =====  ==============  ======================  ========================
+group       flops  x (um)          to the leaf buffer      to slot 0's bit
+                                   (median, most)          (median, most)
+==========  =====  ==============  ======================  ========================
+0           27     6 to 18         5.3, 13.8 um            13.2, 23.5 um
+1           28     34 to 95        6.7, 12.0 um            39.1, 69.9 um
+2           25     106 to 113      5.0, 11.8 um            15.3, 109.2 um
+3           8      165 to 167      3.7, 6.0 um             104.8, 164.9 um
+==========  =====  ==============  ======================  ========================
+
+A leaf gains at most four sinks, which moves the arrival at its other
+sinks by well under a picosecond. A flop goes into the link of its
+group's chains that lengthens the chain least, with a 50 um penalty for a
+neighbour on another leaf, and the chain description is written again from
+the links. In the ECO the derivative's repair then added 23 hold buffers,
+4 on scan links and 19 on D inputs of slot registers.
+
+Expected timing
+~~~~~~~~~~~~~~~
+
+tbu_rsp_ready now passes its input buffer to three gates and reaches seven
+flops through two to five cells.
+The input arrives 650 ps after the reference register's clock, and the
+input buffer, up to three gates and a flop's setup take about 100 ps where
+release 3.0's path took about 220 ps through its buffer tree, so the path
+should gain over 100 ps on release 3.0's 26 ps at SS. Its hold at FF has the input's minimum delay of 0
+and two gates, like the other TBU inputs. The output paths become the TBU
+port's tightest: a select register within 10 ps of the port mean (316 to
+326 ps), 75 ps to its output, two buffers, the AND-OR gate and the output
+buffer come to 560 to 610 ps against about 621 ps required at SS, about
+10 to 60 ps. If a select path lands under the 20 ps margin, the
+derivative's repair buffers it and the output buffer can be sized up.
+The slot registers that lie far from the pins reach the port through the
+same gate, with their own data path and no select tree. Hold on the
+outputs is the other side: the output buffers are the derivative's hold
+cells, and the new gate only adds delay there.
+
+Verification
+~~~~~~~~~~~~
+
+- Sign-off's equivalence proves every netlist of the ECO against the
+  patched RTL's synthesis, register by register, and the RTL against the
+  patched RTL.
+- The bench patch covers the new response channel (tbu_rsp_ready toggling
+  every cycle, held low for long stretches, released in the cycle after a
+  load, full rate), the IDCODE and IDR, and the exit from test mode at
+  exactly the specified length, each seen failing on a cut copy of the
+  patched RTL. Coverage and mutants run on the patched RTL.
+- The project checks run on the ECO layout: scan shift on all chains with
+  the new chain description, the IJTAG and BIST simulation with a stuck
+  cell in each of the ten macros, the reset check, the floorplan, spare,
+  hold buffer, SLVT, utilization, port skew and IR checks, the abstract
+  against release 3.0's pin by pin, and the grid against the start's.
+- The Murphi models of the ordering rules are not changed. They hold the
+  egress as a queue whose entries carry the epoch up to the TBU's
+  handshake, and the second slot adds one such entry without changing a
+  rule.
+
+What the SoC takes
+~~~~~~~~~~~~~~~~~~
+
+The abstract, pins, bump map and budgets are release 3.0's. The SoC takes
+a new netlist, SPEF, GDS and DEF for its flat timing and LVS, new timing
+models, the new IDCODE, the new chain description and so new test
+patterns, and the reset rule for leaving test mode. The integration notes
+list them ("ECO 2").
+
+
+
 Ordering rules
 --------------
 

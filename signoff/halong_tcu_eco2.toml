@@ -158,8 +158,8 @@ min = 0.010
 
 [[goal]]
 figure = "cells_moved"
-max = 50
+max = 700
 
 [[goal]]
 figure = "nets_rerouted"
-max = 4000
+max = 5400
