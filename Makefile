@@ -183,10 +183,12 @@ spare-cells-used-bad:
 	@grep -q 'spare_a_sdfh_0: on scan chain 0' $(METRICS_DIR)/spare_cells_used_bad.txt
 
 # One TBU port register's clock leaf gets 40 times its capacitance.
+PORT_SKEW_BAD_REGISTER ?= u_egress.port_payload_q[24]
+
 port-skew-bad: $(call metrics_spef,SS)
 	@mkdir -p $(METRICS_DIR)
 	$(PYTHON) $(CHECK_SOURCES)tests/cases/port_skew_bad/slow_leaf.py --def $(METRICS_DEF) --spef $< \
-	  --register 'u_egress.port_payload_q[24]$$_DFFE_PP_' --out $(METRICS_DIR)/port_skew_bad.spef
+	  --register '$(PORT_SKEW_BAD_REGISTER)$$_DFFE_PP_' --out $(METRICS_DIR)/port_skew_bad.spef
 	! METRICS_DEF=$(METRICS_DEF) METRICS_CORNER=SS METRICS_SPEF=$(METRICS_DIR)/port_skew_bad.spef \
 	  $(METRICS_OPENROAD) scripts/port_skew.tcl > $(METRICS_DIR)/port_skew_bad.log 2>&1
 	@grep '^result: MISS (tbu' $(METRICS_DIR)/port_skew_bad.log
@@ -287,23 +289,33 @@ scan-links-bad:
 	@echo "scan links rejects the bad list: $$(grep -c '^  chain 5: ' $(METRICS_DIR)/scan_links_bad.txt) faults on chain 5"
 
 # IJTAG AND MEMORY BIST ON THE NETLIST
-# The simulator's command line, IJTAG_SIMULATOR, is set in tools/sim.mk.
+# The simulator's command line, IJTAG_SIMULATOR, is set in tools/sim.mk. One
+# run is clean and each of the ten others has a stuck cell in one macro, with
+# IJTAG_JOBS runs at once on IJTAG_CORES.
 IJTAG_NETLIST ?= $(BUILD)/layout/final.v
 IJTAG_DIR     := $(BUILD)/ijtag
+IJTAG_CORES   ?= $(SIDE_CORES)
+IJTAG_JOBS    ?= 4
 IJTAG_SOURCES := $(if $(CHECK_SOURCES),--sources $(CHECK_SOURCES))
+IJTAG_PYTHON  := taskset -c $(IJTAG_CORES) $(PYTHON) scripts/ijtag_sim.py --jobs $(IJTAG_JOBS)
 
 .PHONY: ijtag-sim ijtag-sim-bad
 
 ijtag-sim: $(IJTAG_NETLIST)
-	$(PYTHON) scripts/ijtag_sim.py --netlist $< --simulator "$(IJTAG_SIMULATOR)" --build $(IJTAG_DIR) --out $(IJTAG_DIR) \
+	$(IJTAG_PYTHON) --netlist $< --simulator "$(IJTAG_SIMULATOR)" --build $(IJTAG_DIR) --out $(IJTAG_DIR) \
 	    $(IJTAG_SOURCES)
 
-# The bad case must fail: a pass here means the check has gone blind.
+# The bad case must fail: a pass here means the check has gone blind. Its
+# BIST_WALK is a bit short, and macros 4 and 5 have swapped paths, as crossed
+# fail bits would look. The clean run and macro 4's show both.
 ijtag-sim-bad: $(IJTAG_NETLIST)
-	! $(PYTHON) scripts/ijtag_sim.py --netlist $< --simulator "$(IJTAG_SIMULATOR)" $(IJTAG_SOURCES) \
+	! $(IJTAG_PYTHON) --netlist $< --simulator "$(IJTAG_SIMULATOR)" $(IJTAG_SOURCES) --macros 4 \
 	    --expect $(CHECK_SOURCES)tests/cases/ijtag_bad/expected.json --build $(IJTAG_DIR)/bad --out $(IJTAG_DIR)/bad
 	grep -q '^MISS clean: BIST_WALK length' $(IJTAG_DIR)/bad/ijtag.rpt
-	@echo "IJTAG check rejects the bad case: $$(grep -c '^MISS' $(IJTAG_DIR)/bad/ijtag.rpt) items missed"
+	grep -q '^MISS stuck 4: macro 4 .*expected 1, 1, measured 1, 0' $(IJTAG_DIR)/bad/ijtag.rpt
+	grep -q '^MISS stuck 4: macro 5 .*expected 1, 0, measured 1, 1' $(IJTAG_DIR)/bad/ijtag.rpt
+	@echo "IJTAG check rejects the bad case: $$(grep -c '^MISS' $(IJTAG_DIR)/bad/ijtag.rpt) items missed," \
+	    "BIST_WALK's length and the swapped fail bits of macros 4 and 5 among them"
 
 # MODEL CHECK
 # The ports of the hand-off timing models against the routed netlist with
@@ -381,7 +393,7 @@ HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full
 HANDOFF_CHECKS  ?= $(BUILD)
 HANDOFF_RESULTS := $(HANDOFF_DIR)/results
 
-ifneq ($(filter handoff eco1-handoff handoff-1ghz handoff-compact,$(MAKECMDGOALS)),)
+ifneq ($(filter handoff eco1-handoff handoff-1ghz handoff-compact handoff-eco2,$(MAKECMDGOALS)),)
 ifeq ($(strip $(HANDOFF_RUN)),)
 $(error name the run of the hand-off set: make handoff HANDOFF_RUN=name)
 endif
@@ -493,6 +505,30 @@ lef-compare:
 	set -o pipefail; $(PYTHON) scripts/lef_compare.py $(LEF_COMPARE_FROM) $(LEF_COMPARE_TO) \
 	  | tee $(LEF_COMPARE_DIR)/lef_compare.txt
 
+# POWER GRID
+# An all-layer ECO keeps every special wire of its start, the bump feeds
+# included.
+GRID_COMPARE_FROM ?= $(CP_BUILD)/layout/final.def
+GRID_COMPARE_TO   ?= $(ECO2_LAYOUT)/final.def
+GRID_COMPARE_DIR  ?= $(ECO2_BUILD)/grid_compare
+
+.PHONY: grid-compare grid-compare-bad
+
+grid-compare:
+	@mkdir -p $(GRID_COMPARE_DIR)
+	set -o pipefail; $(PYTHON) scripts/grid_compare.py $(GRID_COMPARE_FROM) $(GRID_COMPARE_TO) \
+	  | tee $(GRID_COMPARE_DIR)/grid_compare.txt
+
+# The first VDD stripe one database unit to the east must fail.
+grid-compare-bad:
+	@mkdir -p $(GRID_COMPARE_DIR)
+	perl -pe 'if (!$$done && /^\s+\+ ROUTED M\d+ \d+ \+ SHAPE STRIPE \( (\d+)/) { $$x = $$1 + 1; s/\( $$1 /( $$x /; $$done = 1 }' \
+	  $(GRID_COMPARE_TO) > $(GRID_COMPARE_DIR)/moved_stripe.def
+	! $(PYTHON) scripts/grid_compare.py $(GRID_COMPARE_FROM) $(GRID_COMPARE_DIR)/moved_stripe.def \
+	  > $(GRID_COMPARE_DIR)/grid_compare_bad.txt
+	grep -q '^MISS NET VDD: 1 shapes gone, 1 new' $(GRID_COMPARE_DIR)/grid_compare_bad.txt
+	@echo "grid comparison rejects the moved stripe"
+
 # One VDD strap moved by a track must fail.
 lef-compare-bad:
 	@mkdir -p $(LEF_COMPARE_DIR)
@@ -583,6 +619,105 @@ routed-picture-compact: $(G1_DESIGN)
 	$(MAKE) $(CP_BUILD)/layout/final.png $(CP_VARS)
 	$(PYTHON) scripts/shrink_png.py $(CP_BUILD)/layout/final.png doc/layout_routed_compact.png
 
+# ECO 2
+# An all-layer functional change on the compact derivative's routed
+# database. Its patches apply on top of ECO 1's to a copy of the sources, and
+# the copy is built at the 1 GHz grade's period, as the derivative is.
+ECO2_BUILD   := $(BUILD)/eco2
+ECO2_SRC     := $(ECO2_BUILD)/src
+ECO2_LAYOUT  := $(ECO2_BUILD)/layout
+ECO2_PATCHES := $(ECO1_PATCHES) eco/eco2_rtl.patch $(filter-out eco/eco2_rtl.patch,$(sort $(wildcard eco/eco2_*.patch)))
+ECO2_DESIGN  := $(ECO2_SRC)/design_1ghz.json
+ECO2_VARS    := BUILD=$(ECO2_BUILD) DESIGN=$(ECO2_DESIGN) SDC_NAME=$(TOP)_1ghz \
+                GRADE_SETTINGS="flow/compact.tcl flow/grade_1ghz.tcl" LIMITS=signoff/$(TOP)_1ghz.limits.toml
+SIGNOFF_ECO2 := signoff run signoff/$(TOP)_eco2.toml
+
+.PHONY: eco2-src eco2-synth project-checks-eco2 handoff-eco2 routed-picture-eco2
+
+$(ECO2_SRC)/design.json: $(call stamp,eco2_src,$(ECO1_SOURCES) $(ECO2_PATCHES) scripts/patched_design.py)
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp --parents $(ECO1_SOURCES) $(ECO2_SRC)
+	for patch in $(ECO2_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 -N -s --no-backup-if-mismatch -r - -d $(ECO2_SRC) -i $(CURDIR)/$$patch || exit 1; \
+	done
+	$(PYTHON) scripts/patched_design.py $(ECO2_SRC)
+
+$(ECO2_DESIGN): $(ECO2_SRC)/design.json scripts/grade_design.py $(G1_SDC)
+	$(PYTHON) scripts/grade_design.py $< --clock core_clk --period 1.0 --sdc constraints/$(TOP)_1ghz_func.sdc --out $@
+
+eco2-src: $(ECO2_DESIGN)
+
+# The reference netlist of the ECO's equivalence check, and the netlist
+# whose cones the ECO takes. tools/eco.mk gives eco2-layout.
+$(ECO2_BUILD)/synth/$(TOP).v: $(ECO2_DESIGN) FORCE
+	$(MAKE) synth $(ECO2_VARS)
+
+eco2-synth: $(ECO2_BUILD)/synth/$(TOP).v
+
+# PROJECT CHECKS
+# The derivative's checks on the ECO layout, with the patched copy's RTL,
+# bench, models and cases, each in a folder under $(ECO2_BUILD), and its
+# abstract against release 3.0's, pin by pin.
+ECO2_GRADE      = SDC_NAME=$(TOP)_1ghz GRADE_SETTINGS="flow/compact.tcl flow/grade_1ghz.tcl" \
+                  LIMITS=signoff/$(TOP)_1ghz.limits.toml BUMP_ARGS="--origin 74.927 78.300"
+ECO2_CHECK_VARS = $(ECO2_GRADE) CHECK_DESIGN=$(ECO2_DESIGN) \
+                  FLOORPLAN_CHECK_DEF=$(ECO2_LAYOUT)/final.def FLOORPLAN_CHECK_DIR=$(ECO2_BUILD)/floorplan \
+                  FLOORPLAN_CHECK_START=$(CP_BUILD)/layout/1_floorplan.def \
+                  SCAN_NETLIST=$(ECO2_LAYOUT)/final.v SCAN_CHAINS=$(ECO2_LAYOUT)/scan_chains.json \
+                  SCAN_DIR=$(ECO2_BUILD)/scan IJTAG_NETLIST=$(ECO2_LAYOUT)/final.v IJTAG_DIR=$(ECO2_BUILD)/ijtag \
+                  RESET_NETLIST=$(ECO2_LAYOUT)/final.v RESET_DIR=$(ECO2_BUILD)/reset \
+                  METRICS_DEF=$(ECO2_LAYOUT)/final.def METRICS_DIR=$(ECO2_BUILD)/metrics \
+                  METRICS_CHAINS=$(ECO2_LAYOUT)/scan_chains.json METRICS_NETLIST=$(ECO2_BUILD)/synth/$(TOP).v \
+                  UTILIZATION_TARGET=64 PORT_SKEW_BAD_REGISTER='u_egress.slot_payload_q[24]' \
+                  LEF_COMPARE_FROM=$(CP_BUILD)/handoff/$(TOP).lef LEF_COMPARE_TO=$(ECO2_BUILD)/handoff/$(TOP).lef \
+                  LEF_COMPARE_DIR=$(ECO2_BUILD)/lef_compare \
+                  PROJECT_CHECKS="$(PROJECT_CHECKS) scan-links scan-links-bad lef-compare lef-compare-bad \
+                  grid-compare grid-compare-bad"
+
+project-checks-eco2: eco2-layout eco2-synth eco2-handoff-views
+	$(MAKE) project-checks $(ECO2_CHECK_VARS)
+
+# HAND-OFF
+ECO2_HANDOFF_VARS = $(ECO2_GRADE) HANDOFF_FROM=$(ECO2_LAYOUT) HANDOFF_DIR=$(ECO2_BUILD)/handoff HANDOFF_STAMP=eco2_handoff \
+                    HANDOFF_CHAINS=$(ECO2_LAYOUT)/scan_chains.json
+
+.PHONY: eco2-handoff-views
+
+eco2-handoff-views: eco2-layout
+	$(MAKE) handoff-views $(ECO2_HANDOFF_VARS)
+
+# The ECO's hand-off set, with the results of its sign-off run and project
+# checks: make handoff-eco2 HANDOFF_RUN=name
+handoff-eco2: eco2-layout
+	$(MAKE) handoff $(ECO2_HANDOFF_VARS) HANDOFF_SIGNOFF=$(BUILD)/signoff/eco2 HANDOFF_CHECKS=$(ECO2_BUILD) \
+	    HANDOFF_RUN=$(HANDOFF_RUN)
+
+# PICTURES
+# The routed layout, and the egress area beside the west pins in the start
+# and in the ECO: the start with its port registers selected, the ECO with
+# its new cells and both slots' registers.
+ECO2_REGION := 0 0 48 82
+
+routed-picture-eco2: eco2-layout
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(ECO2_LAYOUT) LAYOUT_DEF=final.def LAYOUT_WIRES="M5 M6 M7" \
+	    LAYOUT_IMAGE=$(ECO2_LAYOUT)/final.png openroad -no_init -exit flow/place_image.tcl
+	$(PYTHON) scripts/shrink_png.py $(ECO2_LAYOUT)/final.png doc/layout_routed_eco2.png
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(CP_BUILD)/layout LAYOUT_DEF=final.def \
+	    LAYOUT_AREA="$(ECO2_REGION)" LAYOUT_HIGHLIGHT="u_egress.port_payload_q*" \
+	    LAYOUT_IMAGE=$(ECO2_LAYOUT)/region_before.png timeout 600 openroad -gui -no_init flow/region_image.tcl
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(ECO2_LAYOUT) LAYOUT_DEF=final.def \
+	    LAYOUT_AREA="$(ECO2_REGION)" LAYOUT_HIGHLIGHT="eco2_* u_egress.slot_payload_q*" \
+	    LAYOUT_IMAGE=$(ECO2_LAYOUT)/region_after.png timeout 600 openroad -gui -no_init flow/region_image.tcl
+	$(PYTHON) scripts/shrink_png.py $(ECO2_LAYOUT)/region_before.png doc/eco2_region_before.png
+	$(PYTHON) scripts/shrink_png.py $(ECO2_LAYOUT)/region_after.png doc/eco2_region_after.png
+
+# make eco2-TARGET runs a check on the ECO layout with the ECO's settings,
+# as eco2-clock-insertion.
+eco2-%: eco2-layout
+	$(MAKE) $* $(ECO2_CHECK_VARS)
+
 # SYNCHRONIZER MTBF
 # Resolution time constant and window of the synchronizer flops from ngspice
 # runs of the kit's cell netlists at SS, and the MTBF of each crossing at
@@ -637,82 +772,135 @@ mtbf-bad:
 	@echo "MTBF check rejects the deck with scan enable held high"
 
 # SIGN-OFF
-# Rebuilds what changed and signs off release 1.0, ECO 1, the 1 GHz grade and
-# the compact derivative, each with the project's own checks of its layout
-# and their bad cases beside it. Every layout is built first, one after the
-# other at THREADS, so that each stays the same byte for byte. The levels
-# then run in the waves that SIGNOFF_WAVES lists, the levels of a wave side
-# by side, each sign-off run pinned to its share of the machine's cores.
-# One level with its checks took up to 25 GB, and two side by side filled
-# 47 GB until the kernel stopped one, so by default each wave holds one
-# level, on every core.
-SIGNOFF_CORES  ?= $(LAYOUT_CORES)
-SIGNOFF_PIN    ?=
-SIGNOFF_FLAGS  ?=
-SIGNOFF_WAVES  ?= full eco1 1ghz compact
-SIGNOFF_TIME   := $(BUILD)/signoff/wall_time.txt
+# Rebuilds what changed and signs off release 1.0, ECO 1, the 1 GHz grade,
+# the compact derivative and ECO 2, each with the project's own checks of its
+# layout and their bad cases. SIGNOFF_LEVELS names the levels of a run, in
+# order, and their layouts are built first, one after the other at THREADS,
+# so that each stays the same byte for byte. The sign-off runs then go in
+# the waves of SIGNOFF_WAVES, the levels of a wave side by side, on the cores
+# below the SIGNOFF_CHECK_LANES lanes of three cores that run the project
+# checks level by level.
+# A level with its checks took up to 30 GB, and two side by side filled
+# 47 GB until the kernel stopped one, so a wave holds one level by default.
+# Five levels take about six hours: make release SIGNOFF_LEVELS="full eco1
+# 1ghz" and then SIGNOFF_LEVELS="compact eco2" split them into two runs of
+# the same clone.
+SIGNOFF_ALL         := full eco1 1ghz compact eco2
+SIGNOFF_LEVELS      ?= $(SIGNOFF_ALL)
+SIGNOFF_WAVES       ?= $(SIGNOFF_LEVELS)
+SIGNOFF_CHECK_LANES ?= 2
+SIGNOFF_CORES       ?= $(LAYOUT_CORES)
+SIGNOFF_PIN         ?=
+SIGNOFF_FLAGS       ?=
 PROJECT_CHECKS := check-floorplan check-floorplan-bad check-floorplan-moved scan-shift scan-shift-bad ijtag-sim ijtag-sim-bad \
                   reset-x reset-x-bad slvt-share slvt-share-bad hold-buffers hold-buffers-bad \
                   utilization utilization-bad spare-cells spare-cells-bad port-skew port-skew-bad \
                   ir-shift ir-shift-bad
+
+# Each run of a part of the levels keeps its own record.
+ifeq ($(strip $(SIGNOFF_LEVELS)),$(SIGNOFF_ALL))
+SIGNOFF_TIME := $(BUILD)/signoff/wall_time.txt
+else
+SIGNOFF_TIME := $(BUILD)/signoff/wall_time_$(subst $(space),-,$(strip $(SIGNOFF_LEVELS))).txt
+endif
 
 # make -n still runs a recipe line that holds $(MAKE), so the commands that
 # judge or record are only printed then.
 DRY_RUN := $(if $(findstring n,$(firstword -$(MAKEFLAGS))),echo)
 
 # $(call signoff_level,configuration,out folder,checks target,checks log)
+# A level alone has its project checks beside its sign-off run. make signoff
+# sets SIGNOFF_LEVEL_CHECKS to lanes and runs them in its lanes instead.
+SIGNOFF_LEVEL_CHECKS ?= beside
+
 define signoff_level
 	@mkdir -p $(BUILD)/signoff
-	$(MAKE) -k $(3) > $(if $(DRY_RUN),/dev/null,$(4)) 2>&1 & checks=$$!; \
+	$(if $(filter beside,$(SIGNOFF_LEVEL_CHECKS)),$(MAKE) -k $(3) > $(if $(DRY_RUN),/dev/null,$(4)) 2>&1 & checks=$$!;) \
 	status=0; \
 	$(DRY_RUN) $(if $(SIGNOFF_PIN),taskset -c $(SIGNOFF_PIN)) signoff run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
 	  --out $(2) || status=1; \
-	wait $$checks || { status=1; echo "project checks failed: see $(4)"; }; \
-	$(DRY_RUN) grep '^PROJECT CHECK' $(4); \
+	$(if $(filter beside,$(SIGNOFF_LEVEL_CHECKS)),wait $$checks || { status=1; echo "project checks failed: see $(4)"; }; \
+	  $(DRY_RUN) grep '^PROJECT CHECK' $(4);) \
 	exit $$status
 endef
 
-.PHONY: signoff signoff-builds signoff-full signoff-eco1 signoff-1ghz signoff-compact release project-checks
+.PHONY: signoff signoff-builds signoff-full signoff-eco1 signoff-1ghz signoff-compact signoff-eco2 release project-checks \
+        $(addprefix signoff-build-,$(SIGNOFF_ALL))
 
 # The wall time covers the builds and every level, and is written whatever
-# their result. Each level's output goes to its own log, and its verdict and
-# project checks are printed at the end.
+# their result. Each level's sign-off output goes to level_NAME.log and its
+# project checks to their own log, and the verdicts and checks of every level
+# are printed at the end. The lanes take the levels in turn.
 signoff:
 	@mkdir -p $(BUILD)/signoff
 	@started=$$(date +%s); status=0; \
 	$(MAKE) signoff-builds || status=1; \
-	cores=$$(nproc); \
+	cores=$$(nproc); lanes=$(SIGNOFF_CHECK_LANES); [ $$lanes -ge 1 ] || lanes=1; \
+	while [ $$lanes -gt 1 ] && [ $$(( cores - 3 * lanes )) -lt 6 ]; do lanes=$$(( lanes - 1 )); done; \
+	pool=$$(( cores - 3 * lanes )); checkers=""; \
+	for lane in $$(seq 1 $$lanes); do \
+	  first=$$(( pool + 3 * (lane - 1) )); set=$$first-$$(( first + 2 )); \
+	  levels=$$(echo $(SIGNOFF_LEVELS) | tr ' ' '\n' | awk -v lane=$$lane -v lanes=$$lanes '(NR - lane) % lanes == 0'); \
+	  [ -n "$$levels" ] || continue; \
+	  echo "project checks of" $$levels "on cores $$set"; \
+	  ( failed=0; \
+	    for level in $$levels; do \
+	      case $$level in full) target=project-checks; log=project_checks.log;; \
+	                      *) target=project-checks-$$level; log=project_checks_$$level.log;; esac; \
+	      taskset -c $$set $(MAKE) -k $$target SCAN_CORES=$$set IJTAG_CORES=$$set IJTAG_JOBS=3 METRICS_CORES=$$set \
+	        > $(if $(DRY_RUN),/dev/null,$(BUILD)/signoff/$$log) 2>&1 \
+	        || { failed=1; echo "project checks of $$level failed: see $(BUILD)/signoff/$$log"; }; \
+	    done; \
+	    exit $$failed ) & checkers="$$checkers $$!"; \
+	done; \
 	for wave in $(SIGNOFF_WAVES); do \
 	  levels=$$(echo $$wave | tr + ' '); \
-	  share=$$(( cores / $$(echo $$levels | wc -w) )); \
+	  share=$$(( pool / $$(echo $$levels | wc -w) )); \
 	  first=0; pids=""; \
 	  for level in $$levels; do \
 	    echo "sign-off level $$level on cores $$first-$$(( first + share - 1 ))"; \
 	    $(MAKE) signoff-$$level SIGNOFF_CORES=$$share SIGNOFF_PIN=$$first-$$(( first + share - 1 )) \
-	      > $(BUILD)/signoff/level_$$level.log 2>&1 & pids="$$pids $$!"; \
+	      SIGNOFF_LEVEL_CHECKS=lanes > $(BUILD)/signoff/level_$$level.log 2>&1 & pids="$$pids $$!"; \
 	    first=$$(( first + share )); \
 	  done; \
 	  for pid in $$pids; do wait $$pid || status=1; done; \
 	done; \
-	for wave in $(SIGNOFF_WAVES); do \
-	  for level in $$(echo $$wave | tr + ' '); do \
-	    echo "== $$level"; grep -E '^(SIGNOFF |PROJECT CHECK|project checks failed)' $(BUILD)/signoff/level_$$level.log; \
-	  done; \
+	for pid in $$checkers; do wait $$pid || status=1; done; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  case $$level in full) log=project_checks.log;; *) log=project_checks_$$level.log;; esac; \
+	  echo "== $$level"; grep -E '^SIGNOFF ' $(BUILD)/signoff/level_$$level.log; \
+	  grep -E '^PROJECT CHECK' $(BUILD)/signoff/$$log; \
 	done; \
 	seconds=$$(( $$(date +%s) - started )); \
 	if [ -z "$(DRY_RUN)" ]; then \
 	  echo "make signoff$(if $(SIGNOFF_FLAGS), SIGNOFF_FLAGS=$(SIGNOFF_FLAGS)): $$seconds s" \
 	       "($$(( seconds / 60 )) min $$(( seconds % 60 )) s) wall time, exit $$status," \
 	       "started $$(date -u -d @$$started '+%Y-%m-%d %H:%M UTC'), commit $$(git describe --always --dirty 2>/dev/null)," \
-	       "$$(nproc) cores, waves $(SIGNOFF_WAVES)" > $(SIGNOFF_TIME); \
+	       "$$(nproc) cores, levels $(SIGNOFF_LEVELS), waves $(SIGNOFF_WAVES)," \
+	       "project checks in $$lanes lanes" > $(SIGNOFF_TIME); \
 	  cat $(SIGNOFF_TIME); \
 	fi; \
 	exit $$status
 
-# Every level's layout and views, and the sources of the patched copy.
-signoff-builds: final handoff-views eco1-layout eco1-synth eco1-handoff-views $(G1_DESIGN)
+# BUILDS
+# What each level reads: the grade's level also reads release 1.0's views,
+# and ECO 2's the derivative's layout and views.
+signoff-builds: $(addprefix signoff-build-,$(SIGNOFF_LEVELS))
+
+signoff-build-full: final handoff-views
+
+signoff-build-eco1: final handoff-views eco1-layout eco1-synth eco1-handoff-views
+
+signoff-build-1ghz: final handoff-views $(G1_DESIGN)
 	$(MAKE) final handoff-views $(G1_VARS)
-	$(MAKE) final $(CP_VARS)
+
+signoff-build-compact: $(G1_DESIGN)
+	$(MAKE) final handoff-views $(CP_VARS)
+
+signoff-build-eco2: signoff-build-compact
+	$(MAKE) eco2-layout eco2-synth eco2-handoff-views
+
+# LEVELS
 
 signoff-full: final handoff-views
 	$(call signoff_level,signoff/$(TOP).toml,$(BUILD)/signoff/full,project-checks,$(BUILD)/signoff/project_checks.log)
@@ -728,6 +916,9 @@ signoff-compact: $(G1_DESIGN)
 	$(MAKE) final $(CP_VARS)
 	$(call signoff_level,signoff/$(TOP)_compact.toml,$(BUILD)/signoff/compact,project-checks-compact,$(BUILD)/signoff/project_checks_compact.log)
 
+signoff-eco2: eco2-layout eco2-synth eco2-handoff-views
+	$(call signoff_level,signoff/$(TOP)_eco2.toml,$(BUILD)/signoff/eco2,project-checks-eco2,$(BUILD)/signoff/project_checks_eco2.log)
+
 # The release bars: nothing may stand open.
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
@@ -741,57 +932,97 @@ project-checks:
 	test -z "$$failed"
 
 # CI
+# Four lanes run side by side on cores of their own. A layout's lane places
+# it at THREADS=4, as .ci/run gives, on four cores and then runs its early
+# sign-off and the benches of its level and its ECO there; the function
+# checks have the last three cores. A sign-off run takes as many jobs as it
+# has cores, and an early one given fewer than four audits its two modes one
+# after the other.
+CI_STEPS := ci-function ci-eco1 ci-eco2 ci-place ci-equiv ci-floorplan ci-early ci-1ghz ci-1ghz-place ci-1ghz-early \
+            ci-compact ci-compact-place ci-compact-early
 
-# The grade and the derivative are placed side by side, and the three early
-# sign-offs run side by side once every placement is done.
-CI_STEPS := ci-function ci-eco1 ci-place ci-equiv ci-floorplan
-CI_SIDE  := ci-1ghz ci-compact
-CI_EARLY := ci-early ci-1ghz-early ci-compact-early
+# Core sets
+CI_FULL_CORES     := 0-3
+CI_G1_CORES       := 4-7
+CI_CP_CORES       := 8-11
+CI_FUNCTION_CORES := 12-14
+CI_PINNED         := $(shell test $(CORE_COUNT) -ge 15 && echo yes)
+ci_pin             = $(if $(CI_PINNED),taskset -c $(1))
 
+.PHONY: ci-eco2 ci-1ghz-place ci-compact-place ci-lane-full ci-lane-1ghz ci-lane-compact
+
+# The patched sources come first, as three lanes read them. Each step's
+# output is printed whole when it ends.
 ci:
-	$(MAKE) $(CI_STEPS)
-	$(MAKE) -j2 $(CI_SIDE)
-	$(MAKE) -j3 $(CI_EARLY)
-	@echo "$(words $(CI_STEPS) $(CI_SIDE) $(CI_EARLY)) passed, 0 failed"
+	$(MAKE) $(G1_DESIGN) $(ECO2_DESIGN)
+	@pids=""; status=0; \
+	for lane in ci-lane-full ci-lane-1ghz ci-lane-compact ci-function; do \
+	  $(MAKE) --output-sync=target $$lane & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	exit $$status
+	@echo "$(words $(CI_STEPS)) passed, 0 failed"
 
+# Lanes
+ci-lane-full:
+	$(MAKE) ci-place ci-equiv ci-floorplan ci-early ci-eco1
+
+ci-lane-1ghz:
+	$(MAKE) ci-1ghz-place ci-1ghz-early ci-1ghz
+
+ci-lane-compact:
+	$(MAKE) ci-compact-place ci-compact-early ci-compact ci-eco2
+
+# Function checks and ECO benches
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
+	$(call ci_pin,$(CI_FUNCTION_CORES)) $(SIGNOFF) --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD)/signoff/ci-function
 
 ci-eco1: $(ECO1_SRC)/design.json
-	$(SIGNOFF_ECO1) --only lock,design,bench --out $(BUILD)/signoff/ci-eco1
+	$(call ci_pin,$(CI_FULL_CORES)) $(SIGNOFF_ECO1) --only lock,design,bench --out $(BUILD)/signoff/ci-eco1
 
+ci-eco2: $(ECO2_DESIGN)
+	$(call ci_pin,$(CI_CP_CORES)) $(SIGNOFF_ECO2) --only lock,design,bench --out $(BUILD)/signoff/ci-eco2
+
+# Release 1.0
 ci-place:
-	$(MAKE) place
+	$(call ci_pin,$(CI_FULL_CORES)) $(MAKE) place
 
 ci-equiv: ci-place
-	$(MAKE) equiv-place PLACED_NETLIST=$(BUILD)/layout/5_place.v
+	$(call ci_pin,$(CI_FULL_CORES)) $(MAKE) equiv-place PLACED_NETLIST=$(BUILD)/layout/5_place.v
 
 ci-early: ci-place
-	$(SIGNOFF) --early $(BUILD)/layout/5_place.def --out $(BUILD)/signoff/ci-early
+	$(call ci_pin,$(CI_FULL_CORES)) $(SIGNOFF) --early $(BUILD)/layout/5_place.def --out $(BUILD)/signoff/ci-early
 
 ci-floorplan: ci-place
-	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-moved
+	$(call ci_pin,$(CI_FULL_CORES)) $(MAKE) check-floorplan check-floorplan-bad check-floorplan-moved
 
 # The 1 GHz grade: its lock and design list, its flow through placement with
 # equivalence of the placed netlist, and its early sign-off.
 ci-1ghz: $(G1_DESIGN)
-	$(SIGNOFF_G1) --only lock,design,bench --out $(BUILD)/signoff/ci-1ghz
-	$(MAKE) place equiv-place $(G1_VARS) PLACED_NETLIST=$(G1_BUILD)/layout/5_place.v
+	$(call ci_pin,$(CI_G1_CORES)) $(SIGNOFF_G1) --only lock,design,bench --out $(BUILD)/signoff/ci-1ghz
+
+ci-1ghz-place: $(G1_DESIGN)
+	$(call ci_pin,$(CI_G1_CORES)) $(MAKE) place equiv-place $(G1_VARS) PLACED_NETLIST=$(G1_BUILD)/layout/5_place.v
 
 ci-1ghz-early: $(G1_DESIGN)
-	$(SIGNOFF_G1) --early $(G1_BUILD)/layout/5_place.def --out $(BUILD)/signoff/ci-1ghz-early
+	$(call ci_pin,$(CI_G1_CORES)) $(SIGNOFF_G1) --early $(G1_BUILD)/layout/5_place.def \
+	    --out $(BUILD)/signoff/ci-1ghz-early
 
-# The derivative: its lock and design list (its bench is the grade's, run
-# above on the same design list), its flow through placement with
-# equivalence of the placed netlist and the floorplan check on its own
-# outline, and its early sign-off.
+# The derivative: its lock and design list (its bench is the grade's, on the
+# same design list), its flow through placement with equivalence of the
+# placed netlist and the floorplan check on its own outline, and its early
+# sign-off.
 ci-compact: $(G1_DESIGN)
-	$(SIGNOFF_CP) --only lock,design --out $(BUILD)/signoff/ci-compact
-	$(MAKE) place equiv-place check-floorplan check-floorplan-bad check-floorplan-moved $(CP_VARS) \
-	    PLACED_NETLIST=$(CP_BUILD)/layout/5_place.v
+	$(call ci_pin,$(CI_CP_CORES)) $(SIGNOFF_CP) --only lock,design --out $(BUILD)/signoff/ci-compact
+
+ci-compact-place: $(G1_DESIGN)
+	$(call ci_pin,$(CI_CP_CORES)) $(MAKE) place equiv-place check-floorplan check-floorplan-bad \
+	    check-floorplan-moved $(CP_VARS) PLACED_NETLIST=$(CP_BUILD)/layout/5_place.v
 
 ci-compact-early: $(G1_DESIGN)
-	$(SIGNOFF_CP) --early $(CP_BUILD)/layout/5_place.def --out $(BUILD)/signoff/ci-compact-early
+	$(call ci_pin,$(CI_CP_CORES)) $(SIGNOFF_CP) --early $(CP_BUILD)/layout/5_place.def \
+	    --out $(BUILD)/signoff/ci-compact-early
 
 clean:
 	rm -rf $(BUILD)/*
