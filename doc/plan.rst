@@ -1326,21 +1326,29 @@ Expected timing
 ~~~~~~~~~~~~~~~
 
 tbu_rsp_ready now passes its input buffer to three gates and reaches seven
-flops through two to five cells.
-The input arrives 650 ps after the reference register's clock, and the
-input buffer, up to three gates and a flop's setup take about 100 ps where
-release 3.0's path took about 220 ps through its buffer tree, so the path
-should gain over 100 ps on release 3.0's 26 ps at SS. Its hold at FF has the input's minimum delay of 0
-and two gates, like the other TBU inputs. The output paths become the TBU
-port's tightest: a select register within 10 ps of the port mean (316 to
-326 ps), 75 ps to its output, two buffers, the AND-OR gate and the output
-buffer come to 560 to 610 ps against about 621 ps required at SS, about
-10 to 60 ps. If a select path lands under the 20 ps margin, the
-derivative's repair buffers it and the output buffer can be sized up.
-The slot registers that lie far from the pins reach the port through the
-same gate, with their own data path and no select tree. Hold on the
-outputs is the other side: the output buffers are the derivative's hold
-cells, and the new gate only adds delay there.
+flops through two to five cells, where release 3.0 drove a tree of 322
+loads. The input arrives 650 ps after the reference register's clock, and
+the input buffer, up to four gates and a flop's setup should take about
+150 ps, so the path should keep well over the 26 ps that release 3.0 had
+at SS. Its hold at FF has the input's minimum delay of 0 and a few gates,
+like the other TBU inputs.
+
+In the routed netlist each payload bit has one AND-OR cell between its
+registers and its pin, and five to seven cells in series with the
+registers' inverters, the select buffers, repeaters and the output buffer.
+The output paths become the TBU port's tightest: a select register within
+10 ps of the port mean (316 to 326 ps), 75 ps to its output, two buffers,
+the AND-OR gate and the output buffer come to 560 to 610 ps against about
+621 ps required at SS, about 10 to 60 ps. If a select path lands under the
+20 ps margin, the derivative's repair buffers it and the output buffer can
+be sized up. The slot registers that lie far from the pins reach the port
+through the same gate, with their own data path and no select tree. Hold
+on the outputs is the other side: the output buffers are the derivative's
+hold cells, and the new gate only adds delay there.
+
+eco2-2 gave +74.3 ps from tbu_rsp_ready and +22.2 ps at the outputs on the
+flow's extraction, and sign-off read +55.9 ps at the outputs with its own
+reference registers (run record "ECO 2 on cp-route-3").
 
 Verification
 ~~~~~~~~~~~~

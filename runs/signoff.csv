@@ -59,3 +59,18 @@ halong_tcu_eco1,setup_slack_ns,0.035734
 halong_tcu_eco1,synth_cells,45335
 halong_tcu_eco1,timed_endpoints,40022
 halong_tcu_eco1,wire_length_um,759083
+halong_tcu_eco2,bench_issue_latency_cycles,7
+halong_tcu_eco2,bench_walk_interval_cycles,6.15
+halong_tcu_eco2,cell_area_um2,8559.85
+halong_tcu_eco2,core_area_um2,28970.1
+halong_tcu_eco2,die_area_um2,31297.1
+halong_tcu_eco2,excepted_endpoints,1262
+halong_tcu_eco2,exceptions,21
+halong_tcu_eco2,hold_slack_ns,0.010658
+halong_tcu_eco2,max_delays_ns,1
+halong_tcu_eco2,period_ns,1
+halong_tcu_eco2,power_mw,84.8746
+halong_tcu_eco2,setup_slack_ns,0.043387
+halong_tcu_eco2,synth_cells,45879
+halong_tcu_eco2,timed_endpoints,40369
+halong_tcu_eco2,wire_length_um,774719
