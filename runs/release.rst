@@ -393,3 +393,44 @@ then written again once they were committed.
 What this run leaves out is what signoff-6, signoff-8 and signoff-12 left
 out, and the derivative's own items (the record of the compact
 derivative, "What was not checked").
+
+Release 3.1 schedule
+--------------------
+
+Release 3.1 adds ECO 2 as a fifth level. Release 3.0's run took 374
+minutes for four levels, one level a wave with its project checks beside
+it, so five would take well over six hours that way. Each level's time and
+memory were read from signoff-16's records: the level logs and reports,
+and a sample of the machine's memory use every minute.
+
+=======  ==============  ==================  ===============  ==================
+level    sign-off (min)  peak with its       project checks   checks' own peak
+                         checks (GB)         (min)            (GB)
+=======  ==============  ==================  ===============  ==================
+full     59.2            24.3                85.8             3.9
+eco1     58.2            29.5                86.6             4.9
+1ghz     60.2            28.2                81.8             4.0
+compact  52.6            26.4                72.9             3.2
+eco2     48.1            29.3                76 to 80, est.   not measured
+=======  ==============  ==================  ===============  ==================
+
+The eco2 row is signoff-17 in the working tree at ``-j 11``, with other
+jobs beside it, and its project checks are an estimate. The four builds
+took 46.4 minutes with a peak of 7.3 GB. In each sign-off run the last 22
+to 26 minutes are two single-threaded audits that hold 10 to 14 GB, and in
+the project checks the two scan shift simulations take about 61% of the
+time.
+
+``make signoff`` now runs the project checks in two lanes of three cores of
+their own, level by level, and the sign-off runs one at a time on the
+remaining nine. The two lanes are expected to finish before the last
+sign-off run, with a peak of about 37 to 39 GB. Five levels are then
+expected to take about 347 minutes: 67 for the builds and 280 for the
+five sign-off runs. Running two sign-off runs side by side would overlap
+one run's audits with the next one's first part, but that reaches 35 to
+41 GB before the check lanes, where signoff-14 ran out of memory. Release
+3.1 is therefore made as two runs of one clone, ``make release
+SIGNOFF_LEVELS="full eco1 1ghz"`` (about 209 minutes) and ``make release
+SIGNOFF_LEVELS="compact eco2"`` (about 138 minutes), each with its own
+wall-time record. The estimates take a sign-off run on nine cores to last
+about as long as on fifteen, which only ECO 2's run on eleven supports.

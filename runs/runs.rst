@@ -55,6 +55,13 @@ cp-route-1     see      GDS, ECO       +20.1       0           +12.1  --        
 cp-route-2     see      GDS, ECO       +31.3       0           +11.8  506       0      8,217.1
                record
 cp-route-3     b487a97  GDS, ECO       +25.4       0           +11.1  444       0      8,250.0
+eco2-trial-a   see      ECO 2 routed,  -21.5       --          -45.8  --        0      --
+               record   repair stopped
+eco2-trial-b   see      ECO 2 routed,  +6.3        --          -54.5  --        0      --
+               record   repair stopped
+eco2-1         see      ECO 2, GDS     +21.3       0           +11.1  --        0      --
+               record
+eco2-2         b26c61d  ECO 2, GDS     +22.2       0           +11.1  --        0      8,334.6
 =============  =======  =============  ==========  ==========  =====  ========  =====  ===========
 
 The g1 rows are the 1 GHz grade, timed at its own period. Their areas are
@@ -68,6 +75,11 @@ over their adjusted capacity in the router's congestion report after
 repair at global route, which the earlier rows did not record.
 cp-route-3 is timed on the sign-off extraction, the others on the
 router's.
+
+The eco2 rows are ECO 2 on cp-route-3, timed at 1.0 ns on the sign-off
+extraction, the trials at the input of the derivative's repair and the
+others after it. eco2-2's area is the flow's report less the same spare
+cells.
 
 Records:
 
@@ -98,6 +110,8 @@ Records:
   again, was cut off when the machine was replaced; signoff-16, ``make
   release`` of all four levels in a fresh clone on the new machine, is
   release 3.0: "Release 3.0" in the release record.
+- eco2-trial-a to eco2-2, ECO 2 on cp-route-3, and signoff-17 on eco2-2:
+  "ECO 2 on cp-route-3".
 - ``make release`` of both levels from a fresh clone of release 1.1,
   signoff-8, and the hand-off set of eco1-1: "Release 1.1" (in the release
   record) and "Release 1.1" of the model check's record.
