@@ -373,9 +373,10 @@ are expected to take about 347 minutes from the levels' measured times,
 so a release of all five is made as two runs of one clone, `make release
 SIGNOFF_LEVELS="full eco1 1ghz"` and then `SIGNOFF_LEVELS="compact eco2"`,
 expected at about 209 and 138 minutes. CI, `make ci` in a clean clone of
-the working tree at 4ec42cb with an empty HOME, took 13 min 54 s on 15
-cores with nothing beside it (13 passed), against 24 min 18 s for 373ad0f
-before the lanes. The layout is built at eight threads (THREADS), the count that
+8dfbe9f with an empty HOME, took 15 min 13 s on 15 cores with nothing
+beside it (13 passed, 0 failed), against 24 min 18 s for 373ad0f before
+the lanes; a clone of the working tree at 4ec42cb with the lanes took 13
+min 54 s. The layout is built at eight threads (THREADS), the count that
 made the recorded layout, and pinned runs take their cores from what the
 machine has. Other targets: `make bench` (the bench's twelve runs), `make
 model` (the Murphi models), `make synth`, `make floorplan`, `make ir`, `make
