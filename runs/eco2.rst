@@ -12,7 +12,8 @@ about 15 minutes on 8 threads. cp-route-3 is only read, and ``make
 compact-final`` still builds it byte for byte.
 
 Run eco2-2 is the layout that ``make eco2-layout`` builds at the commit of
-this record. eco2-1 and the two trials before it were made from uncommitted
+this record. The stage run again from its start, with 8_route.odb removed,
+gave the same final.def, final.v and scan_chains.json byte for byte. eco2-1 and the two trials before it were made from uncommitted
 states of the same scripts, as described below.
 
 Edit
