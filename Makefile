@@ -718,6 +718,62 @@ routed-picture-eco2: eco2-layout
 eco2-%: eco2-layout
 	$(MAKE) $* $(ECO2_CHECK_VARS)
 
+# RELEASE 3.1
+# The logic of release 3.1 is ECO 2's with five corrections, in
+# eco/r31_rtl.patch and the bench patches eco/r31_*.patch, applied on top of
+# ECO 2's to a copy of the sources. It is laid out again as the compact
+# derivative, with the derivative's outline, pins, grid and settings, at the
+# 1 GHz grade's period.
+R31_BUILD   := $(BUILD)/r31
+R31_SRC     := $(R31_BUILD)/src
+R31_PATCHES := $(ECO2_PATCHES) eco/r31_rtl.patch $(filter-out eco/r31_rtl.patch,$(sort $(wildcard eco/r31_*.patch)))
+R31_DESIGN  := $(R31_SRC)/design_1ghz.json
+R31_VARS    := BUILD=$(R31_BUILD) DESIGN=$(R31_DESIGN) SDC_NAME=$(TOP)_1ghz \
+               GRADE_SETTINGS="flow/compact.tcl flow/grade_1ghz.tcl" LIMITS=signoff/$(TOP)_1ghz.limits.toml \
+               BUMP_ARGS="--origin 74.927 78.300" SCAN_CHAINS=$(R31_BUILD)/layout/scan_chains_tree.json \
+               METRICS_CHAINS=$(R31_BUILD)/layout/scan_chains_tree.json
+SIGNOFF_R31 := signoff run signoff/$(TOP)_r31.toml
+
+.PHONY: r31-src project-checks-r31 handoff-r31 routed-picture-r31
+
+$(R31_SRC)/design.json: $(call stamp,r31_src,$(ECO1_SOURCES) $(R31_PATCHES) scripts/patched_design.py)
+	rm -rf $(R31_SRC)
+	mkdir -p $(R31_SRC)
+	cp --parents $(ECO1_SOURCES) $(R31_SRC)
+	for patch in $(R31_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 -N -s --no-backup-if-mismatch -r - -d $(R31_SRC) -i $(CURDIR)/$$patch || exit 1; \
+	done
+	$(PYTHON) scripts/patched_design.py $(R31_SRC)
+
+$(R31_DESIGN): $(R31_SRC)/design.json scripts/grade_design.py $(G1_SDC)
+	$(PYTHON) scripts/grade_design.py $< --clock core_clk --period 1.0 --sdc constraints/$(TOP)_1ghz_func.sdc --out $@
+
+r31-src: $(R31_DESIGN)
+
+# The project checks of the derivative on the new layout, with the copy's
+# RTL, bench, models and cases, and the count of chain links between clock
+# leaves.
+R31_CHECK_VARS = CHECK_DESIGN=$(R31_DESIGN) FLOORPLAN_CHECK_DEF=$(R31_BUILD)/layout/final.def UTILIZATION_TARGET=64 \
+                 PROJECT_CHECKS="$(PROJECT_CHECKS) scan-links scan-links-bad"
+
+project-checks-r31: $(R31_DESIGN)
+	$(MAKE) project-checks $(R31_VARS) $(R31_CHECK_VARS)
+
+# The hand-off set, with the results of the level's sign-off run and project
+# checks: make handoff-r31 HANDOFF_RUN=name
+handoff-r31: $(R31_DESIGN)
+	$(MAKE) handoff $(R31_VARS) HANDOFF_SIGNOFF=$(BUILD)/signoff/r31 HANDOFF_CHECKS=$(R31_BUILD) \
+	    HANDOFF_RUN=$(HANDOFF_RUN)
+
+routed-picture-r31: $(R31_DESIGN)
+	$(MAKE) $(R31_BUILD)/layout/final.png $(R31_VARS)
+	$(PYTHON) scripts/shrink_png.py $(R31_BUILD)/layout/final.png doc/layout_routed_r31.png
+
+# make r31-TARGET runs TARGET on release 3.1, as r31-place or r31-final.
+r31-%: $(R31_DESIGN)
+	$(MAKE) $* $(R31_VARS)
+
 # SYNCHRONIZER MTBF
 # Resolution time constant and window of the synchronizer flops from ngspice
 # runs of the kit's cell netlists at SS, and the MTBF of each crossing at
@@ -773,8 +829,8 @@ mtbf-bad:
 
 # SIGN-OFF
 # Rebuilds what changed and signs off release 1.0, ECO 1, the 1 GHz grade,
-# the compact derivative and ECO 2, each with the project's own checks of its
-# layout and their bad cases. SIGNOFF_LEVELS names the levels of a run, in
+# the compact derivative and release 3.1, each with the project's own checks
+# of its layout and their bad cases. SIGNOFF_LEVELS names the levels of a run, in
 # order, and their layouts are built first, one after the other at THREADS,
 # so that each stays the same byte for byte. The sign-off runs then go in
 # the waves of SIGNOFF_WAVES, the levels of a wave side by side, on the cores
@@ -783,9 +839,9 @@ mtbf-bad:
 # A level with its checks took up to 30 GB, and two side by side filled
 # 47 GB until the kernel stopped one, so a wave holds one level by default.
 # Five levels take about six hours: make release SIGNOFF_LEVELS="full eco1
-# 1ghz" and then SIGNOFF_LEVELS="compact eco2" split them into two runs of
+# 1ghz" and then SIGNOFF_LEVELS="compact r31" split them into two runs of
 # the same clone.
-SIGNOFF_ALL         := full eco1 1ghz compact eco2
+SIGNOFF_ALL         := full eco1 1ghz compact r31
 SIGNOFF_LEVELS      ?= $(SIGNOFF_ALL)
 SIGNOFF_WAVES       ?= $(SIGNOFF_LEVELS)
 SIGNOFF_CHECK_LANES ?= 2
@@ -824,7 +880,7 @@ define signoff_level
 	exit $$status
 endef
 
-.PHONY: signoff signoff-builds signoff-full signoff-eco1 signoff-1ghz signoff-compact signoff-eco2 release project-checks \
+.PHONY: signoff signoff-builds signoff-full signoff-eco1 signoff-1ghz signoff-compact signoff-r31 release project-checks \
         $(addprefix signoff-build-,$(SIGNOFF_ALL))
 
 # The wall time covers the builds and every level, and is written whatever
@@ -883,8 +939,7 @@ signoff:
 	exit $$status
 
 # BUILDS
-# What each level reads: the grade's level also reads release 1.0's views,
-# and ECO 2's the derivative's layout and views.
+# What each level reads: the grade's level also reads release 1.0's views.
 signoff-builds: $(addprefix signoff-build-,$(SIGNOFF_LEVELS))
 
 signoff-build-full: final handoff-views
@@ -897,8 +952,8 @@ signoff-build-1ghz: final handoff-views $(G1_DESIGN)
 signoff-build-compact: $(G1_DESIGN)
 	$(MAKE) final handoff-views $(CP_VARS)
 
-signoff-build-eco2: signoff-build-compact
-	$(MAKE) eco2-layout eco2-synth eco2-handoff-views
+signoff-build-r31: $(R31_DESIGN)
+	$(MAKE) final handoff-views $(R31_VARS)
 
 # LEVELS
 
@@ -916,8 +971,9 @@ signoff-compact: $(G1_DESIGN)
 	$(MAKE) final $(CP_VARS)
 	$(call signoff_level,signoff/$(TOP)_compact.toml,$(BUILD)/signoff/compact,project-checks-compact,$(BUILD)/signoff/project_checks_compact.log)
 
-signoff-eco2: eco2-layout eco2-synth eco2-handoff-views
-	$(call signoff_level,signoff/$(TOP)_eco2.toml,$(BUILD)/signoff/eco2,project-checks-eco2,$(BUILD)/signoff/project_checks_eco2.log)
+signoff-r31: $(R31_DESIGN)
+	$(MAKE) final $(R31_VARS)
+	$(call signoff_level,signoff/$(TOP)_r31.toml,$(BUILD)/signoff/r31,project-checks-r31,$(BUILD)/signoff/project_checks_r31.log)
 
 # The release bars: nothing may stand open.
 release:
@@ -934,12 +990,13 @@ project-checks:
 # CI
 # Four lanes run side by side on cores of their own. A layout's lane places
 # it at THREADS=4, as .ci/run gives, on four cores and then runs its early
-# sign-off and the benches of its level and its ECO there; the function
-# checks have the last three cores. A sign-off run takes as many jobs as it
+# sign-off and the benches of its level and its ECO there; the third lane
+# does so for release 3.1, with the compact derivative's lock and design
+# list, and the function checks have the last three cores. A sign-off run takes as many jobs as it
 # has cores, and an early one given fewer than four audits its two modes one
 # after the other.
-CI_STEPS := ci-function ci-eco1 ci-eco2 ci-place ci-equiv ci-floorplan ci-early ci-1ghz ci-1ghz-place ci-1ghz-early \
-            ci-compact ci-compact-place ci-compact-early
+CI_STEPS := ci-function ci-eco1 ci-place ci-equiv ci-floorplan ci-early ci-1ghz ci-1ghz-place ci-1ghz-early \
+            ci-compact ci-r31 ci-r31-place ci-r31-early
 
 # Core sets
 CI_FULL_CORES     := 0-3
@@ -949,14 +1006,14 @@ CI_FUNCTION_CORES := 12-14
 CI_PINNED         := $(shell test $(CORE_COUNT) -ge 15 && echo yes)
 ci_pin             = $(if $(CI_PINNED),taskset -c $(1))
 
-.PHONY: ci-eco2 ci-1ghz-place ci-compact-place ci-lane-full ci-lane-1ghz ci-lane-compact
+.PHONY: ci-r31 ci-r31-place ci-r31-early ci-1ghz-place ci-compact-place ci-lane-full ci-lane-1ghz ci-lane-r31
 
 # The patched sources come first, as three lanes read them. Each step's
 # output is printed whole when it ends.
 ci:
-	$(MAKE) $(G1_DESIGN) $(ECO2_DESIGN)
+	$(MAKE) $(G1_DESIGN) $(R31_DESIGN)
 	@pids=""; status=0; \
-	for lane in ci-lane-full ci-lane-1ghz ci-lane-compact ci-function; do \
+	for lane in ci-lane-full ci-lane-1ghz ci-lane-r31 ci-function; do \
 	  $(MAKE) --output-sync=target $$lane & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
@@ -970,8 +1027,8 @@ ci-lane-full:
 ci-lane-1ghz:
 	$(MAKE) ci-1ghz-place ci-1ghz-early ci-1ghz
 
-ci-lane-compact:
-	$(MAKE) ci-compact-place ci-compact-early ci-compact ci-eco2
+ci-lane-r31:
+	$(MAKE) ci-r31-place ci-r31-early ci-r31 ci-compact
 
 # Function checks and ECO benches
 ci-function:
@@ -981,8 +1038,8 @@ ci-function:
 ci-eco1: $(ECO1_SRC)/design.json
 	$(call ci_pin,$(CI_FULL_CORES)) $(SIGNOFF_ECO1) --only lock,design,bench --out $(BUILD)/signoff/ci-eco1
 
-ci-eco2: $(ECO2_DESIGN)
-	$(call ci_pin,$(CI_CP_CORES)) $(SIGNOFF_ECO2) --only lock,design,bench --out $(BUILD)/signoff/ci-eco2
+ci-r31: $(R31_DESIGN)
+	$(call ci_pin,$(CI_CP_CORES)) $(SIGNOFF_R31) --only lock,design,bench --out $(BUILD)/signoff/ci-r31
 
 # Release 1.0
 ci-place:
@@ -1023,6 +1080,17 @@ ci-compact-place: $(G1_DESIGN)
 ci-compact-early: $(G1_DESIGN)
 	$(call ci_pin,$(CI_CP_CORES)) $(SIGNOFF_CP) --early $(CP_BUILD)/layout/5_place.def \
 	    --out $(BUILD)/signoff/ci-compact-early
+
+# Release 3.1: its flow through placement with equivalence of the placed
+# netlist and the floorplan check against the derivative's outline, and its
+# early sign-off.
+ci-r31-place: $(R31_DESIGN)
+	$(call ci_pin,$(CI_CP_CORES)) $(MAKE) place equiv-place check-floorplan check-floorplan-bad \
+	    check-floorplan-moved $(R31_VARS) PLACED_NETLIST=$(R31_BUILD)/layout/5_place.v
+
+ci-r31-early: $(R31_DESIGN)
+	$(call ci_pin,$(CI_CP_CORES)) $(SIGNOFF_R31) --early $(R31_BUILD)/layout/5_place.def \
+	    --out $(BUILD)/signoff/ci-r31-early
 
 clean:
 	rm -rf $(BUILD)/*
