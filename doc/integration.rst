@@ -208,8 +208,9 @@ reset        effect when asserted alone
 ===========  =====================================================================
 core_rst_n   Walkers, pipeline, command queue and registers return to their reset
              values. axi_arvalid, axi_rready, tbu_rsp_valid and tbu_req_ready are
-             low. AHB accesses end with ERROR. Reads outstanding are forgotten, so
-             the AXI4 interconnect port must be reset with it. After the release
+             low. AHB accesses whose address phase comes during the reset end
+             with ERROR. Reads outstanding are forgotten, so the AXI4
+             interconnect port must be reset with it. After the release
              the caches are swept in 256 cycles (259 in the scan shift run on
              route-10) and tbu_req_ready stays low until the sweep ends.
 fab_rst_n    The AHB-Lite interface and the fabric half of the register bridge
@@ -938,9 +939,10 @@ The data rates are the most that the RTL's handshakes allow, not the
 expected traffic:
 
 - A register access is a four-phase handshake, and each phase waits for a
-  synchronizer and a register on the far side, so an access takes at least
-  8 fab_clk cycles (16 ns) at either grade. The request and the acknowledge
-  change twice in each, 125 million changes per second.
+  synchronizer and a register on the far side, so accesses follow one
+  another at least 8 fab_clk cycles (16 ns) apart at either grade. The
+  request and the acknowledge change twice in each, 125 million changes
+  per second.
 - The interrupt level falls only on a write to IRQ_STATUS or IRQ_ENABLE and
   rises at most once between two writes, so it changes at most twice per
   access, as the request does.

@@ -47,6 +47,8 @@ Ports
      - in, out
      - core_clk
      - Request handshake. A request transfers on a core_clk edge with both high.
+       Once tbu_req_valid is high it stays high, with tbu_req_payload
+       unchanged, until the request transfers.
    * - tbu_req_payload[103:0]
      - in
      - core_clk
@@ -177,7 +179,9 @@ Response
 
 When fault is not 0, every field other than tag and fault is 0. Responses
 leave in the order in which their walks finish, which need not be the
-order of the requests.
+order of the requests. Walks that finish on the same edge leave lowest
+walker number first. A response found on a stage-2 hit (the fast path)
+leaves in the cycle it is found only when no response is waiting.
 
 Response channel
 ~~~~~~~~~~~~~~~~
@@ -446,7 +450,8 @@ stage 1 by IPA bits.
      - Writes allowed.
    * - 47:12
      - OA
-     - Output address bits 47 to 12 (a PA).
+     - Output address bits 47 to 12 (a PA). A level-1 block uses OA bits 47
+       to 30 and a level-2 block bits 47 to 21.
    * - 54
      - S2XN
      - Execute never.
@@ -501,17 +506,19 @@ A command is one 16-byte word.
      - Removes from the caches
    * - 0x01
      - INV_STREAM
-     - The stream table entry of SID and every context descriptor of SID.
+     - The stream table entry of SID, every context descriptor of SID and
+       every walk-cache entry of SID.
    * - 0x02
      - INV_CONTEXT
      - The context descriptor of SID and SSID.
    * - 0x03
      - INV_VMID
-     - Every walk-cache and stage-2 entry of VMID.
+     - Every stage-2 entry of VMID, and every walk-cache entry whatever its
+       stream.
    * - 0x04
      - INV_VA
-     - Every walk-cache entry of ASID and VMID whose table covers ADDR as a
-       VA, at levels 0, 1 and 2.
+     - Every walk-cache entry of ASID, of any stream, whose table covers ADDR
+       as a VA, at levels 0, 1 and 2.
    * - 0x05
      - INV_IPA
      - Every stage-2 entry of VMID whose leaf covers ADDR as an IPA, whatever
@@ -530,7 +537,8 @@ Registers
 
 Registers are 32 bits wide and take 32-bit accesses only (HSIZE = 2). An
 access with another size ends with an ERROR response and changes nothing.
-While core_rst_n is asserted every access ends with an ERROR response.
+An access whose address phase comes while core_rst_n is asserted ends with
+an ERROR response. One that began before the assertion may end with OKAY.
 Addresses not in the table read as 0 and ignore writes. Reserved bits read
 as 0.
 
@@ -568,7 +576,8 @@ as 0.
    * - 0x018
      - STRTAB_CFG
      - RW
-     - [4:0] LOG2SIZE, 0 to 16. Values above 16 are taken as 16.
+     - [4:0] LOG2SIZE, 0 to 16. Values above 16 are taken as 16 and read
+       back as written.
    * - 0x020
      - CMDQ_BASE_LO
      - RW
@@ -600,7 +609,8 @@ as 0.
      - IRQ_STATUS
      - W1C
      - [0] SYNC_DONE, a SYNC completed. [1] CMD_ERROR. [2] FAULT, a response
-       carried a fault.
+       carried a fault, set when the faulting response is queued for the
+       port, which may be before the TBU takes it.
    * - 0x044
      - IRQ_ENABLE
      - RW
@@ -631,11 +641,19 @@ AXI4 manager
 
 Every read is one 16-byte beat (ARLEN = 0, ARSIZE = 4) except command
 fetches, which read up to four commands in one INCR burst and never cross
-the end of the queue. ARBURST is INCR and ARLOCK is 0. ARCACHE, ARPROT and
-ARQOS come from CR. Walker n reads with ARID n, and the command queue with
-ARID 15. Each walker has at most one read outstanding, so beats with one
-ARID return in order. RREADY is 1 whenever the core is out of reset and
-test_mode is 0.
+the end of the queue or a 4 KB boundary. ARBURST is INCR and ARLOCK is 0.
+ARCACHE, ARPROT and ARQOS come from CR. Walker n reads with ARID n, and the
+command queue with ARID 15. Each walker has at most one read outstanding,
+so beats with one ARID return in order. RREADY is 1 whenever the core is
+out of reset and test_mode is 0.
+
+Reads registered in the walkers and the command fetch share one
+round-robin of thirteen requesters, walkers 0 to 11 and then the command
+fetch. A read found on a stage-2 response goes ahead of them unless the
+previous address slot went to such a read and a registered read or the
+command fetch is waiting. A waiting read or command fetch therefore gets
+the channel within 26 address handshakes, whatever the memory latency and
+the arready pattern.
 
 A read that returns SLVERR or DECERR ends its walk with external_abort. A
 command fetch that returns one sets IRQ_STATUS.CMD_ERROR, records the
@@ -686,7 +704,7 @@ after its AR handshake, and with CR.WALK_CACHE_DIS at 0.
    * - Cycles per completed walk in a sustained stream of such requests, with
        every walker busy (walk interval), for N walkers (IDR[7:0])
      - 74 / N, which is 9.25 for eight walkers and 6.17 for twelve
-     - 9.5 at most
+     - 9.5 at most, with eight walkers or more
    * - Requests accepted
      - one every two cycles at most
      - 
@@ -698,7 +716,8 @@ The caches change no result, only which reads a walk makes, so they are
 given here for the performance figures and for tests that aim at one set.
 Every cache has 256 sets. A lookup takes the lowest hitting way, a fill
 takes the way that a round-robin counter of the cache gives, and an
-invalidation clears every matching way.
+invalidation clears every matching way. A walk starts from the deepest
+stage-1 level that hits.
 
 .. list-table::
    :header-rows: 1
@@ -724,10 +743,12 @@ invalidation clears every matching way.
      - 2
      - IPA[19:12] ^ IPA[27:20] ^ IPA[35:28] ^ IPA[43:36] ^ IPA[47:44]
 
-Stage-1 table entries are tagged with ASID, VMID and S1TTB, and stage-2
-entries with VMID and S2TTB, so contexts that share an ASID or VMID but
-not their tables never share entries. Stream table entries and context
-descriptors that fault are not cached.
+Stage-1 table entries are tagged with ASID, stream ID and S1TTB, and
+stage-2 entries with VMID and S2TTB. Every stage-1 table entry of a stream
+is read through that stream's stage-2 tables, and streams never share
+walk-cache entries, so contexts that share an ASID or VMID but not their
+tables never share entries. Stream table entries and context descriptors
+that fault are not cached.
 
 While CR.WALK_CACHE_DIS is 1, every lookup in the walk cache misses, so
 each walk reads every stage-1 level from memory down to its leaf, each
@@ -809,6 +830,15 @@ Where requests meet
    * - An invalidation or SYNC while CR.WALK_CACHE_DIS is 1
      - As with the bit at 0. Matching entries are removed from the walk
        cache, including those filled while the bit was set.
+   * - Walker lookups against other accesses at the walk cache or the
+       stage-2 cache
+     - Walker lookups take the slots that new requests, sweeps, scans and
+       fills leave, round-robin among the walkers. The stage-2 lookup made
+       on stage-1 read data goes ahead unless the previous lookup was such a
+       lookup and a registered one waits.
+   * - Traffic that never pauses
+     - Every accepted request is answered, and every command that CMDQ_PROD
+       has published completes, each SYNC included.
 
 Resets
 ------
@@ -829,8 +859,8 @@ Resets
        before the registers are reset, and a request or AR handshake in that
        window is lost. After the release the caches are
        swept invalid in 256 cycles, with SR.SWEEPING set, and tbu_req_ready
-       stays 0 until the sweep ends. AHB accesses end with ERROR while
-       core_rst_n is asserted. Reads outstanding at the reset are forgotten,
+       stays 0 until the sweep ends. AHB accesses end as given in
+       `Registers`_. Reads outstanding at the reset are forgotten,
        so the interconnect must be reset with the port, as AXI4 requires.
    * - fab_rst_n
      - Resets the AHB-Lite interface and the fabric half of the register
@@ -840,8 +870,9 @@ Resets
        the first fab_clk edge after fab_rst_n rises.
    * - tap_trst_n
      - Asynchronously resets the TAP, the IJTAG network and the scan
-       configuration, so test_mode is 0. A running BIST stops, the macros
-       return to the functional path, and the caches are swept.
+       configuration, so test_mode is 0. If a BIST is running, it stops, the
+       macros return to the functional path and the caches are swept.
+       Otherwise the caches keep their entries.
 
 Register reset values are 0, except IDR and SR.CMDQ_IDLE, which reads 1
 while the queue is empty.
@@ -849,8 +880,9 @@ while the queue is empty.
 Test access
 -----------
 
-The TAP has a 4-bit instruction register, which captures 0b0101. tap_tdo is
-driven from a register on the falling edge of tap_tck.
+The TAP has a 4-bit instruction register, which captures 0b0101 and takes
+the shifted instruction on the falling edge of tap_tck in Update-IR.
+tap_tdo is driven from a register on the falling edge of tap_tck.
 
 .. list-table::
    :header-rows: 1
@@ -876,7 +908,8 @@ tap_tdi and SIB_BIST nearest tap_tdo. A SIB is a 1-bit register in the
 path. When its bit has been updated to 1 the SIB is open, and its segment
 is inserted in front of the SIB bit, on the tap_tdi side. Every register of
 the network shifts towards tap_tdo, bit 0 first, and captures on
-Capture-DR and updates on Update-DR of the IJTAG instruction.
+Capture-DR and updates on the falling edge of tap_tck in Update-DR of the
+IJTAG instruction.
 
 .. list-table::
    :header-rows: 1
@@ -910,21 +943,25 @@ u_s2_cache.u_way0.u_macro and u_s2_cache.u_way1.u_macro.
 
 A SIB captures its own open bit, and SCAN_CFG captures test_mode. The fail
 bits of a BIST register capture 0 unless its done bit is 1. Test-Logic-Reset
-reached through tap_tms selects IDCODE and closes both SIBs, but keeps
-SCAN_CFG and the BIST registers, so a running BIST goes on. Only tap_trst_n
-clears the whole network.
+reached through tap_tms selects IDCODE and closes both SIBs on the falling
+edge of tap_tck in that state, but keeps SCAN_CFG and the BIST registers,
+so a running BIST goes on. tap_trst_n clears the whole network at once.
 
 A BIST starts when a run bit is updated from 0 to 1. It tests every macro
-selected in a register whose run bit is 1, with March C- on core_clk. It
-waits until no walk or command is in progress and every response has been
-taken by the TBU, holds tbu_req_ready at 0,
-runs, sweeps the caches invalid and then sets done and the fail bit of each
-macro that read a wrong value. done stays 1 until the run bit is updated to
-0, and clearing run after done does not change the caches. Updating every run
-bit to 0 during a test stops it as tap_trst_n does: the macros return to the
-functional path and the caches are swept, with no done. A run bit that rises
-during a test restarts it with the new selection. BIST is run with test_mode
-at 0.
+selected in a register whose run bit is 1, with March C- on core_clk. From
+the request of a test until done, no command is fetched or started, and a
+command in progress completes first. The BIST waits until no walk or
+command is in progress and every response has been taken by the TBU, holds
+tbu_req_ready at 0, runs, sweeps the caches invalid and then sets done in
+each register whose run bit is 1, and the fail bit of each macro that read
+a wrong value. done and the fail bits stay until the run bit is updated to
+0 or tap_trst_n is asserted, and a core reset leaves them as they are.
+Clearing run after done does not change the caches. Updating every run bit
+to 0 during a test stops it as tap_trst_n does: the macros return to the
+functional path and the caches are swept, with no done. A run bit that
+rises during a test restarts it with the new selection. A core reset
+during a test stops it, and the test starts again from its beginning once
+the reset ends if a run bit is still 1. BIST is run with test_mode at 0.
 
 While test_mode is 1, tbu_req_ready, tbu_rsp_valid, axi_arvalid,
 axi_rready and irq are held at 0.
@@ -943,10 +980,11 @@ therefore leave test mode in this order:
 2. Clear test_mode through the IJTAG network (Update-DR of SCAN_CFG), or
    by asserting tap_trst_n.
 3. With core_clk and fab_clk running, keep core_rst_n asserted for at least
-   4 rising edges of core_clk, counted from the Update-DR or tap_trst_n
-   edge that clears test_mode, and keep fab_rst_n asserted for at least 4
-   rising edges of fab_clk counted from the same point, of which the last
-   2 come after the fourth core_clk edge.
+   4 rising edges of core_clk, counted from the falling edge of tap_tck in
+   the Update-DR of SCAN_CFG that clears test_mode, or from the assertion
+   of tap_trst_n, and keep fab_rst_n asserted for at least 4 rising edges
+   of fab_clk counted from the same point, of which the last 2 come after
+   the fourth core_clk edge.
 4. Release both resets. core_clk must run at least as fast as fab_clk, as
    the register bridge requires in any case.
 

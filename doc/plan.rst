@@ -95,7 +95,10 @@ rules:
   request is accepted every two cycles and none waits behind the port
   register.
 - New requests have priority at every cache port. Walker steps, fills and
-  scans take the slots that new requests leave.
+  scans take the slots that new requests leave. At the walk cache and the
+  stage-2 cache, walker steps are taken round-robin among the walkers, and
+  the stage-2 lookup made on stage-1 read data goes ahead unless the
+  previous lookup was such a lookup and a registered one waits.
 
 The issue latency is therefore 7 cycles against the required 8, a margin of
 one cycle. The second rule lets new requests starve the configuration port,
@@ -136,16 +139,21 @@ cache          ways  data macro per way    tag                    entry
 =============  ====  ====================  =====================  ==============================================
 configuration  2     fakeram_256x128       fakeram7_256x34 per    stream entry by stream ID, or context
                                            way                    descriptor by stream and substream ID
-walk           4     fakeram_256x128       in the data word       stage-1 table entry of level 0, 1 or 2, tagged
-                                                                  by VA bits, ASID and VMID
+walk           4     fakeram_256x128       in the data word       stage-1 table entry of level 0, 1 or 2 with
+                                                                  the next table's IPA, tagged by level, VA
+                                                                  bits, ASID, stream ID and S1TTB
 stage 2        2     fakeram_256x128       in the data word       stage-2 translation of a 4 KB IPA page, with
-                                                                  its leaf level, tagged by IPA and VMID
+                                                                  its leaf level, tagged by IPA, VMID and S2TTB
 =============  ====  ====================  =====================  ==============================================
 
 Every macro is single-ported and does one access per cycle, and valid bits
-live in the tag words. The walk cache indexes each level by that level's
-own VA bits (VA[47:39], VA[47:30] and VA[47:21]), so the entries of one VA
-lie in up to three sets. Two walkers can fill one entry into two ways, so a
+live in the tag words. The walk cache's 128-bit word holds valid, level,
+VA prefix, ASID, stream ID (bits 38 to 53), S1TTB and the next table's
+IPA, which leaves no room for a 36-bit S2TTB. The stream ID stands for it,
+because a stream reads all its stage-1 tables through its own stage-2
+tables. The walk cache indexes each level by that level's own VA bits
+(VA[47:39], VA[47:30] and VA[47:21]), so the entries of one VA lie in up
+to three sets. Two walkers can fill one entry into two ways, so a
 lookup takes the lowest hitting way and an invalidation clears every
 matching way.
 
@@ -191,7 +199,8 @@ Commands are fetched from the queue in memory and run one at a time.
   address invalidation of a VA reads the three level sets of the walk
   cache. An invalidation by IPA scans all 256 stage-2 sets, because a
   stage-2 block of 2 MB or 1 GB is cached as 4 KB pages in many sets. The
-  other kinds scan all 256 sets of their caches.
+  other kinds scan all 256 sets of their caches, and INV_STREAM those of
+  the walk cache as well.
 - Every comparison with the scope (armed hits, marks and the scan) is made
   at the size that the entry covers: its level for the walk cache and its
   leaf size for the stage-2 cache.
@@ -253,8 +262,9 @@ core_rst_n   Walkers, pipeline, command queue and registers return to their rese
              values. axi_arvalid, axi_rready, tbu_rsp_valid and tbu_req_ready are
              low in reset. After the release the caches are swept invalid in 256
              cycles and tbu_req_ready stays low until the sweep ends. AHB accesses
-             end with ERROR while the core is in reset. Reads outstanding at the
-             reset are forgotten, so the interconnect port is reset with the block.
+             whose address phase comes while the core is in reset end with ERROR.
+             Reads outstanding at the reset are forgotten, so the interconnect
+             port is reset with the block.
 fab_rst_n    Only the AHB-Lite interface and the fabric half of the bridge are
              reset. Translation goes on. A transfer in flight across the bridge is
              dropped and the core half returns to idle. An address phase on the
@@ -425,8 +435,11 @@ elements is followed by a compare cycle. It then sweeps the caches in 256
 cycles and reports done and a fail bit for each macro, 3,850 cycles from
 start to done. It waits until the core and the command queue are
 idle and holds tbu_req_ready low while it runs. Start and status cross
-between tap_tck and core_clk by handshake. The register layouts are in the
-Halong-TCU interface specification, section "Test access".
+between tap_tck and core_clk by handshake. The status crossing relies on
+the fail bits being stable while the synchronized done is 1, and a core
+reset leaves done and the fail bits of a finished test as they are. The
+register layouts are in the Halong-TCU interface specification, section
+"Test access".
 
 Spare cells
 -----------
@@ -1191,8 +1204,9 @@ Leaving test mode is left to the SoC's test controller, which drives both
 resets and test_mode and can count the edges. The functional resets are
 synchronous, so once test_mode clears they must stay asserted for the
 edges that carry them to the registers. The specification now asks for 4
-core_clk edges, counted from the Update-DR or tap_trst_n edge that clears
-test_mode: two retiming stages of core_rst_n, the edge that resets, and
+core_clk edges, counted from the falling edge of tap_tck in the Update-DR
+of SCAN_CFG that clears test_mode, or from the assertion of tap_trst_n.
+They cover two retiming stages of core_rst_n, the edge that resets, and
 one edge that the clock multiplexers may shorten as they switch. fab_rst_n
 takes 4 fab_clk edges, the last 2 after the fourth core_clk edge, so that
 the synchronizers from the core half are empty. Logic in the block would
