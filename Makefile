@@ -755,6 +755,7 @@ r31-src: $(R31_DESIGN)
 # RTL, bench, models and cases, and the count of chain links between clock
 # leaves.
 R31_CHECK_VARS = CHECK_DESIGN=$(R31_DESIGN) FLOORPLAN_CHECK_DEF=$(R31_BUILD)/layout/final.def UTILIZATION_TARGET=64 \
+                 PORT_SKEW_BAD_REGISTER='u_egress.slot_payload_q[24]' \
                  PROJECT_CHECKS="$(PROJECT_CHECKS) scan-links scan-links-bad"
 
 project-checks-r31: $(R31_DESIGN)
