@@ -40,9 +40,25 @@
      .inv_addr    (inv_addr[47:21]),
      .scan_done   (scan_done[1]),
      .sweep_valid (sweep_valid),
+@@ -617,6 +622,7 @@
+     .ar_valid     (ar_valid),
+     .ar_offer     (ar_offer),
+     .offer_id     (s2_rsp_id),
++    .offer_pipe   (s2_rsp_pipe),
+     .ar_addr      (ar_addr),
+     .ar_grant     (ar_grant),
+     .cmd_ar_valid (cmd_ar_valid),
 --- a/rtl/tcu_axi_rd.sv
 +++ b/rtl/tcu_axi_rd.sv
-@@ -79,31 +79,47 @@
+@@ -12,6 +12,7 @@
+   input  logic [NUM_WALKERS-1:0]    ar_valid,     // registered reads
+   input  logic [NUM_WALKERS-1:0]    ar_offer,     // reads found this cycle, at most one
+   input  logic [3:0]                offer_id,     // walker that may offer, named by the stage-2 response
++  input  logic                      offer_pipe,   // that response is a new request's, from the pipeline
+   input  logic [NUM_WALKERS*44-1:0] ar_addr,
+   output logic [NUM_WALKERS-1:0]    ar_grant,
+ 
+@@ -79,31 +80,49 @@
    assign port_open = !arvalid_q || axi_arready;
  
    // ARBITER
@@ -68,7 +84,9 @@
 +  // Reads registered in the walkers and the command fetch take turns in one round-robin,
 +  // the command fetch after walker NUM_WALKERS-1. A read found on a stage-2 response goes
 +  // first, because its walk reaches the port on a fixed edge, but not twice in a row while
-+  // a registered request waits. Only the walker named by the response can offer one, so its
++  // a registered request waits. A new request's read from the pipeline always goes first,
++  // to keep the issue latency, and comes at most every second edge, so a registered request
++  // still gets every second slot. Only the walker named by the response can offer one, so its
 +  // address is selected by that name, and the late offer only picks between it and the
 +  // round-robin's choice. Grants depend on the skid register, so axi_arready reaches no
 +  // further than the load enable of the AR register.
@@ -102,7 +120,7 @@
 +  assign held_pool    = (|held_masked) ? held_masked : held_request;
 +  assign held_pick    = held_pool & (~held_pool + 1'b1);
 +  assign cmd_pick     = held_pick[NUM_WALKERS];
-+  assign offer_go     = offer_any && !(offer_last_q && held_any);
++  assign offer_go     = offer_any && (offer_pipe || !(offer_last_q && held_any));
 +  assign held_take    = room && !offer_go && held_any;
  
    always_comb begin
@@ -113,7 +131,7 @@
      held_addr  = '0;
      held_id    = '0;
      offer_addr = '0;
-@@ -117,16 +133,26 @@
+@@ -117,16 +136,26 @@
      end
    end
  
