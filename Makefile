@@ -729,7 +729,8 @@ R31_SRC     := $(R31_BUILD)/src
 R31_PATCHES := $(ECO2_PATCHES) eco/r31_rtl.patch $(filter-out eco/r31_rtl.patch,$(sort $(wildcard eco/r31_*.patch)))
 R31_DESIGN  := $(R31_SRC)/design_1ghz.json
 R31_VARS    := BUILD=$(R31_BUILD) DESIGN=$(R31_DESIGN) SDC_NAME=$(TOP)_1ghz \
-               GRADE_SETTINGS="flow/compact.tcl flow/grade_1ghz.tcl" LIMITS=signoff/$(TOP)_1ghz.limits.toml \
+               GRADE_SETTINGS="flow/r31.tcl flow/compact.tcl flow/grade_1ghz.tcl" \
+               LIMITS=signoff/$(TOP)_1ghz.limits.toml \
                BUMP_ARGS="--origin 74.927 78.300" SCAN_CHAINS=$(R31_BUILD)/layout/scan_chains_tree.json \
                METRICS_CHAINS=$(R31_BUILD)/layout/scan_chains_tree.json
 SIGNOFF_R31 := signoff run signoff/$(TOP)_r31.toml
@@ -752,13 +753,20 @@ $(R31_DESIGN): $(R31_SRC)/design.json scripts/grade_design.py $(G1_SDC)
 r31-src: $(R31_DESIGN)
 
 # The project checks of the derivative on the new layout, with the copy's
-# RTL, bench, models and cases, and the count of chain links between clock
-# leaves.
+# RTL, bench, models and cases, the count of chain links between clock
+# leaves, and its abstract and power grid against release 3.0's, which the
+# SoC keeps.
 R31_CHECK_VARS = CHECK_DESIGN=$(R31_DESIGN) FLOORPLAN_CHECK_DEF=$(R31_BUILD)/layout/final.def UTILIZATION_TARGET=64 \
                  PORT_SKEW_BAD_REGISTER='u_egress.slot_payload_q[24]' \
-                 PROJECT_CHECKS="$(PROJECT_CHECKS) scan-links scan-links-bad"
+                 LEF_COMPARE_FROM=$(CP_BUILD)/handoff/$(TOP).lef LEF_COMPARE_TO=$(R31_BUILD)/handoff/$(TOP).lef \
+                 LEF_COMPARE_DIR=$(R31_BUILD)/lef_compare GRID_COMPARE_FROM=$(CP_BUILD)/layout/final.def \
+                 GRID_COMPARE_TO=$(R31_BUILD)/layout/final.def GRID_COMPARE_DIR=$(R31_BUILD)/grid_compare \
+                 PROJECT_CHECKS="$(PROJECT_CHECKS) scan-links scan-links-bad lef-compare lef-compare-bad \
+                 grid-compare grid-compare-bad"
 
-project-checks-r31: $(R31_DESIGN)
+project-checks-r31: $(R31_DESIGN) $(G1_DESIGN)
+	$(MAKE) final handoff-views $(CP_VARS)
+	$(MAKE) final handoff-views $(R31_VARS)
 	$(MAKE) project-checks $(R31_VARS) $(R31_CHECK_VARS)
 
 # The hand-off set, with the results of the level's sign-off run and project
@@ -953,7 +961,8 @@ signoff-build-1ghz: final handoff-views $(G1_DESIGN)
 signoff-build-compact: $(G1_DESIGN)
 	$(MAKE) final handoff-views $(CP_VARS)
 
-signoff-build-r31: $(R31_DESIGN)
+signoff-build-r31: $(R31_DESIGN) $(G1_DESIGN)
+	$(MAKE) final handoff-views $(CP_VARS)
 	$(MAKE) final handoff-views $(R31_VARS)
 
 # LEVELS

@@ -79,6 +79,7 @@ default BAND_MARGINS_MIN 20.0               ;# um left beside the band, west and
 default SPARE_PITCH 20.0                    ;# um between spare-cell clusters
 default PORT_FANOUT_COPIES {}               ;# port and copies of its first gate
 default PLACE_SETUP_MARGIN 0                ;# ps, ideal clocks
+default SCAN_MODE_INVERTER INVx2_ASAP7_75t_L ;# drives the group multiplexers' A2
 
 # PINS AND LAYERS
 default IO_PLACER_H {M4 M6}

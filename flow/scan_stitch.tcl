@@ -240,7 +240,7 @@ foreach net [$block getNets] {
 if {$test_mode eq ""} { error "no driven test_mode net" }
 puts "Test mode net: [$test_mode getName], driven by [[[$test_mode getFirstOutput] getInst] getName]"
 set test_mode_n [odb::dbNet_create $block scan_test_mode_n]
-set mode_inverter [odb::dbInst_create $block $inverter_master scan_test_mode_inv]
+set mode_inverter [odb::dbInst_create $block [$db findMaster $::env(SCAN_MODE_INVERTER)] scan_test_mode_inv]
 [$mode_inverter findITerm A] connect $test_mode
 [$mode_inverter findITerm Y] connect $test_mode_n
 
