@@ -805,3 +805,109 @@ E5, G4 and C6.
        and bump feeds are compared with the start's.
      - ``make grid-compare`` and its bad case; the hand-off set with the
        chain description.
+
+Release 3.1 review
+------------------
+
+The changed text of the specification, the plan and the integration notes
+for release 3.1 went to a reviewer with those documents and the
+requirements only. The rows give the faults shown and what was done. Four
+further concerns (the 4 KB rule against the queue's wrap, the bit budget of
+the stream tag, the 26-handshake count and the half-cycle paths of the
+TAP) were worked through and did not hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - A request that hits every cache finds its leaf read on its stage-2
+       lookup at edge 6. The previous AR slot went to another read found
+       on a stage-2 response and registered reads wait, so the
+       alternation gives the slot away twice and the read rises at edge
+       10, against the required 8.
+     - high
+     - A new request's leaf read from the pipeline always goes first. New
+       requests come at most every second cycle, so registered reads keep
+       every second slot and the bound of 2(N + 1) handshakes stands.
+     - +test=burst, the issue latency with registered reads and reads on
+       read data competing (run record "Release 3.1: five corrections and
+       a new layout").
+   * - J2
+     - The text made INV_VA remove entries of its ASID in any stream,
+       while walks in flight are marked by ASID and VMID. An INV_VA of
+       another VMID then seemed to promise the removal of an entry that a
+       walk of the stream still fills after the scan.
+     - high
+     - The specification gives INV_VA's scope as before, the entries of
+       ASID and VMID, and says that entries of the ASID in other VMIDs may
+       be removed as well. INV_VMID likewise.
+     - The specification.
+   * - J3
+     - "The previous lookup" could be read to include new requests'
+       lookups, which then let the lookup on read data win every slot.
+     - medium
+     - The alternation counts walker lookups only, as the RTL does, and
+       the specification says so.
+     - The specification; +test=burst bounds every request's wait.
+   * - J4
+     - A scan load can leave done and fail bits, which a core reset now
+       keeps while a run bit is 1.
+     - medium
+     - Every run bit must be 0 before a scan, and the exit rule says so.
+       tap_trst_n clears the request at once, and a capture reads done
+       only while the request stands.
+     - The specification.
+   * - J5
+     - A walk that ends on read data and one that ends on a stage-2 hit in
+       the same cycle had no defined order.
+     - medium
+     - The specification defines the finish edge of each kind, so the
+       fast response goes first then.
+     - The specification.
+   * - J6
+     - The version table said that version 0x12 behaves as 0x11, and the
+       Murphi models were not changed for the new arbiters and scopes.
+     - medium
+     - The version table lists release 3.1's changes. The models are not
+       changed.
+     - Open for the models.
+   * - J7
+     - A flood of requests that fault at the configuration cache could
+       hold a walker step at that port, if such a step exists.
+     - low
+     - None. The configuration cache is not changed in this release.
+     - Open.
+   * - J8
+     - A stage-2 page that holds stage-1 tables is moved and INV_IPA
+       alone is queued. Walk-cache entries read through the old page stay.
+     - low
+     - The specification asks for INV_STREAM or INV_VMID as well.
+     - The specification.
+   * - J9
+     - An AHB write begun before core_rst_n may end with OKAY, and its
+       effect is not given.
+     - low
+     - None in this release.
+     - Open.
+   * - J10
+     - The rule that tbu_req_valid stays high had no exception for
+       core_rst_n.
+     - low
+     - Added.
+     - The specification.
+   * - J11
+     - The integration notes still gave the rising update edge.
+     - low
+     - They give the falling edge for release 3.1.
+     - The integration notes.
+   * - J12
+     - The AR text named twelve walkers where the rest uses N.
+     - low
+     - Written for N walkers.
+     - The specification.

@@ -418,7 +418,8 @@ manufacturer field 0, which is no JEDEC code. The network has two
 segment-insertion bits, SIB_SCAN nearest tap_tdi and SIB_BIST nearest tap_tdo.
 An open SIB inserts its segment in front of its bit, on the tap_tdi side. Each
 register shifts towards tap_tdo, bit 0 first, captures on Capture-DR and
-updates on Update-DR of IJTAG. In ICL terms, checked against the RTL but not
+updates on the falling edge of tap_tck in Update-DR of IJTAG (release 3.1;
+earlier releases update on the rising edge that leaves Update-DR). In ICL terms, checked against the RTL but not
 run through a retargeting tool (release 1.1's IDCODE)::
 
    Module halong_tcu {
@@ -781,38 +782,43 @@ To take the derivative in place of release 2.0, the SoC must:
 fab_clk stays asynchronous to core_clk and the synchronizers are the same
 cells as in release 2.0 (see "Synchronizer MTBF").
 
-ECO 2
------
+Release 3.1
+-----------
 
-Release 3.1 is ECO 2, a functional change on release 3.0's routed database
-(Halong-TCU plan, "ECO 2"). It keeps release 3.0's outline, pins, abstract,
-bump map, power grid, clocks and budgets, and changes three things that the
-SoC sees: the TBU response port's inside, the IDCODE and IDR, and a rule
-for leaving test mode. Layout figures come from eco2-2, which ``make
-eco2-layout`` builds into ``build/eco2/layout``, and sign-off figures from
-signoff-17 (``make signoff-eco2``).
+Release 3.1 is ECO 2's logic with five corrections, laid out again in
+release 3.0's outline with the derivative's scripts and settings
+(Halong-TCU plan, "Release 3.1"). It keeps release 3.0's outline, pins,
+abstract, bump map, power grid, clocks and budgets. The SoC sees a new
+IDCODE and IDR, the TBU response port of ECO 2, a rule for leaving test
+mode, and the corrected behaviour of the interface specification (response
+order, bounded arbitration, walk-cache invalidation scopes, 4 KB command
+fetches, TAP update edge, BIST flags kept through a core reset). Layout
+figures come from r31-route-2, which ``make r31-final`` builds into
+``build/r31/layout``, and sign-off figures from signoff-20 (``make
+signoff-r31``).
 
 =========================  =====================================================
 item                       release 3.1 against release 3.0
 =========================  =====================================================
-die, pins, abstract (LEF)  the same, pin by pin (``make eco2-lef-compare``)
+die, pins, abstract (LEF)  the same, pin by pin (``make r31-lef-compare``)
 bumps and power grid       the same, every special wire compared with release
-                           3.0's (``make eco2-grid-compare``)
+                           3.0's (``make r31-grid-compare``)
 clocks, budgets, limits    the same: the 1 GHz grade's
 TBU response port          a two-slot output buffer: tbu_rsp_ready reaches
                            seven flops, each payload bit leaves through one
                            AND-OR cell (interface specification, "Response
                            channel")
 IDCODE and IDR             0x34A10001 and version 0x12
-scan                       the same 16 chains with 88 new flops, 573 to 578
-                           flops each, in a new chain description
-                           (``build/eco2/layout/scan_chains.json``, and
+scan                       16 new chains of 585 or 586 flops, linked by clock
+                           leaf, in a new chain description
+                           (``build/r31/layout/scan_chains_tree.json``, and
                            ``halong_tcu_scan_chains.json`` in the hand-off
                            set)
 GDS, netlist, SPEF, DEF    new
-timing models              new, ``make handoff-eco2`` into
-                           ``build/eco2/handoff/``
-leaving test mode          a minimum reset length (below)
+timing models              new, ``make handoff-r31`` into
+                           ``build/r31/handoff/``
+leaving test mode          a minimum reset length, counted from the falling
+                           edge of tap_tck (below)
 =========================  =====================================================
 
 Releases and identification
@@ -831,7 +837,8 @@ release  layout      IDCODE      IDR version  chain description
                                               ``build/g1ghz/layout/scan_chains.json``
 3.0      cp-route-3  0x24A10001  0x11         the derivative's, linked by leaf,
                                               ``build/compact/layout/scan_chains_tree.json``
-3.1      eco2-2      0x34A10001  0x12         ECO 2's, ``build/eco2/layout/scan_chains.json``
+3.1      r31-route-2 0x34A10001  0x12         release 3.1's, linked by leaf,
+                                              ``build/r31/layout/scan_chains_tree.json``
 =======  ==========  ==========  ===========  ===============================================
 
 Leaving test mode
@@ -841,8 +848,10 @@ The SoC's test controller must end test mode as the interface
 specification's "Leaving test mode" gives it: both resets asserted with the
 scan clocks stopped, test_mode cleared, then core_rst_n held for at least
 4 core_clk edges and fab_rst_n for at least 4 fab_clk edges, the last 2 of
-them after the fourth core_clk edge, before both are released. irq is to be
-ignored until then. The rule holds for every release, and release 3.1 is
+them after the fourth core_clk edge, before both are released. In release
+3.1 the edges are counted from the falling edge of tap_tck in the Update-DR
+that clears test_mode, and every BIST run bit must be 0 before the scan.
+irq is to be ignored until then. The rule holds for every release, and release 3.1 is
 the first whose specification states it. core_rst_n alone needs at least 3
 core_clk edges.
 
@@ -872,8 +881,11 @@ To take release 3.1 in place of release 3.0, the SoC must:
   select it by IDCODE 0x34A10001;
 - have its test controller hold the resets for the lengths above when it
   leaves test mode;
-- read IDR version 0x12 in its driver, which needs nothing else: the
-  registers behave as in version 0x11.
+- read IDR version 0x12 in its driver. The registers are as in version
+  0x11, but INV_STREAM now scans the walk cache (about 256 more sets, as
+  INV_VMID does), INV_VMID clears the whole walk cache, and a move of a
+  stage-2 page that holds stage-1 tables needs INV_STREAM or INV_VMID as
+  well as INV_IPA.
 
 The floorplan, pins, bump map, power, clock balance and the TBU and AXI4
 routes stay as for release 3.0.

@@ -48,7 +48,7 @@ Ports
      - core_clk
      - Request handshake. A request transfers on a core_clk edge with both high.
        Once tbu_req_valid is high it stays high, with tbu_req_payload
-       unchanged, until the request transfers.
+       unchanged, until the request transfers or core_rst_n is asserted.
    * - tbu_req_payload[103:0]
      - in
      - core_clk
@@ -179,8 +179,10 @@ Response
 
 When fault is not 0, every field other than tag and fault is 0. Responses
 leave in the order in which their walks finish, which need not be the
-order of the requests. Walks that finish on the same edge leave lowest
-walker number first. A response found on a stage-2 hit (the fast path)
+order of the requests. A walk that ends on read data finishes on the edge
+that registers its result, and one that ends on a stage-2 hit (the fast
+path) finishes in the cycle of the hit. Walks that finish on the same edge
+leave lowest walker number first, and a response found on a stage-2 hit
 leaves in the cycle it is found only when no response is waiting.
 
 Response channel
@@ -513,16 +515,19 @@ A command is one 16-byte word.
      - The context descriptor of SID and SSID.
    * - 0x03
      - INV_VMID
-     - Every stage-2 entry of VMID, and every walk-cache entry whatever its
-       stream.
+     - Every walk-cache and stage-2 entry of VMID. Walk-cache entries carry
+       no VMID, so the whole walk cache is cleared.
    * - 0x04
      - INV_VA
-     - Every walk-cache entry of ASID, of any stream, whose table covers ADDR
-       as a VA, at levels 0, 1 and 2.
+     - Every walk-cache entry of ASID and VMID whose table covers ADDR as a
+       VA, at levels 0, 1 and 2. Entries of ASID in other VMIDs may be
+       removed as well.
    * - 0x05
      - INV_IPA
      - Every stage-2 entry of VMID whose leaf covers ADDR as an IPA, whatever
-       the leaf's size.
+       the leaf's size. Walk-cache entries read through that leaf stay, so
+       moving a page that holds stage-1 tables also needs INV_STREAM or
+       INV_VMID.
    * - 0x06
      - SYNC
      - Nothing. Completes once every earlier command has completed and every
@@ -648,12 +653,15 @@ so beats with one ARID return in order. RREADY is 1 whenever the core is
 out of reset and test_mode is 0.
 
 Reads registered in the walkers and the command fetch share one
-round-robin of thirteen requesters, walkers 0 to 11 and then the command
+round-robin of N + 1 requesters, walkers 0 to N - 1 and then the command
 fetch. A read found on a stage-2 response goes ahead of them unless the
 previous address slot went to such a read and a registered read or the
-command fetch is waiting. A waiting read or command fetch therefore gets
-the channel within 26 address handshakes, whatever the memory latency and
-the arready pattern.
+command fetch is waiting. The leaf read of a new request, found on its
+stage-2 lookup in the pipeline, always goes ahead, so the issue latency
+holds under load. New requests come at most every second cycle, so a
+waiting read or command fetch still gets the channel within 2(N + 1)
+address handshakes (26 for twelve walkers), whatever the memory latency
+and the arready pattern.
 
 A read that returns SLVERR or DECERR ends its walk with external_abort. A
 command fetch that returns one sets IRQ_STATUS.CMD_ERROR, records the
@@ -834,8 +842,8 @@ Where requests meet
        stage-2 cache
      - Walker lookups take the slots that new requests, sweeps, scans and
        fills leave, round-robin among the walkers. The stage-2 lookup made
-       on stage-1 read data goes ahead unless the previous lookup was such a
-       lookup and a registered one waits.
+       on stage-1 read data goes ahead unless the previous walker lookup
+       there was such a lookup and a registered one waits.
    * - Traffic that never pauses
      - Every accepted request is answered, and every command that CMDQ_PROD
        has published completes, each SYNC included.
@@ -994,7 +1002,9 @@ multiplexers may shorten when test_mode changes. The fabric registers reset
 on the first fab_clk edge, and the two fab_clk edges after the core half's
 reset empty the synchronizers that come from it (acknowledge and
 interrupt). After step 4 every register holds its reset value, and the
-caches are swept as after any reset. irq is held at 0 by test_mode only, so
+caches are swept as after any reset. The one exception is a BIST request
+left standing: with a run bit at 1 the core reset keeps whatever done and
+fail bits the scan load left, so every run bit must be 0 before step 1. irq is held at 0 by test_mode only, so
 between step 2 and the first fab_clk edge it may show a scanned value, and
 the SoC ignores irq until step 4.
 
@@ -1032,5 +1042,9 @@ block, so that software and a tester tell the releases apart.
      - 3
      - The response leaves through a two-slot output buffer (see
        `Response channel`_), and leaving test mode has a minimum reset
-       length (see `Leaving test mode`_). Registers and ports behave as in
-       version 0x11.
+       length (see `Leaving test mode`_). From release 3.1 the version also
+       has responses in finish order with every arbiter between walkers
+       bounded, walk-cache entries tagged by stream with the invalidation
+       scopes of `Commands`_, command fetches that stop at 4 KB lines, TAP
+       updates on the falling edge of tap_tck, and a finished BIST kept
+       through a core reset. Registers are as in version 0x11.

@@ -1169,8 +1169,9 @@ Hold repair then goes back to the plan's 12 ps, and the ECO stage keeps
 ECO 2
 -----
 
-ECO 2 is a functional change on the compact derivative's routed database,
-released as 3.1. It closes three findings that every release so far has
+ECO 2 is a functional change on the compact derivative's routed database.
+Its logic, with the corrections of "Release 3.1" below, is released as 3.1
+on a new layout, and the ECO's own layout (eco2-2) is not released. It closes three findings that every release so far has
 carried: tbu_rsp_ready reaches the load enables of the port register, the
 releases since 1.1 answer one IDCODE, and nothing bounds the resets that
 end test mode. The SoC keeps release 3.0's abstract, bump map and budgets,
@@ -1392,7 +1393,38 @@ The abstract, pins, bump map and budgets are release 3.0's. The SoC takes
 a new netlist, SPEF, GDS and DEF for its flat timing and LVS, new timing
 models, the new IDCODE, the new chain description and so new test
 patterns, and the reset rule for leaving test mode. The integration notes
-list them ("ECO 2").
+list them ("Release 3.1").
+
+Release 3.1
+-----------
+
+Release 3.1 is ECO 2's logic with five corrections, which are too wide for
+a change on the routed database: four arbiters, the walk-cache tag and
+every update stage of the TAP. We lay it out again with the compact
+derivative's outline, pins, bump map, grid, flow settings and limits, so
+the SoC sees the same abstract and budgets as for release 3.0.
+
+- Every arbiter between walkers is bounded. The egress grants the response
+  that has waited longest, from a matrix of one flop for each pair of
+  walkers (66 for twelve), so responses leave in finish order. The AR
+  channel takes the walkers' registered reads and the command fetch in one
+  round-robin. A read found on a stage-2 response goes first but not twice
+  in a row while a registered one waits, except a new request's leaf read,
+  which comes at most every second cycle and keeps the 7-cycle issue
+  latency. The two caches take walker lookups round-robin, with the same
+  alternation for the stage-2 lookup on read data.
+- The walk-cache word has room for the stream ID but not for S2TTB, so
+  entries are tagged by stream, which fixes the stage-2 tables that they
+  were read through. INV_STREAM scans the walk cache, INV_VMID clears it,
+  and INV_VA matches its ASID and VA in any stream, a safe superset.
+- Command fetches stop at 4 KB lines, the TAP's update stages load on the
+  falling edge of tap_tck, and a core reset leaves a finished BIST's done
+  and fail flags while its request stands, so the status crossing's
+  reason holds under every reset.
+
+The Murphi models were not changed for the new arbiters or scopes. The
+bench bounds each wait under the loads that broke the fixed priorities
+(run record "Release 3.1: five corrections and a new layout").
 
 
 
