@@ -74,3 +74,18 @@ halong_tcu_eco2,setup_slack_ns,0.043387
 halong_tcu_eco2,synth_cells,45879
 halong_tcu_eco2,timed_endpoints,40369
 halong_tcu_eco2,wire_length_um,774719
+halong_tcu_r31,bench_issue_latency_cycles,7
+halong_tcu_r31,bench_walk_interval_cycles,6.15
+halong_tcu_r31,cell_area_um2,8734.35
+halong_tcu_r31,core_area_um2,28970.1
+halong_tcu_r31,die_area_um2,31297.1
+halong_tcu_r31,excepted_endpoints,1260
+halong_tcu_r31,exceptions,19
+halong_tcu_r31,hold_slack_ns,0.011412
+halong_tcu_r31,max_delays_ns,1
+halong_tcu_r31,period_ns,1
+halong_tcu_r31,power_mw,84.9974
+halong_tcu_r31,setup_slack_ns,0.055356
+halong_tcu_r31,synth_cells,46309
+halong_tcu_r31,timed_endpoints,40986
+halong_tcu_r31,wire_length_um,798973
