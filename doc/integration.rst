@@ -858,17 +858,18 @@ core_clk edges.
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The ECO keeps release 3.0's tree and adds its new flops to existing leaves,
-at most four to a leaf. From the flow's extraction of eco2-2 (``make
-eco2-clock-insertion``), core_clk reaches the registers at 308.6 / 323.6 /
-340.1 ps at SS (min / mean / max; release 3.0: 308.4 / 323.0 / 339.3) and
-177.6 / 188.3 / 202.4 ps at FF (177.6 / 188.0 / 201.9), and the macros at
-233.5 to 265.6 ps at SS as before. fab_clk and tap_tck are unchanged. The
-scan clocks move by up to 2.7 ps in mean, as new flops join each group.
-The TBU port registers, 270 now, lie within 10.9 ps of their mean at SS
-in the project's check, and sign-off's port skew over all core_clk port
-registers reads 14.5 ps against its 50 ps. The SoC keeps release 3.0's
-clock balance.
+Release 3.1 has a tree of its own. From the flow's extraction of
+r31-route-3 (``make r31-clock-insertion``), core_clk reaches the registers
+at 349.8 / 370.1 / 386.6 ps at SS (min / mean / max; release 3.0: 308.4 /
+323.0 / 339.3) and 203.1 / 213.9 / 227.3 ps at FF (177.6 / 188.0 / 201.9),
+and the macros at 271.5 to 295.6 ps at SS (233.5 to 265.6). fab_clk
+reaches its 98 registers at 86.3 ps and tap_tck its 96 at 175.2 ps at SS,
+in mean. The TBU port registers lie within 16.6 ps of their mean at SS in
+the project's check, and sign-off's port skew over all core_clk port
+registers reads 20.1 ps against its 50 ps. core_clk's insertion is 47 ps
+later at SS and 26 ps later at FF than release 3.0's, so the SoC must
+balance its clock to release 3.1's timing models again, as it would for
+any new layout.
 
 What the SoC changes
 ~~~~~~~~~~~~~~~~~~~~
@@ -887,8 +888,8 @@ To take release 3.1 in place of release 3.0, the SoC must:
   stage-2 page that holds stage-1 tables needs INV_STREAM or INV_VMID as
   well as INV_IPA.
 
-The floorplan, pins, bump map, power, clock balance and the TBU and AXI4
-routes stay as for release 3.0.
+The floorplan, pins, bump map, power and the TBU and AXI4 routes stay as
+for release 3.0. The clock balance changes with the new tree (above).
 
 Synchronizer MTBF
 -----------------

@@ -62,6 +62,10 @@ eco2-trial-b   see      ECO 2 routed,  +6.3        --          -54.5  --        
 eco2-1         see      ECO 2, GDS     +21.3       0           +11.1  --        0      --
                record
 eco2-2         b26c61d  ECO 2, GDS     +22.2       0           +11.1  --        0      8,334.6
+r31-route-1    73b4127  GDS, ECO       +53.5       0           +11.3  --        0      --
+r31-route-2    see      GDS, ECO       +74.0       0           +10.9  --        0      --
+               record
+r31-route-3    b73c690  GDS, ECO       +55.4       0           +11.4  --        0      8,504.9
 =============  =======  =============  ==========  ==========  =====  ========  =====  ===========
 
 The g1 rows are the 1 GHz grade, timed at its own period. Their areas are
@@ -75,6 +79,12 @@ over their adjusted capacity in the router's congestion report after
 repair at global route, which the earlier rows did not record.
 cp-route-3 is timed on the sign-off extraction, the others on the
 router's.
+
+The r31 rows are release 3.1's layouts, timed at 1.0 ns by sign-off
+(signoff-19, signoff-20 and signoff-21). r31-route-3's area is sign-off's
+cell area less its 229.5 um2 of spare cells, which the first two were not
+counted for. r31-route-2 was made from the working tree between b2975ff
+and 377b129.
 
 The eco2 rows are ECO 2 on cp-route-3, timed at 1.0 ns on the sign-off
 extraction, the trials at the input of the derivative's repair and the
@@ -112,6 +122,10 @@ Records:
   release 3.0: "Release 3.0" in the release record.
 - eco2-trial-a to eco2-2, ECO 2 on cp-route-3, and signoff-17 on eco2-2:
   "ECO 2 on cp-route-3".
+- r31-route-1 to r31-route-3, release 3.1's layouts, with signoff-19 to
+  signoff-21: "Release 3.1: five corrections and a new layout". signoff-22,
+  ``make release SIGNOFF_LEVELS=r31`` in a fresh clone of b73c690, is
+  release 3.1: "Release 3.1" in the release record.
 - ``make release`` of both levels from a fresh clone of release 1.1,
   signoff-8, and the hand-off set of eco1-1: "Release 1.1" (in the release
   record) and "Release 1.1" of the model check's record.
