@@ -770,18 +770,19 @@ project-checks-r31: $(R31_DESIGN) $(G1_DESIGN)
 	$(MAKE) project-checks $(R31_VARS) $(R31_CHECK_VARS)
 
 # The hand-off set, with the results of the level's sign-off run and project
-# checks: make handoff-r31 HANDOFF_RUN=name
+# checks and the chain description: make handoff-r31 HANDOFF_RUN=name
 handoff-r31: $(R31_DESIGN)
 	$(MAKE) handoff $(R31_VARS) HANDOFF_SIGNOFF=$(BUILD)/signoff/r31 HANDOFF_CHECKS=$(R31_BUILD) \
-	    HANDOFF_RUN=$(HANDOFF_RUN)
+	    HANDOFF_CHAINS=$(R31_BUILD)/layout/scan_chains_tree.json HANDOFF_RUN=$(HANDOFF_RUN)
 
 routed-picture-r31: $(R31_DESIGN)
 	$(MAKE) $(R31_BUILD)/layout/final.png $(R31_VARS)
 	$(PYTHON) scripts/shrink_png.py $(R31_BUILD)/layout/final.png doc/layout_routed_r31.png
 
-# make r31-TARGET runs TARGET on release 3.1, as r31-place or r31-final.
+# make r31-TARGET runs TARGET on release 3.1, as r31-place, r31-final or
+# r31-lef-compare, with its checks' settings.
 r31-%: $(R31_DESIGN)
-	$(MAKE) $* $(R31_VARS)
+	$(MAKE) $* $(R31_VARS) $(R31_CHECK_VARS)
 
 # SYNCHRONIZER MTBF
 # Resolution time constant and window of the synchronizer flops from ngspice
