@@ -397,6 +397,10 @@ derivative, "What was not checked").
 Release 3.1 schedule
 --------------------
 
+This schedule was made while release 3.1 was to be ECO 2's layout as a
+fifth level. Release 3.1 became a new layout of corrected logic instead,
+released with its own level alone (below).
+
 Release 3.1 adds ECO 2 as a fifth level. Release 3.0's run took 374
 minutes for four levels, one level a wave with its project checks beside
 it, so five would take well over six hours that way. Each level's time and
@@ -434,3 +438,78 @@ SIGNOFF_LEVELS="full eco1 1ghz"`` (about 209 minutes) and ``make release
 SIGNOFF_LEVELS="compact eco2"`` (about 138 minutes), each with its own
 wall-time record. The estimates take a sign-off run on nine cores to last
 about as long as on fifteen, which only ECO 2's run on eleven supports.
+
+Release 3.1
+===========
+
+Release 3.1 is commit ``b73c690``: ECO 2's logic (interface version 0x12)
+with five corrections, laid out again in release 3.0's outline as
+r31-route-3 (run record "Release 3.1: five corrections and a new layout").
+ECO 2's own layout, eco2-2, is not released.
+
+``make release SIGNOFF_LEVELS=r31`` ran in a fresh clone of ``b73c690``
+with an empty build folder (run signoff-22). The level's build makes
+release 3.0's layout and views too, for the LEF and grid comparisons, and
+the four earlier levels were not signed off again::
+
+    make signoff SIGNOFF_FLAGS=--release: 2990 s (49 min 50 s) wall time,
+    exit 0, started 2026-12-22 20:53 UTC, commit b73c690, 15 cores, levels
+    r31, waves r31, project checks in 2 lanes
+
+The clone rebuilt cp-route-3 byte for byte (``final.def`` ``971221aa``,
+``final.v`` ``47d040ab``) and r31-route-3 byte for byte, the layout that
+signoff-21 signed off in the working tree (``final.def`` ``6c689558``,
+``final.v`` ``b4ea3069``, ``scan_chains_tree.json`` ``5b82ed1c``). The
+builds took 27 minutes, most of it the two sets of hand-off views on one
+thread each.
+
+The level ran on nine cores with its project checks in a lane of three
+beside it::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    4 of 4 items passed, 39 s
+    PASS  design       14 of 14 items passed, 44 s
+    PASS  crossings    8 of 8 items passed, 118 s
+    PASS  lvs          7 of 7 items passed, 222 s
+    PASS  equiv        6 of 6 items passed, 450 s
+    PASS  coverage     3 of 3 items passed, 565 s
+    PASS  bench        21 of 21 items passed, 586 s
+    PASS  electrical   13 of 13 items passed, 601 s
+    PASS  slack        42 of 42 items passed, 606 s
+    PASS  routing      6 of 6 items passed, 936 s
+    PASS  drc          3 of 3 items passed, 1018 s
+    PASS  ir           2 of 2 items passed, 1028 s
+    PASS  gatesim      24 of 24 items passed, 1031 s
+    PASS  mutants      2 of 2 items passed, 1156 s
+    PASS  clocks       28 of 28 items passed, 1470 s
+    PASS  sdc          28 of 28 items passed, 1471 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS halong_tcu_r31: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+(size, structure, grid, rtl, macros, parasitics, corners, power,
+exceptions and constrained passed as well.) The record check found the
+figures that signoff-21 wrote, setup +55.4 ps at SS and hold +11.4 ps at
+FF among them. The 27 project checks passed in
+the lane beside it: the derivative's 21 with the copy's bench, cases and
+expected values, the chain-link count, the LEF comparison with release 3.0
+(539 pins, the same) and the grid comparison with cp-route-3 (69,057
+special shapes unchanged), each with its bad case. A CI run of e80aa3d
+started in the run's last minute, beside the last project checks.
+
+The hand-off set was built in the same clone after the run, with ``make
+handoff-r31 HANDOFF_RUN=signoff-22``. A first build at b73c690 held 87
+files without the chain description. Commit 69034cd adds the chain
+description to the target, and the set built again at that commit, pulled
+into the clone, holds 88 files of signoff-22, tree clean. Its model check
+passes in all four runs, with 0 of 2,060 port checks missed::
+
+    func mode, SS: 960 port checks judged, 0 missed, 33 set aside
+    func mode, FF: 960 port checks judged, 0 missed, 33 set aside
+    shift mode, SS: 70 port checks judged, 0 missed, 483 set aside
+    shift mode, FF: 70 port checks judged, 0 missed, 483 set aside
+    result: PASS
+
+What this run leaves out is what signoff-16 left out, and the items of
+release 3.1's run record, "What was not checked here".
+
