@@ -784,6 +784,72 @@ routed-picture-r31: $(R31_DESIGN)
 r31-%: $(R31_DESIGN)
 	$(MAKE) $* $(R31_VARS) $(R31_CHECK_VARS)
 
+# RELEASE 3.2
+# The logic of release 3.2 is release 3.1's with the AR channel's arbiter
+# bounded under any arready pattern, in eco/r32_rtl.patch and the bench
+# patches eco/r32_*.patch, applied on top of release 3.1's to a copy of the
+# sources. It is laid out again with release 3.1's outline, pins, grid and
+# settings, at the 1 GHz grade's period.
+R32_BUILD   := $(BUILD)/r32
+R32_SRC     := $(R32_BUILD)/src
+R32_PATCHES := $(R31_PATCHES) eco/r32_rtl.patch $(filter-out eco/r32_rtl.patch,$(sort $(wildcard eco/r32_*.patch)))
+R32_DESIGN  := $(R32_SRC)/design_1ghz.json
+R32_VARS    := BUILD=$(R32_BUILD) DESIGN=$(R32_DESIGN) SDC_NAME=$(TOP)_1ghz \
+               GRADE_SETTINGS="flow/r31.tcl flow/compact.tcl flow/grade_1ghz.tcl" \
+               LIMITS=signoff/$(TOP)_1ghz.limits.toml \
+               BUMP_ARGS="--origin 74.927 78.300" SCAN_CHAINS=$(R32_BUILD)/layout/scan_chains_tree.json \
+               METRICS_CHAINS=$(R32_BUILD)/layout/scan_chains_tree.json
+SIGNOFF_R32 := signoff run signoff/$(TOP)_r32.toml
+
+.PHONY: r32-src project-checks-r32 handoff-r32 routed-picture-r32
+
+$(R32_SRC)/design.json: $(call stamp,r32_src,$(ECO1_SOURCES) $(R32_PATCHES) scripts/patched_design.py)
+	rm -rf $(R32_SRC)
+	mkdir -p $(R32_SRC)
+	cp --parents $(ECO1_SOURCES) $(R32_SRC)
+	for patch in $(R32_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 -N -s --no-backup-if-mismatch -r - -d $(R32_SRC) -i $(CURDIR)/$$patch || exit 1; \
+	done
+	$(PYTHON) scripts/patched_design.py $(R32_SRC)
+
+$(R32_DESIGN): $(R32_SRC)/design.json scripts/grade_design.py $(G1_SDC)
+	$(PYTHON) scripts/grade_design.py $< --clock core_clk --period 1.0 --sdc constraints/$(TOP)_1ghz_func.sdc --out $@
+
+r32-src: $(R32_DESIGN)
+
+# The project checks of the derivative on the new layout, with the copy's
+# RTL, bench, models and cases, the count of chain links between clock
+# leaves, and its abstract and power grid against release 3.0's, which the
+# SoC keeps.
+R32_CHECK_VARS = CHECK_DESIGN=$(R32_DESIGN) FLOORPLAN_CHECK_DEF=$(R32_BUILD)/layout/final.def UTILIZATION_TARGET=64 \
+                 PORT_SKEW_BAD_REGISTER='u_egress.slot_payload_q[24]' \
+                 LEF_COMPARE_FROM=$(CP_BUILD)/handoff/$(TOP).lef LEF_COMPARE_TO=$(R32_BUILD)/handoff/$(TOP).lef \
+                 LEF_COMPARE_DIR=$(R32_BUILD)/lef_compare GRID_COMPARE_FROM=$(CP_BUILD)/layout/final.def \
+                 GRID_COMPARE_TO=$(R32_BUILD)/layout/final.def GRID_COMPARE_DIR=$(R32_BUILD)/grid_compare \
+                 PROJECT_CHECKS="$(PROJECT_CHECKS) scan-links scan-links-bad lef-compare lef-compare-bad \
+                 grid-compare grid-compare-bad"
+
+project-checks-r32: $(R32_DESIGN) $(G1_DESIGN)
+	$(MAKE) final handoff-views $(CP_VARS)
+	$(MAKE) final handoff-views $(R32_VARS)
+	$(MAKE) project-checks $(R32_VARS) $(R32_CHECK_VARS)
+
+# The hand-off set, with the results of the level's sign-off run and project
+# checks and the chain description: make handoff-r32 HANDOFF_RUN=name
+handoff-r32: $(R32_DESIGN)
+	$(MAKE) handoff $(R32_VARS) HANDOFF_SIGNOFF=$(BUILD)/signoff/r32 HANDOFF_CHECKS=$(R32_BUILD) \
+	    HANDOFF_CHAINS=$(R32_BUILD)/layout/scan_chains_tree.json HANDOFF_RUN=$(HANDOFF_RUN)
+
+routed-picture-r32: $(R32_DESIGN)
+	$(MAKE) $(R32_BUILD)/layout/final.png $(R32_VARS)
+	$(PYTHON) scripts/shrink_png.py $(R32_BUILD)/layout/final.png doc/layout_routed_r32.png
+
+# make r32-TARGET runs TARGET on release 3.2, as r32-place, r32-final or
+# r32-lef-compare, with its checks' settings.
+r32-%: $(R32_DESIGN)
+	$(MAKE) $* $(R32_VARS) $(R32_CHECK_VARS)
+
 # SYNCHRONIZER MTBF
 # Resolution time constant and window of the synchronizer flops from ngspice
 # runs of the kit's cell netlists at SS, and the MTBF of each crossing at
