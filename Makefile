@@ -905,7 +905,7 @@ mtbf-bad:
 
 # SIGN-OFF
 # Rebuilds what changed and signs off release 1.0, ECO 1, the 1 GHz grade,
-# the compact derivative and release 3.1, each with the project's own checks
+# the compact derivative and release 3.2, each with the project's own checks
 # of its layout and their bad cases. SIGNOFF_LEVELS names the levels of a run, in
 # order, and their layouts are built first, one after the other at THREADS,
 # so that each stays the same byte for byte. The sign-off runs then go in
@@ -915,9 +915,9 @@ mtbf-bad:
 # A level with its checks took up to 30 GB, and two side by side filled
 # 47 GB until the kernel stopped one, so a wave holds one level by default.
 # Five levels take about six hours: make release SIGNOFF_LEVELS="full eco1
-# 1ghz" and then SIGNOFF_LEVELS="compact r31" split them into two runs of
-# the same clone.
-SIGNOFF_ALL         := full eco1 1ghz compact r31
+# 1ghz" and then SIGNOFF_LEVELS="compact r32" split them into two runs of
+# the same clone. Release 3.1's level (r31) stays outside the default.
+SIGNOFF_ALL         := full eco1 1ghz compact r32
 SIGNOFF_LEVELS      ?= $(SIGNOFF_ALL)
 SIGNOFF_WAVES       ?= $(SIGNOFF_LEVELS)
 SIGNOFF_CHECK_LANES ?= 2
@@ -956,8 +956,8 @@ define signoff_level
 	exit $$status
 endef
 
-.PHONY: signoff signoff-builds signoff-full signoff-eco1 signoff-1ghz signoff-compact signoff-r31 release project-checks \
-        $(addprefix signoff-build-,$(SIGNOFF_ALL))
+.PHONY: signoff signoff-builds signoff-full signoff-eco1 signoff-1ghz signoff-compact signoff-r31 signoff-r32 release \
+        project-checks $(addprefix signoff-build-,$(SIGNOFF_ALL) r31)
 
 # The wall time covers the builds and every level, and is written whatever
 # their result. Each level's sign-off output goes to level_NAME.log and its
@@ -1032,6 +1032,10 @@ signoff-build-r31: $(R31_DESIGN) $(G1_DESIGN)
 	$(MAKE) final handoff-views $(CP_VARS)
 	$(MAKE) final handoff-views $(R31_VARS)
 
+signoff-build-r32: $(R32_DESIGN) $(G1_DESIGN)
+	$(MAKE) final handoff-views $(CP_VARS)
+	$(MAKE) final handoff-views $(R32_VARS)
+
 # LEVELS
 
 signoff-full: final handoff-views
@@ -1052,6 +1056,10 @@ signoff-r31: $(R31_DESIGN)
 	$(MAKE) final $(R31_VARS)
 	$(call signoff_level,signoff/$(TOP)_r31.toml,$(BUILD)/signoff/r31,project-checks-r31,$(BUILD)/signoff/project_checks_r31.log)
 
+signoff-r32: $(R32_DESIGN)
+	$(MAKE) final $(R32_VARS)
+	$(call signoff_level,signoff/$(TOP)_r32.toml,$(BUILD)/signoff/r32,project-checks-r32,$(BUILD)/signoff/project_checks_r32.log)
+
 # The release bars: nothing may stand open.
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
@@ -1068,12 +1076,12 @@ project-checks:
 # Four lanes run side by side on cores of their own. A layout's lane places
 # it at THREADS=4, as .ci/run gives, on four cores and then runs its early
 # sign-off and the benches of its level and its ECO there; the third lane
-# does so for release 3.1, with the compact derivative's lock and design
+# does so for release 3.2, with the compact derivative's lock and design
 # list, and the function checks have the last three cores. A sign-off run takes as many jobs as it
 # has cores, and an early one given fewer than four audits its two modes one
 # after the other.
 CI_STEPS := ci-function ci-eco1 ci-place ci-equiv ci-floorplan ci-early ci-1ghz ci-1ghz-place ci-1ghz-early \
-            ci-compact ci-r31 ci-r31-place ci-r31-early
+            ci-compact ci-r32 ci-r32-place ci-r32-early
 
 # Core sets
 CI_FULL_CORES     := 0-3
@@ -1083,14 +1091,14 @@ CI_FUNCTION_CORES := 12-14
 CI_PINNED         := $(shell test $(CORE_COUNT) -ge 15 && echo yes)
 ci_pin             = $(if $(CI_PINNED),taskset -c $(1))
 
-.PHONY: ci-r31 ci-r31-place ci-r31-early ci-1ghz-place ci-compact-place ci-lane-full ci-lane-1ghz ci-lane-r31
+.PHONY: ci-r32 ci-r32-place ci-r32-early ci-1ghz-place ci-compact-place ci-lane-full ci-lane-1ghz ci-lane-r32
 
 # The patched sources come first, as three lanes read them. Each step's
 # output is printed whole when it ends.
 ci:
-	$(MAKE) $(G1_DESIGN) $(R31_DESIGN)
+	$(MAKE) $(G1_DESIGN) $(R32_DESIGN)
 	@pids=""; status=0; \
-	for lane in ci-lane-full ci-lane-1ghz ci-lane-r31 ci-function; do \
+	for lane in ci-lane-full ci-lane-1ghz ci-lane-r32 ci-function; do \
 	  $(MAKE) --output-sync=target $$lane & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
@@ -1104,8 +1112,8 @@ ci-lane-full:
 ci-lane-1ghz:
 	$(MAKE) ci-1ghz-place ci-1ghz-early ci-1ghz
 
-ci-lane-r31:
-	$(MAKE) ci-r31-place ci-r31-early ci-r31 ci-compact
+ci-lane-r32:
+	$(MAKE) ci-r32-place ci-r32-early ci-r32 ci-compact
 
 # Function checks and ECO benches
 ci-function:
@@ -1115,8 +1123,8 @@ ci-function:
 ci-eco1: $(ECO1_SRC)/design.json
 	$(call ci_pin,$(CI_FULL_CORES)) $(SIGNOFF_ECO1) --only lock,design,bench --out $(BUILD)/signoff/ci-eco1
 
-ci-r31: $(R31_DESIGN)
-	$(call ci_pin,$(CI_CP_CORES)) $(SIGNOFF_R31) --only lock,design,bench --out $(BUILD)/signoff/ci-r31
+ci-r32: $(R32_DESIGN)
+	$(call ci_pin,$(CI_CP_CORES)) $(SIGNOFF_R32) --only lock,design,bench --out $(BUILD)/signoff/ci-r32
 
 # Release 1.0
 ci-place:
@@ -1158,16 +1166,16 @@ ci-compact-early: $(G1_DESIGN)
 	$(call ci_pin,$(CI_CP_CORES)) $(SIGNOFF_CP) --early $(CP_BUILD)/layout/5_place.def \
 	    --out $(BUILD)/signoff/ci-compact-early
 
-# Release 3.1: its flow through placement with equivalence of the placed
+# Release 3.2: its flow through placement with equivalence of the placed
 # netlist and the floorplan check against the derivative's outline, and its
 # early sign-off.
-ci-r31-place: $(R31_DESIGN)
+ci-r32-place: $(R32_DESIGN)
 	$(call ci_pin,$(CI_CP_CORES)) $(MAKE) place equiv-place check-floorplan check-floorplan-bad \
-	    check-floorplan-moved $(R31_VARS) PLACED_NETLIST=$(R31_BUILD)/layout/5_place.v
+	    check-floorplan-moved $(R32_VARS) PLACED_NETLIST=$(R32_BUILD)/layout/5_place.v
 
-ci-r31-early: $(R31_DESIGN)
-	$(call ci_pin,$(CI_CP_CORES)) $(SIGNOFF_R31) --early $(R31_BUILD)/layout/5_place.def \
-	    --out $(BUILD)/signoff/ci-r31-early
+ci-r32-early: $(R32_DESIGN)
+	$(call ci_pin,$(CI_CP_CORES)) $(SIGNOFF_R32) --early $(R32_BUILD)/layout/5_place.def \
+	    --out $(BUILD)/signoff/ci-r32-early
 
 clean:
 	rm -rf $(BUILD)/*
