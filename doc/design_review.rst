@@ -832,12 +832,14 @@ TAP) were worked through and did not hold.
        alternation gives the slot away twice and the read rises at edge
        10, against the required 8.
      - high
-     - A new request's leaf read from the pipeline always goes first. New
-       requests come at most every second cycle, so registered reads keep
-       every second slot and the bound of 2(N + 1) handshakes stands.
+     - A walker's read found on a stage-2 response gives way to the
+       registered reads in the cycle before a new request's stage-2
+       response, so the new request's leaf read never follows a granted read
+       of that kind and goes first. The bound of 2(N + 1) handshakes stands
+       for it too (release 3.2).
      - +test=burst, the issue latency with registered reads and reads on
-       read data competing (run record "Release 3.1: five corrections and
-       a new layout").
+       read data competing, and the command fetch and a full walk with
+       arready high on every second cycle (run record "Release 3.2").
    * - J2
      - The text made INV_VA remove entries of its ASID in any stream,
        while walks in flight are marked by ASID and VMID. An INV_VA of

@@ -654,14 +654,16 @@ out of reset and test_mode is 0.
 
 Reads registered in the walkers and the command fetch share one
 round-robin of N + 1 requesters, walkers 0 to N - 1 and then the command
-fetch. A read found on a stage-2 response goes ahead of them unless the
-previous address slot went to such a read and a registered read or the
-command fetch is waiting. The leaf read of a new request, found on its
-stage-2 lookup in the pipeline, always goes ahead, so the issue latency
-holds under load. New requests come at most every second cycle, so a
-waiting read or command fetch still gets the channel within 2(N + 1)
-address handshakes (26 for twelve walkers), whatever the memory latency
-and the arready pattern.
+fetch. A read found on a stage-2 response, a new request's leaf read among
+them, goes ahead of them, except that a grant to such a read while a
+registered read or the command fetch waits is followed by a grant from the
+round-robin. A waiting read or command fetch therefore gets the channel
+within 2(N + 1) address handshakes (26 for twelve walkers), whatever the
+memory latency and the arready pattern. In the cycle before a new
+request's stage-2 response from the pipeline, a walker's read found on a
+stage-2 response gives way to the registered reads and the command fetch.
+With axi_arready high, the new request's leaf read is then granted in the
+cycle it is found, so the issue latency holds under load.
 
 A read that returns SLVERR or DECERR ends its walk with external_abort. A
 command fetch that returns one sets IRQ_STATUS.CMD_ERROR, records the
@@ -1043,8 +1045,9 @@ block, so that software and a tester tell the releases apart.
      - The response leaves through a two-slot output buffer (see
        `Response channel`_), and leaving test mode has a minimum reset
        length (see `Leaving test mode`_). From release 3.1 the version also
-       has responses in finish order with every arbiter between walkers
-       bounded, walk-cache entries tagged by stream with the invalidation
+       has responses in finish order with the arbiters between walkers
+       bounded (the AR channel's under every arready pattern from release
+       3.2), walk-cache entries tagged by stream with the invalidation
        scopes of `Commands`_, command fetches that stop at 4 KB lines, TAP
        updates on the falling edge of tap_tck, and a finished BIST kept
        through a core reset. Registers are as in version 0x11.

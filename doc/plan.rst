@@ -1426,6 +1426,36 @@ The Murphi models were not changed for the new arbiters or scopes. The
 bench bounds each wait under the loads that broke the fixed priorities
 (run record "Release 3.1: five corrections and a new layout").
 
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1's logic with the AR channel bounded under every
+arready pattern. In release 3.1 a new request's leaf read went ahead of the
+round-robin at every grant. With arready high on every second cycle, grants
+can be made only on every second edge, and new requests' leaf reads can
+fall on each of them, so registered reads and the command fetch wait
+without bound.
+
+- A grant to a read found on a stage-2 response while registered reads or
+  the command fetch wait is followed by a grant from the round-robin, for a
+  new request's leaf read too. A waiting read gets the channel within
+  2(N + 1) handshakes under any arready pattern.
+- To keep the issue latency, a walker's read found on a stage-2 response
+  gives way to the round-robin in the cycle before a new request's stage-2
+  response. The stage-2 cache tells the arbiter one edge ahead from its key
+  register. With arready high the leaf read then never follows a granted
+  read of that kind and goes in the cycle it is found.
+- Ingress raises tbu_req_ready early for a walker whose leaf has just
+  returned only if that walker's stage-2 lookup goes at once. The
+  alternation of the stage-2 cache now counts here too, as scans and fills
+  already did, so the launch edge still finds the walker free.
+
+The change is a few gates and one output in three modules. We lay it out
+again with release 3.1's scripts rather than patch the routed database, so
+that the layout rebuilds from the tree like the others. It keeps release
+3.0's outline, pins, bump map, grid and limits, and the SoC sees the same
+abstract and budgets.
+
 
 
 Ordering rules
