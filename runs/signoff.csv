@@ -89,3 +89,18 @@ halong_tcu_r31,setup_slack_ns,0.055356
 halong_tcu_r31,synth_cells,46309
 halong_tcu_r31,timed_endpoints,40986
 halong_tcu_r31,wire_length_um,798973
+halong_tcu_r32,bench_issue_latency_cycles,7
+halong_tcu_r32,bench_walk_interval_cycles,6.15
+halong_tcu_r32,cell_area_um2,8708.07
+halong_tcu_r32,core_area_um2,28970.1
+halong_tcu_r32,die_area_um2,31297.1
+halong_tcu_r32,excepted_endpoints,1260
+halong_tcu_r32,exceptions,19
+halong_tcu_r32,hold_slack_ns,0.011341
+halong_tcu_r32,max_delays_ns,1
+halong_tcu_r32,period_ns,1
+halong_tcu_r32,power_mw,85.3247
+halong_tcu_r32,setup_slack_ns,0.044398
+halong_tcu_r32,synth_cells,46223
+halong_tcu_r32,timed_endpoints,40968
+halong_tcu_r32,wire_length_um,756312
