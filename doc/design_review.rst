@@ -839,7 +839,8 @@ TAP) were worked through and did not hold.
        for it too (release 3.2).
      - +test=burst, the issue latency with registered reads and reads on
        read data competing, and the command fetch and a full walk with
-       arready high on every second cycle (run record "Release 3.2").
+       arready high on every second cycle (run record "Release 3.2: the AR
+       channel under any arready pattern").
    * - J2
      - The text made INV_VA remove entries of its ASID in any stream,
        while walks in flight are marked by ASID and VMID. An INV_VA of
