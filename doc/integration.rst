@@ -418,8 +418,8 @@ manufacturer field 0, which is no JEDEC code. The network has two
 segment-insertion bits, SIB_SCAN nearest tap_tdi and SIB_BIST nearest tap_tdo.
 An open SIB inserts its segment in front of its bit, on the tap_tdi side. Each
 register shifts towards tap_tdo, bit 0 first, captures on Capture-DR and
-updates on the falling edge of tap_tck in Update-DR of IJTAG (release 3.1;
-earlier releases update on the rising edge that leaves Update-DR). In ICL terms, checked against the RTL but not
+updates on the falling edge of tap_tck in Update-DR of IJTAG (releases 3.1
+and 3.2; earlier releases update on the rising edge that leaves Update-DR). In ICL terms, checked against the RTL but not
 run through a retargeting tool (release 1.1's IDCODE)::
 
    Module halong_tcu {
@@ -782,27 +782,28 @@ To take the derivative in place of release 2.0, the SoC must:
 fab_clk stays asynchronous to core_clk and the synchronizers are the same
 cells as in release 2.0 (see "Synchronizer MTBF").
 
-Release 3.1
+Release 3.2
 -----------
 
-Release 3.1 is ECO 2's logic with five corrections, laid out again in
-release 3.0's outline with the derivative's scripts and settings
-(Halong-TCU plan, "Release 3.1"). It keeps release 3.0's outline, pins,
+Release 3.2 is ECO 2's logic with the corrections of release 3.1 and the
+AR channel bounded under every arready pattern, laid out again in release
+3.0's outline with the derivative's scripts and settings (Halong-TCU plan,
+"Release 3.1" and "Release 3.2"). It keeps release 3.0's outline, pins,
 abstract, bump map, power grid, clocks and budgets. The SoC sees a new
 IDCODE and IDR, the TBU response port of ECO 2, a rule for leaving test
 mode, and the corrected behaviour of the interface specification (response
 order, bounded arbitration, walk-cache invalidation scopes, 4 KB command
 fetches, TAP update edge, BIST flags kept through a core reset). Layout
-figures come from r31-route-2, which ``make r31-final`` builds into
-``build/r31/layout``, and sign-off figures from signoff-20 (``make
-signoff-r31``).
+figures come from r32-route-1, which ``make r32-final`` builds into
+``build/r32/layout``, and sign-off figures from signoff-24 and signoff-25
+(``make signoff-r32``).
 
 =========================  =====================================================
-item                       release 3.1 against release 3.0
+item                       release 3.2 against release 3.0
 =========================  =====================================================
-die, pins, abstract (LEF)  the same, pin by pin (``make r31-lef-compare``)
+die, pins, abstract (LEF)  the same, pin by pin (``make r32-lef-compare``)
 bumps and power grid       the same, every special wire compared with release
-                           3.0's (``make r31-grid-compare``)
+                           3.0's (``make r32-grid-compare``)
 clocks, budgets, limits    the same: the 1 GHz grade's
 TBU response port          a two-slot output buffer: tbu_rsp_ready reaches
                            seven flops, each payload bit leaves through one
@@ -811,12 +812,12 @@ TBU response port          a two-slot output buffer: tbu_rsp_ready reaches
 IDCODE and IDR             0x34A10001 and version 0x12
 scan                       16 new chains of 585 or 586 flops, linked by clock
                            leaf, in a new chain description
-                           (``build/r31/layout/scan_chains_tree.json``, and
+                           (``build/r32/layout/scan_chains_tree.json``, and
                            ``halong_tcu_scan_chains.json`` in the hand-off
                            set)
 GDS, netlist, SPEF, DEF    new
-timing models              new, ``make handoff-r31`` into
-                           ``build/r31/handoff/``
+timing models              new, ``make handoff-r32`` into
+                           ``build/r32/handoff/``
 leaving test mode          a minimum reset length, counted from the falling
                            edge of tap_tck (below)
 =========================  =====================================================
@@ -825,8 +826,9 @@ Releases and identification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A tester selects the chain description by IDCODE. Releases 1.1, 2.0 and
-3.0 share one IDCODE, which their masks keep, so for them the test program
-must still take the release from the lot's product code (review row G4).
+3.0 share one IDCODE, which their masks keep, and so do releases 3.1 and
+3.2, so for them the test program must still take the release from the
+lot's product code (review row G4).
 
 =======  ==========  ==========  ===========  ===============================================
 release  layout      IDCODE      IDR version  chain description
@@ -837,8 +839,10 @@ release  layout      IDCODE      IDR version  chain description
                                               ``build/g1ghz/layout/scan_chains.json``
 3.0      cp-route-3  0x24A10001  0x11         the derivative's, linked by leaf,
                                               ``build/compact/layout/scan_chains_tree.json``
-3.1      r31-route-2 0x34A10001  0x12         release 3.1's, linked by leaf,
+3.1      r31-route-3 0x34A10001  0x12         release 3.1's, linked by leaf,
                                               ``build/r31/layout/scan_chains_tree.json``
+3.2      r32-route-1 0x34A10001  0x12         release 3.2's, linked by leaf,
+                                              ``build/r32/layout/scan_chains_tree.json``
 =======  ==========  ==========  ===========  ===============================================
 
 Leaving test mode
@@ -848,7 +852,7 @@ The SoC's test controller must end test mode as the interface
 specification's "Leaving test mode" gives it: both resets asserted with the
 scan clocks stopped, test_mode cleared, then core_rst_n held for at least
 4 core_clk edges and fab_rst_n for at least 4 fab_clk edges, the last 2 of
-them after the fourth core_clk edge, before both are released. In release
+them after the fourth core_clk edge, before both are released. From release
 3.1 the edges are counted from the falling edge of tap_tck in the Update-DR
 that clears test_mode, and every BIST run bit must be 0 before the scan.
 irq is to be ignored until then. The rule holds for every release, and release 3.1 is
@@ -858,28 +862,30 @@ core_clk edges.
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-Release 3.1 has a tree of its own. From the flow's extraction of
-r31-route-3 (``make r31-clock-insertion``), core_clk reaches the registers
-at 349.8 / 370.1 / 386.6 ps at SS (min / mean / max; release 3.0: 308.4 /
-323.0 / 339.3) and 203.1 / 213.9 / 227.3 ps at FF (177.6 / 188.0 / 201.9),
-and the macros at 271.5 to 295.6 ps at SS (233.5 to 265.6). fab_clk
-reaches its 98 registers at 86.3 ps and tap_tck its 96 at 175.2 ps at SS,
-in mean. The TBU port registers lie within 16.6 ps of their mean at SS in
-the project's check, and sign-off's port skew over all core_clk port
-registers reads 20.1 ps against its 50 ps. core_clk's insertion is 47 ps
-later at SS and 26 ps later at FF than release 3.0's, so the SoC must
-balance its clock to release 3.1's timing models again, as it would for
-any new layout.
+Release 3.2 has a tree of its own. From the flow's extraction of
+r32-route-1 (``make r32-clock-insertion``), core_clk reaches the registers
+at 337.7 / 353.7 / 372.3 ps at SS (min / mean / max; release 3.0: 308.4 /
+323.0 / 339.3; release 3.1: 349.8 / 370.1 / 386.6) and 193.1 / 204.5 /
+218.2 ps at FF (release 3.0: 177.6 / 188.0 / 201.9), and the macros at
+258.8 to 287.2 ps at SS (233.5 to 265.6). fab_clk reaches its 98 registers
+at 103.0 ps and tap_tck its 96 at 167.3 ps at SS, in mean. The TBU port
+registers lie within 17.8 ps of their mean at SS in the project's check,
+and sign-off's port skew over all core_clk port registers reads 17.4 ps
+against its 50 ps. core_clk's insertion is 31 ps later at SS and 17 ps
+later at FF than release 3.0's, and 16 ps earlier at SS than release
+3.1's, so the SoC must balance its clock to release 3.2's timing models
+again, as it would for any new layout.
 
 What the SoC changes
 ~~~~~~~~~~~~~~~~~~~~
 
-To take release 3.1 in place of release 3.0, the SoC must:
+To take release 3.2 in place of release 3.0 or 3.1, the SoC must:
 
 - take the new netlist, SPEF, GDS and DEF for its flat timing and LVS, and
   the new timing models;
 - take the new chain description and make its test patterns from it, and
-  select it by IDCODE 0x34A10001;
+  select it by IDCODE 0x34A10001 and the lot's product code, since release
+  3.1 answers the same IDCODE;
 - have its test controller hold the resets for the lengths above when it
   leaves test mode;
 - read IDR version 0x12 in its driver. The registers are as in version
