@@ -513,3 +513,70 @@ passes in all four runs, with 0 of 2,060 port checks missed::
 What this run leaves out is what signoff-16 left out, and the items of
 release 3.1's run record, "What was not checked here".
 
+
+Release 3.2
+===========
+
+Release 3.2 is commit ``f9dc3a1``: release 3.1's logic with the AR channel
+bounded under every arready pattern, laid out again in release 3.0's
+outline as r32-route-1 (run record "Release 3.2: the AR channel under any
+arready pattern").
+
+``make release SIGNOFF_LEVELS=r32`` ran in a fresh clone of ``f9dc3a1``
+with an empty build folder (run signoff-25). The level's build makes
+release 3.0's layout and views too, for the LEF and grid comparisons, and
+neither the four earlier levels nor release 3.1's were signed off again::
+
+    make signoff SIGNOFF_FLAGS=--release: 2787 s (46 min 27 s) wall time,
+    exit 0, started 2026-12-23 00:38 UTC, commit f9dc3a1, 15 cores, levels
+    r32, waves r32, project checks in 2 lanes
+
+The clone rebuilt cp-route-3 byte for byte (``final.def`` ``971221aa``,
+``final.v`` ``47d040ab``) and r32-route-1 byte for byte, the layout that
+signoff-24 signed off in the working tree (``final.def`` ``256c548a``,
+``final.v`` ``a9de57b8``, ``scan_chains_tree.json`` ``6c03dd9a``).
+
+The level ran on nine cores with its project checks in a lane of three
+beside it::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 110 s
+    PASS  crossings    8 of 8 items passed, 134 s
+    PASS  lvs          7 of 7 items passed, 253 s
+    PASS  equiv        6 of 6 items passed, 363 s
+    PASS  bench        21 of 21 items passed, 414 s
+    PASS  slack        42 of 42 items passed, 475 s
+    PASS  coverage     3 of 3 items passed, 560 s
+    PASS  routing      6 of 6 items passed, 699 s
+    PASS  gatesim      24 of 24 items passed, 1030 s
+    PASS  drc          3 of 3 items passed, 1033 s
+    PASS  ir           2 of 2 items passed, 1083 s
+    PASS  mutants      2 of 2 items passed, 1167 s
+    PASS  clocks       28 of 28 items passed, 1386 s
+    PASS  sdc          28 of 28 items passed, 1387 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS halong_tcu_r32: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+(size, placement, structure, grid, macros, electrical, parasitics,
+corners, rtl, power, constrained and exceptions passed as well.) The
+record check found the figures that signoff-24 wrote, setup +44.4 ps at SS
+and hold +11.3 ps at FF among them. The 27 project checks passed in the lane
+beside it: the derivative's 21 with the copy's bench, cases and expected
+values, the chain-link count, the LEF comparison with release 3.0 (539
+pins, the same) and the grid comparison with cp-route-3 (69,057 special
+shapes unchanged), each with its bad case.
+
+The hand-off set was built in the same clone after the run, with ``make
+handoff-r32 HANDOFF_RUN=signoff-25``. It holds 88 files of signoff-25 with
+the chain description, commit f9dc3a1, tree clean, and its model check
+passes in all four runs, with 0 of 2,060 port checks missed::
+
+    func mode, SS: 960 port checks judged, 0 missed, 33 set aside
+    func mode, FF: 960 port checks judged, 0 missed, 33 set aside
+    shift mode, SS: 70 port checks judged, 0 missed, 483 set aside
+    shift mode, FF: 70 port checks judged, 0 missed, 483 set aside
+    result: PASS
+
+What this run leaves out is what signoff-16 left out, and the items of
+release 3.2's run record, "What was not checked here".

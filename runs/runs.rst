@@ -66,6 +66,7 @@ r31-route-1    73b4127  GDS, ECO       +53.5       0           +11.3  --        
 r31-route-2    see      GDS, ECO       +74.0       0           +10.9  --        0      --
                record
 r31-route-3    b73c690  GDS, ECO       +55.4       0           +11.4  --        0      8,504.9
+r32-route-1    4a145ee  GDS, ECO       +44.4       0           +11.3  --        0      8,478.6
 =============  =======  =============  ==========  ==========  =====  ========  =====  ===========
 
 The g1 rows are the 1 GHz grade, timed at its own period. Their areas are
@@ -85,6 +86,10 @@ The r31 rows are release 3.1's layouts, timed at 1.0 ns by sign-off
 cell area less its 229.5 um2 of spare cells, which the first two were not
 counted for. r31-route-2 was made from the working tree between b2975ff
 and 377b129.
+
+The r32 row is release 3.2's layout, timed at 1.0 ns by sign-off
+(signoff-23 and signoff-24), its area sign-off's cell area less the same
+229.5 um2 of spare cells.
 
 The eco2 rows are ECO 2 on cp-route-3, timed at 1.0 ns on the sign-off
 extraction, the trials at the input of the derivative's repair and the
@@ -126,6 +131,10 @@ Records:
   signoff-21: "Release 3.1: five corrections and a new layout". signoff-22,
   ``make release SIGNOFF_LEVELS=r31`` in a fresh clone of b73c690, is
   release 3.1: "Release 3.1" in the release record.
+- r32-route-1, release 3.2's layout, with signoff-23 and signoff-24:
+  "Release 3.2: the AR channel under any arready pattern". signoff-25,
+  ``make release SIGNOFF_LEVELS=r32`` in a fresh clone of f9dc3a1, is
+  release 3.2: "Release 3.2" in the release record.
 - ``make release`` of both levels from a fresh clone of release 1.1,
   signoff-8, and the hand-off set of eco1-1: "Release 1.1" (in the release
   record) and "Release 1.1" of the model check's record.
