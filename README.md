@@ -441,8 +441,8 @@ part of the levels. `make release` of the four levels of release 3.0 from
 a clean checkout took 374 min 22 s on 15 cores (signoff-16). Release 3.2
 is made with `make release SIGNOFF_LEVELS=r32`, which builds release 3.0's
 layout and views as well, for the LEF and grid comparisons. CI, `make ci` in a clean clone of
-e80aa3d with an empty HOME, took 8 min 15 s on 15 cores (13 passed, 0
-failed). The layout is built at eight threads (THREADS), the count that
+e12f04a with an empty HOME, took 10 min 11 s on 15 cores (13 passed, 0
+failed), with no other run beside it. The layout is built at eight threads (THREADS), the count that
 made the recorded layout, and pinned runs take their cores from what the
 machine has. Other targets: `make bench` (the bench's twelve runs), `make
 model` (the Murphi models), `make synth`, `make floorplan`, `make ir`, `make
