@@ -718,137 +718,79 @@ routed-picture-eco2: eco2-layout
 eco2-%: eco2-layout
 	$(MAKE) $* $(ECO2_CHECK_VARS)
 
-# RELEASE 3.1
-# The logic of release 3.1 is ECO 2's with five corrections, in
-# eco/r31_rtl.patch and the bench patches eco/r31_*.patch, applied on top of
-# ECO 2's to a copy of the sources. It is laid out again as the compact
-# derivative, with the derivative's outline, pins, grid and settings, at the
+# RELEASES 3.1 AND 3.2
+# The logic of release 3.1 is ECO 2's with five corrections, and that of
+# release 3.2 is release 3.1's with the AR channel's arbiter bounded under
+# any arready pattern. Each level's RTL patch eco/NAME_rtl.patch and then its
+# other patches eco/NAME_*.patch apply on top of the level below to a copy of
+# the sources. Both are laid out again as the compact derivative, with the
+# derivative's outline, pins, grid and settings and flow/r31.tcl, at the
 # 1 GHz grade's period.
-R31_BUILD   := $(BUILD)/r31
-R31_SRC     := $(R31_BUILD)/src
-R31_PATCHES := $(ECO2_PATCHES) eco/r31_rtl.patch $(filter-out eco/r31_rtl.patch,$(sort $(wildcard eco/r31_*.patch)))
-R31_DESIGN  := $(R31_SRC)/design_1ghz.json
-R31_VARS    := BUILD=$(R31_BUILD) DESIGN=$(R31_DESIGN) SDC_NAME=$(TOP)_1ghz \
-               GRADE_SETTINGS="flow/r31.tcl flow/compact.tcl flow/grade_1ghz.tcl" \
-               LIMITS=signoff/$(TOP)_1ghz.limits.toml \
-               BUMP_ARGS="--origin 74.927 78.300" SCAN_CHAINS=$(R31_BUILD)/layout/scan_chains_tree.json \
-               METRICS_CHAINS=$(R31_BUILD)/layout/scan_chains_tree.json
-SIGNOFF_R31 := signoff run signoff/$(TOP)_r31.toml
 
-.PHONY: r31-src project-checks-r31 handoff-r31 routed-picture-r31
+# $(call release_level,name,variable prefix,patches below it)
+define release_level
+$(2)_BUILD   := $$(BUILD)/$(1)
+$(2)_SRC     := $$($(2)_BUILD)/src
+$(2)_PATCHES := $(3) eco/$(1)_rtl.patch $$(filter-out eco/$(1)_rtl.patch,$$(sort $$(wildcard eco/$(1)_*.patch)))
+$(2)_DESIGN  := $$($(2)_SRC)/design_1ghz.json
+$(2)_VARS    := BUILD=$$($(2)_BUILD) DESIGN=$$($(2)_DESIGN) SDC_NAME=$$(TOP)_1ghz \
+                GRADE_SETTINGS="flow/r31.tcl flow/compact.tcl flow/grade_1ghz.tcl" \
+                LIMITS=signoff/$$(TOP)_1ghz.limits.toml \
+                BUMP_ARGS="--origin 74.927 78.300" SCAN_CHAINS=$$($(2)_BUILD)/layout/scan_chains_tree.json \
+                METRICS_CHAINS=$$($(2)_BUILD)/layout/scan_chains_tree.json
+SIGNOFF_$(2) := signoff run signoff/$$(TOP)_$(1).toml
 
-$(R31_SRC)/design.json: $(call stamp,r31_src,$(ECO1_SOURCES) $(R31_PATCHES) scripts/patched_design.py)
-	rm -rf $(R31_SRC)
-	mkdir -p $(R31_SRC)
-	cp --parents $(ECO1_SOURCES) $(R31_SRC)
-	for patch in $(R31_PATCHES); do \
-	  echo "applying $$patch"; \
-	  patch -p1 -N -s --no-backup-if-mismatch -r - -d $(R31_SRC) -i $(CURDIR)/$$patch || exit 1; \
+.PHONY: $(1)-src project-checks-$(1) handoff-$(1) routed-picture-$(1)
+
+$$($(2)_SRC)/design.json: $$(call stamp,$(1)_src,$$(ECO1_SOURCES) $$($(2)_PATCHES) scripts/patched_design.py)
+	rm -rf $$($(2)_SRC)
+	mkdir -p $$($(2)_SRC)
+	cp --parents $$(ECO1_SOURCES) $$($(2)_SRC)
+	for patch in $$($(2)_PATCHES); do \
+	  echo "applying $$$$patch"; \
+	  patch -p1 -N -s --no-backup-if-mismatch -r - -d $$($(2)_SRC) -i $$(CURDIR)/$$$$patch || exit 1; \
 	done
-	$(PYTHON) scripts/patched_design.py $(R31_SRC)
+	$$(PYTHON) scripts/patched_design.py $$($(2)_SRC)
 
-$(R31_DESIGN): $(R31_SRC)/design.json scripts/grade_design.py $(G1_SDC)
-	$(PYTHON) scripts/grade_design.py $< --clock core_clk --period 1.0 --sdc constraints/$(TOP)_1ghz_func.sdc --out $@
+$$($(2)_DESIGN): $$($(2)_SRC)/design.json scripts/grade_design.py $$(G1_SDC)
+	$$(PYTHON) scripts/grade_design.py $$< --clock core_clk --period 1.0 --sdc constraints/$$(TOP)_1ghz_func.sdc --out $$@
 
-r31-src: $(R31_DESIGN)
+$(1)-src: $$($(2)_DESIGN)
 
-# The project checks of the derivative on the new layout, with the copy's
-# RTL, bench, models and cases, the count of chain links between clock
-# leaves, and its abstract and power grid against release 3.0's, which the
-# SoC keeps.
-R31_CHECK_VARS = CHECK_DESIGN=$(R31_DESIGN) FLOORPLAN_CHECK_DEF=$(R31_BUILD)/layout/final.def UTILIZATION_TARGET=64 \
-                 PORT_SKEW_BAD_REGISTER='u_egress.slot_payload_q[24]' \
-                 LEF_COMPARE_FROM=$(CP_BUILD)/handoff/$(TOP).lef LEF_COMPARE_TO=$(R31_BUILD)/handoff/$(TOP).lef \
-                 LEF_COMPARE_DIR=$(R31_BUILD)/lef_compare GRID_COMPARE_FROM=$(CP_BUILD)/layout/final.def \
-                 GRID_COMPARE_TO=$(R31_BUILD)/layout/final.def GRID_COMPARE_DIR=$(R31_BUILD)/grid_compare \
-                 PROJECT_CHECKS="$(PROJECT_CHECKS) scan-links scan-links-bad lef-compare lef-compare-bad \
-                 grid-compare grid-compare-bad"
+# The derivative's project checks on the new layout, with the copy's RTL,
+# bench, models and cases, the count of chain links between clock leaves,
+# and its abstract and power grid against release 3.0's, which the SoC keeps.
+$(2)_CHECK_VARS = CHECK_DESIGN=$$($(2)_DESIGN) FLOORPLAN_CHECK_DEF=$$($(2)_BUILD)/layout/final.def UTILIZATION_TARGET=64 \
+                  PORT_SKEW_BAD_REGISTER='u_egress.slot_payload_q[24]' \
+                  LEF_COMPARE_FROM=$$(CP_BUILD)/handoff/$$(TOP).lef LEF_COMPARE_TO=$$($(2)_BUILD)/handoff/$$(TOP).lef \
+                  LEF_COMPARE_DIR=$$($(2)_BUILD)/lef_compare GRID_COMPARE_FROM=$$(CP_BUILD)/layout/final.def \
+                  GRID_COMPARE_TO=$$($(2)_BUILD)/layout/final.def GRID_COMPARE_DIR=$$($(2)_BUILD)/grid_compare \
+                  PROJECT_CHECKS="$$(PROJECT_CHECKS) scan-links scan-links-bad lef-compare lef-compare-bad \
+                  grid-compare grid-compare-bad"
 
-project-checks-r31: $(R31_DESIGN) $(G1_DESIGN)
-	$(MAKE) final handoff-views $(CP_VARS)
-	$(MAKE) final handoff-views $(R31_VARS)
-	$(MAKE) project-checks $(R31_VARS) $(R31_CHECK_VARS)
+project-checks-$(1): $$($(2)_DESIGN) $$(G1_DESIGN)
+	$$(MAKE) final handoff-views $$(CP_VARS)
+	$$(MAKE) final handoff-views $$($(2)_VARS)
+	$$(MAKE) project-checks $$($(2)_VARS) $$($(2)_CHECK_VARS)
 
 # The hand-off set, with the results of the level's sign-off run and project
-# checks and the chain description: make handoff-r31 HANDOFF_RUN=name
-handoff-r31: $(R31_DESIGN)
-	$(MAKE) handoff $(R31_VARS) HANDOFF_SIGNOFF=$(BUILD)/signoff/r31 HANDOFF_CHECKS=$(R31_BUILD) \
-	    HANDOFF_CHAINS=$(R31_BUILD)/layout/scan_chains_tree.json HANDOFF_RUN=$(HANDOFF_RUN)
+# checks and the chain description: make handoff-NAME HANDOFF_RUN=name
+handoff-$(1): $$($(2)_DESIGN)
+	$$(MAKE) handoff $$($(2)_VARS) HANDOFF_SIGNOFF=$$(BUILD)/signoff/$(1) HANDOFF_CHECKS=$$($(2)_BUILD) \
+	    HANDOFF_CHAINS=$$($(2)_BUILD)/layout/scan_chains_tree.json HANDOFF_RUN=$$(HANDOFF_RUN)
 
-routed-picture-r31: $(R31_DESIGN)
-	$(MAKE) $(R31_BUILD)/layout/final.png $(R31_VARS)
-	$(PYTHON) scripts/shrink_png.py $(R31_BUILD)/layout/final.png doc/layout_routed_r31.png
+routed-picture-$(1): $$($(2)_DESIGN)
+	$$(MAKE) $$($(2)_BUILD)/layout/final.png $$($(2)_VARS)
+	$$(PYTHON) scripts/shrink_png.py $$($(2)_BUILD)/layout/final.png doc/layout_routed_$(1).png
 
-# make r31-TARGET runs TARGET on release 3.1, as r31-place, r31-final or
-# r31-lef-compare, with its checks' settings.
-r31-%: $(R31_DESIGN)
-	$(MAKE) $* $(R31_VARS) $(R31_CHECK_VARS)
-
-# RELEASE 3.2
-# The logic of release 3.2 is release 3.1's with the AR channel's arbiter
-# bounded under any arready pattern, in eco/r32_rtl.patch and the bench
-# patches eco/r32_*.patch, applied on top of release 3.1's to a copy of the
-# sources. It is laid out again with release 3.1's outline, pins, grid and
-# settings, at the 1 GHz grade's period.
-R32_BUILD   := $(BUILD)/r32
-R32_SRC     := $(R32_BUILD)/src
-R32_PATCHES := $(R31_PATCHES) eco/r32_rtl.patch $(filter-out eco/r32_rtl.patch,$(sort $(wildcard eco/r32_*.patch)))
-R32_DESIGN  := $(R32_SRC)/design_1ghz.json
-R32_VARS    := BUILD=$(R32_BUILD) DESIGN=$(R32_DESIGN) SDC_NAME=$(TOP)_1ghz \
-               GRADE_SETTINGS="flow/r31.tcl flow/compact.tcl flow/grade_1ghz.tcl" \
-               LIMITS=signoff/$(TOP)_1ghz.limits.toml \
-               BUMP_ARGS="--origin 74.927 78.300" SCAN_CHAINS=$(R32_BUILD)/layout/scan_chains_tree.json \
-               METRICS_CHAINS=$(R32_BUILD)/layout/scan_chains_tree.json
-SIGNOFF_R32 := signoff run signoff/$(TOP)_r32.toml
-
-.PHONY: r32-src project-checks-r32 handoff-r32 routed-picture-r32
-
-$(R32_SRC)/design.json: $(call stamp,r32_src,$(ECO1_SOURCES) $(R32_PATCHES) scripts/patched_design.py)
-	rm -rf $(R32_SRC)
-	mkdir -p $(R32_SRC)
-	cp --parents $(ECO1_SOURCES) $(R32_SRC)
-	for patch in $(R32_PATCHES); do \
-	  echo "applying $$patch"; \
-	  patch -p1 -N -s --no-backup-if-mismatch -r - -d $(R32_SRC) -i $(CURDIR)/$$patch || exit 1; \
-	done
-	$(PYTHON) scripts/patched_design.py $(R32_SRC)
-
-$(R32_DESIGN): $(R32_SRC)/design.json scripts/grade_design.py $(G1_SDC)
-	$(PYTHON) scripts/grade_design.py $< --clock core_clk --period 1.0 --sdc constraints/$(TOP)_1ghz_func.sdc --out $@
-
-r32-src: $(R32_DESIGN)
-
-# The project checks of the derivative on the new layout, with the copy's
-# RTL, bench, models and cases, the count of chain links between clock
-# leaves, and its abstract and power grid against release 3.0's, which the
-# SoC keeps.
-R32_CHECK_VARS = CHECK_DESIGN=$(R32_DESIGN) FLOORPLAN_CHECK_DEF=$(R32_BUILD)/layout/final.def UTILIZATION_TARGET=64 \
-                 PORT_SKEW_BAD_REGISTER='u_egress.slot_payload_q[24]' \
-                 LEF_COMPARE_FROM=$(CP_BUILD)/handoff/$(TOP).lef LEF_COMPARE_TO=$(R32_BUILD)/handoff/$(TOP).lef \
-                 LEF_COMPARE_DIR=$(R32_BUILD)/lef_compare GRID_COMPARE_FROM=$(CP_BUILD)/layout/final.def \
-                 GRID_COMPARE_TO=$(R32_BUILD)/layout/final.def GRID_COMPARE_DIR=$(R32_BUILD)/grid_compare \
-                 PROJECT_CHECKS="$(PROJECT_CHECKS) scan-links scan-links-bad lef-compare lef-compare-bad \
-                 grid-compare grid-compare-bad"
-
-project-checks-r32: $(R32_DESIGN) $(G1_DESIGN)
-	$(MAKE) final handoff-views $(CP_VARS)
-	$(MAKE) final handoff-views $(R32_VARS)
-	$(MAKE) project-checks $(R32_VARS) $(R32_CHECK_VARS)
-
-# The hand-off set, with the results of the level's sign-off run and project
-# checks and the chain description: make handoff-r32 HANDOFF_RUN=name
-handoff-r32: $(R32_DESIGN)
-	$(MAKE) handoff $(R32_VARS) HANDOFF_SIGNOFF=$(BUILD)/signoff/r32 HANDOFF_CHECKS=$(R32_BUILD) \
-	    HANDOFF_CHAINS=$(R32_BUILD)/layout/scan_chains_tree.json HANDOFF_RUN=$(HANDOFF_RUN)
-
-routed-picture-r32: $(R32_DESIGN)
-	$(MAKE) $(R32_BUILD)/layout/final.png $(R32_VARS)
-	$(PYTHON) scripts/shrink_png.py $(R32_BUILD)/layout/final.png doc/layout_routed_r32.png
-
-# make r32-TARGET runs TARGET on release 3.2, as r32-place, r32-final or
+# make NAME-TARGET runs TARGET on the level, as r32-place, r32-final or
 # r32-lef-compare, with its checks' settings.
-r32-%: $(R32_DESIGN)
-	$(MAKE) $* $(R32_VARS) $(R32_CHECK_VARS)
+$(1)-%: $$($(2)_DESIGN)
+	$$(MAKE) $$* $$($(2)_VARS) $$($(2)_CHECK_VARS)
+endef
+
+$(eval $(call release_level,r31,R31,$(ECO2_PATCHES)))
+$(eval $(call release_level,r32,R32,$(R31_PATCHES)))
 
 # SYNCHRONIZER MTBF
 # Resolution time constant and window of the synchronizer flops from ngspice
