@@ -441,7 +441,7 @@ part of the levels. `make release` of the four levels of release 3.0 from
 a clean checkout took 374 min 22 s on 15 cores (signoff-16). Release 3.2
 is made with `make release SIGNOFF_LEVELS=r32`, which builds release 3.0's
 layout and views as well, for the LEF and grid comparisons. CI, `make ci` in a clean clone of
-e12f04a with an empty HOME, took 10 min 11 s on 15 cores (13 passed, 0
+4522fe4 with an empty HOME, took 7 min 57 s on 15 cores (13 passed, 0
 failed), with no other run beside it. The layout is built at eight threads (THREADS), the count that
 made the recorded layout, and pinned runs take their cores from what the
 machine has. Other targets: `make bench` (the bench's twelve runs), `make
