@@ -145,7 +145,10 @@ the recorded figures of signoff-24 among them), with its 27 project checks
 passing beside them, in 46 min 27 s on 15 cores, and rebuilt cp-route-3
 and r32-route-1 byte for byte. Its hand-off set, built in that clone with
 `make handoff-r32 HANDOFF_RUN=signoff-25`, holds 88 files of signoff-25
-with the chain description, and its model check passes.
+with the chain description, and its model check passes. The commits after
+f9dc3a1 add the records and documents and fold the Makefile's rules of
+releases 3.1 and 3.2 into one template, with which a clean clone of
+4522fe4 rebuilt r32-route-1 byte for byte.
 ECO 2's own layout, eco2-2 on cp-route-3, signed off by signoff-18 at
 commit 1245b97, is not released, since releases 3.1 and 3.2 are new
 layouts. What
