@@ -718,14 +718,15 @@ routed-picture-eco2: eco2-layout
 eco2-%: eco2-layout
 	$(MAKE) $* $(ECO2_CHECK_VARS)
 
-# RELEASES 3.1 AND 3.2
-# The logic of release 3.1 is ECO 2's with five corrections, and that of
-# release 3.2 is release 3.1's with the AR channel's arbiter bounded under
-# any arready pattern. Each level's RTL patch eco/NAME_rtl.patch and then its
-# other patches eco/NAME_*.patch apply on top of the level below to a copy of
-# the sources. Both are laid out again as the compact derivative, with the
-# derivative's outline, pins, grid and settings and flow/r31.tcl, at the
-# 1 GHz grade's period.
+# RELEASES 3.1 TO 3.3
+# The logic of release 3.1 is ECO 2's with five corrections, that of release
+# 3.2 is release 3.1's with the AR channel's arbiter bounded under any
+# arready pattern, and that of release 3.3 is release 3.2's with a request
+# accepted only for a walker that is free on the launch edge. Each level's
+# RTL patch eco/NAME_rtl.patch and then its other patches eco/NAME_*.patch
+# apply on top of the level below to a copy of the sources. All three are
+# laid out again as the compact derivative, with the derivative's outline,
+# pins, grid and settings and flow/r31.tcl, at the 1 GHz grade's period.
 
 # $(call release_level,name,variable prefix,patches below it)
 define release_level
@@ -783,14 +784,15 @@ routed-picture-$(1): $$($(2)_DESIGN)
 	$$(MAKE) $$($(2)_BUILD)/layout/final.png $$($(2)_VARS)
 	$$(PYTHON) scripts/shrink_png.py $$($(2)_BUILD)/layout/final.png doc/layout_routed_$(1).png
 
-# make NAME-TARGET runs TARGET on the level, as r32-place, r32-final or
-# r32-lef-compare, with its checks' settings.
+# make NAME-TARGET runs TARGET on the level, as r33-place, r33-final or
+# r33-lef-compare, with its checks' settings.
 $(1)-%: $$($(2)_DESIGN)
 	$$(MAKE) $$* $$($(2)_VARS) $$($(2)_CHECK_VARS)
 endef
 
 $(eval $(call release_level,r31,R31,$(ECO2_PATCHES)))
 $(eval $(call release_level,r32,R32,$(R31_PATCHES)))
+$(eval $(call release_level,r33,R33,$(R32_PATCHES)))
 
 # SYNCHRONIZER MTBF
 # Resolution time constant and window of the synchronizer flops from ngspice
@@ -847,7 +849,7 @@ mtbf-bad:
 
 # SIGN-OFF
 # Rebuilds what changed and signs off release 1.0, ECO 1, the 1 GHz grade,
-# the compact derivative and release 3.2, each with the project's own checks
+# the compact derivative and release 3.3, each with the project's own checks
 # of its layout and their bad cases. SIGNOFF_LEVELS names the levels of a run, in
 # order, and their layouts are built first, one after the other at THREADS,
 # so that each stays the same byte for byte. The sign-off runs then go in
@@ -857,9 +859,10 @@ mtbf-bad:
 # A level with its checks took up to 30 GB, and two side by side filled
 # 47 GB until the kernel stopped one, so a wave holds one level by default.
 # Five levels take about six hours: make release SIGNOFF_LEVELS="full eco1
-# 1ghz" and then SIGNOFF_LEVELS="compact r32" split them into two runs of
-# the same clone. Release 3.1's level (r31) stays outside the default.
-SIGNOFF_ALL         := full eco1 1ghz compact r32
+# 1ghz" and then SIGNOFF_LEVELS="compact r33" split them into two runs of
+# the same clone. The levels of releases 3.1 and 3.2 (r31 and r32) stay
+# outside the default.
+SIGNOFF_ALL         := full eco1 1ghz compact r33
 SIGNOFF_LEVELS      ?= $(SIGNOFF_ALL)
 SIGNOFF_WAVES       ?= $(SIGNOFF_LEVELS)
 SIGNOFF_CHECK_LANES ?= 2
@@ -898,8 +901,8 @@ define signoff_level
 	exit $$status
 endef
 
-.PHONY: signoff signoff-builds signoff-full signoff-eco1 signoff-1ghz signoff-compact signoff-r31 signoff-r32 release \
-        project-checks $(addprefix signoff-build-,$(SIGNOFF_ALL) r31)
+.PHONY: signoff signoff-builds signoff-full signoff-eco1 signoff-1ghz signoff-compact signoff-r31 signoff-r32 \
+        signoff-r33 release project-checks $(addprefix signoff-build-,$(SIGNOFF_ALL) r31 r32)
 
 # The wall time covers the builds and every level, and is written whatever
 # their result. Each level's sign-off output goes to level_NAME.log and its
@@ -978,6 +981,10 @@ signoff-build-r32: $(R32_DESIGN) $(G1_DESIGN)
 	$(MAKE) final handoff-views $(CP_VARS)
 	$(MAKE) final handoff-views $(R32_VARS)
 
+signoff-build-r33: $(R33_DESIGN) $(G1_DESIGN)
+	$(MAKE) final handoff-views $(CP_VARS)
+	$(MAKE) final handoff-views $(R33_VARS)
+
 # LEVELS
 
 signoff-full: final handoff-views
@@ -1002,6 +1009,10 @@ signoff-r32: $(R32_DESIGN)
 	$(MAKE) final $(R32_VARS)
 	$(call signoff_level,signoff/$(TOP)_r32.toml,$(BUILD)/signoff/r32,project-checks-r32,$(BUILD)/signoff/project_checks_r32.log)
 
+signoff-r33: $(R33_DESIGN)
+	$(MAKE) final $(R33_VARS)
+	$(call signoff_level,signoff/$(TOP)_r33.toml,$(BUILD)/signoff/r33,project-checks-r33,$(BUILD)/signoff/project_checks_r33.log)
+
 # The release bars: nothing may stand open.
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
@@ -1018,12 +1029,12 @@ project-checks:
 # Four lanes run side by side on cores of their own. A layout's lane places
 # it at THREADS=4, as .ci/run gives, on four cores and then runs its early
 # sign-off and the benches of its level and its ECO there; the third lane
-# does so for release 3.2, with the compact derivative's lock and design
+# does so for release 3.3, with the compact derivative's lock and design
 # list, and the function checks have the last three cores. A sign-off run takes as many jobs as it
 # has cores, and an early one given fewer than four audits its two modes one
 # after the other.
 CI_STEPS := ci-function ci-eco1 ci-place ci-equiv ci-floorplan ci-early ci-1ghz ci-1ghz-place ci-1ghz-early \
-            ci-compact ci-r32 ci-r32-place ci-r32-early
+            ci-compact ci-r33 ci-r33-place ci-r33-early
 
 # Core sets
 CI_FULL_CORES     := 0-3
@@ -1033,14 +1044,14 @@ CI_FUNCTION_CORES := 12-14
 CI_PINNED         := $(shell test $(CORE_COUNT) -ge 15 && echo yes)
 ci_pin             = $(if $(CI_PINNED),taskset -c $(1))
 
-.PHONY: ci-r32 ci-r32-place ci-r32-early ci-1ghz-place ci-compact-place ci-lane-full ci-lane-1ghz ci-lane-r32
+.PHONY: ci-r33 ci-r33-place ci-r33-early ci-1ghz-place ci-compact-place ci-lane-full ci-lane-1ghz ci-lane-r33
 
 # The patched sources come first, as three lanes read them. Each step's
 # output is printed whole when it ends.
 ci:
-	$(MAKE) $(G1_DESIGN) $(R32_DESIGN)
+	$(MAKE) $(G1_DESIGN) $(R33_DESIGN)
 	@pids=""; status=0; \
-	for lane in ci-lane-full ci-lane-1ghz ci-lane-r32 ci-function; do \
+	for lane in ci-lane-full ci-lane-1ghz ci-lane-r33 ci-function; do \
 	  $(MAKE) --output-sync=target $$lane & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
@@ -1054,8 +1065,8 @@ ci-lane-full:
 ci-lane-1ghz:
 	$(MAKE) ci-1ghz-place ci-1ghz-early ci-1ghz
 
-ci-lane-r32:
-	$(MAKE) ci-r32-place ci-r32-early ci-r32 ci-compact
+ci-lane-r33:
+	$(MAKE) ci-r33-place ci-r33-early ci-r33 ci-compact
 
 # Function checks and ECO benches
 ci-function:
@@ -1065,8 +1076,8 @@ ci-function:
 ci-eco1: $(ECO1_SRC)/design.json
 	$(call ci_pin,$(CI_FULL_CORES)) $(SIGNOFF_ECO1) --only lock,design,bench --out $(BUILD)/signoff/ci-eco1
 
-ci-r32: $(R32_DESIGN)
-	$(call ci_pin,$(CI_CP_CORES)) $(SIGNOFF_R32) --only lock,design,bench --out $(BUILD)/signoff/ci-r32
+ci-r33: $(R33_DESIGN)
+	$(call ci_pin,$(CI_CP_CORES)) $(SIGNOFF_R33) --only lock,design,bench --out $(BUILD)/signoff/ci-r33
 
 # Release 1.0
 ci-place:
@@ -1108,16 +1119,16 @@ ci-compact-early: $(G1_DESIGN)
 	$(call ci_pin,$(CI_CP_CORES)) $(SIGNOFF_CP) --early $(CP_BUILD)/layout/5_place.def \
 	    --out $(BUILD)/signoff/ci-compact-early
 
-# Release 3.2: its flow through placement with equivalence of the placed
+# Release 3.3: its flow through placement with equivalence of the placed
 # netlist and the floorplan check against the derivative's outline, and its
 # early sign-off.
-ci-r32-place: $(R32_DESIGN)
+ci-r33-place: $(R33_DESIGN)
 	$(call ci_pin,$(CI_CP_CORES)) $(MAKE) place equiv-place check-floorplan check-floorplan-bad \
-	    check-floorplan-moved $(R32_VARS) PLACED_NETLIST=$(R32_BUILD)/layout/5_place.v
+	    check-floorplan-moved $(R33_VARS) PLACED_NETLIST=$(R33_BUILD)/layout/5_place.v
 
-ci-r32-early: $(R32_DESIGN)
-	$(call ci_pin,$(CI_CP_CORES)) $(SIGNOFF_R32) --early $(R32_BUILD)/layout/5_place.def \
-	    --out $(BUILD)/signoff/ci-r32-early
+ci-r33-early: $(R33_DESIGN)
+	$(call ci_pin,$(CI_CP_CORES)) $(SIGNOFF_R33) --early $(R33_BUILD)/layout/5_place.def \
+	    --out $(BUILD)/signoff/ci-r33-early
 
 clean:
 	rm -rf $(BUILD)/*
