@@ -29,17 +29,20 @@
    logic [N-1:0]    walker_busy;
    logic [N-1:0]    walker_epoch;
    logic [N-1:0]    cfg_fill_valid;
-@@ -240,7 +244,9 @@
-   logic [N-1:0]    s2_look_urgent;
+@@ -237,10 +241,9 @@
+   logic [N*2-1:0]  walk_fill_level;
+   logic [N*36-1:0] walk_fill_oa;
+   logic [N-1:0]    s2_look_valid;
+-  logic [N-1:0]    s2_look_urgent;
++  logic [N-1:0]    s2_beat_ready;
++  logic [N-1:0]    s2_beat_half;
    logic [N*36-1:0] s2_look_ipa;
-   logic [N*8-1:0]  s2_read_index;
-+  logic [N*36-1:0] s2_read_ipa;
-   logic [7:0]      s2_urgent_index;
-+  logic [47:12]    s2_urgent_ipa;
+-  logic [N*8-1:0]  s2_read_index;
+-  logic [7:0]      s2_urgent_index;
    logic [N-1:0]    s2_look_grant;
    logic [N-1:0]    s2_fill_valid;
    logic [N*36-1:0] s2_fill_ipa;
-@@ -263,7 +269,7 @@
+@@ -263,7 +266,7 @@
    logic [N-1:0]    rsp_fast;
    logic [N*80-1:0] rsp_payload;
    logic [N-1:0]    rsp_grant;
@@ -48,7 +51,7 @@
    logic            egress_empty;
  
    // TBU REQUEST PORT
-@@ -299,10 +305,23 @@
+@@ -299,11 +302,13 @@
      .epoch_held       (epoch_held_ingress)
    );
  
@@ -56,39 +59,37 @@
 -  // displaced by a new request, a scan step, a fill or the registered lookups' turn, and
 -  // the response can leave at once.
 -  assign predict_ok = !s2_new_valid && !s2_look_blocked && egress_room;
+-  assign hold       = |starve;
 +  // LAUNCH PREDICTION
-+  // A walker is counted as free on the launch edge two edges ahead when its walk ends on the
-+  // next edge and its response is granted then: a hit in this cycle's stage-2 compare of its
-+  // last lookup, or a fault. The response goes at once if nothing waits and the queue keeps room
-+  // for it, so a second walk that ends in a fault on this edge stops the prediction.
-+  logic stops_any;
-+  logic stops_one;
-+
-+  assign stops_any = |walker_stops;
-+  assign stops_one = (walker_stops & (walker_stops - 1'b1)) == '0;
-+
-+  always_comb begin
-+    for (int w = 0; w < N; w++)
-+      walker_predicted[w] = stops_any ? (walker_stops[w] && stops_one) : (walker_finish_on_hit[w] && s2_cmp_hit);
-+  end
-+
-+  assign predict_ok = !(|rsp_valid) && egress_room_two;
-   assign hold       = |starve;
++  // A walker counts as free on the launch edge two edges ahead when this cycle's stage-2 compare
++  // of its last lookup hits, and its response is sure to be granted on the next edge: no
++  // response waits now, none can begin to wait on this edge, and the queue keeps room for two.
++  assign walker_predicted = walker_finish_on_hit & {N{s2_cmp_hit}};
++  assign predict_ok       = !(|rsp_valid) && !(|walker_stops) && egress_room_two;
++  assign hold             = |starve;
  
    // LOOKUP PIPELINE
-@@ -472,10 +491,10 @@
-     .look_urgent  (s2_look_urgent),
+   tcu_lookup u_lookup (
+@@ -469,13 +474,15 @@
+     .new_vmid     (s2_new_vmid),
+     .new_s2ttb    (s2_new_s2ttb),
+     .look_valid   (s2_look_valid),
+-    .look_urgent  (s2_look_urgent),
      .look_ipa     (s2_look_ipa),
-     .urgent_index (s2_urgent_index),
-+    .urgent_ipa   (s2_urgent_ipa),
+-    .urgent_index (s2_urgent_index),
      .ctx_vmid     (ctx_vmid),
      .ctx_s2ttb    (ctx_s2ttb),
      .look_grant   (s2_look_grant),
 -    .look_blocked (s2_look_blocked),
++    .beat_valid   (beat_valid),
++    .beat_id      (axi_rid),
++    .beat_data    (axi_rdata),
++    .beat_ready   (s2_beat_ready),
++    .beat_half    (s2_beat_half),
      .fill_valid   (s2_fill_valid),
      .fill_id      (r_id),
      .fill_ipa     (s2_fill_ipa),
-@@ -486,6 +505,9 @@
+@@ -486,6 +493,9 @@
      .rsp_id       (s2_rsp_id),
      .rsp_pipe     (s2_rsp_pipe),
      .rsp_pipe_next (s2_rsp_pipe_next),
@@ -98,7 +99,7 @@
      .rsp_hit      (s2_rsp_hit),
      .rsp_pa       (s2_rsp_pa),
      .rsp_level    (s2_rsp_level),
-@@ -533,7 +555,8 @@
+@@ -533,7 +543,8 @@
        .new_priv            (port_priv),
        .new_epoch           (port_epoch),
        .free                (walker_free[i]),
@@ -108,48 +109,39 @@
        .busy                (walker_busy[i]),
        .epoch               (walker_epoch[i]),
        .cfg_rsp_valid       (cfg_rsp_valid),
-@@ -558,7 +581,10 @@
-       .s2_look_urgent      (s2_look_urgent[i]),
+@@ -555,10 +566,12 @@
+       .walk_fill_level     (walk_fill_level[i*2 +: 2]),
+       .walk_fill_oa        (walk_fill_oa[i*36 +: 36]),
+       .s2_look_valid       (s2_look_valid[i]),
+-      .s2_look_urgent      (s2_look_urgent[i]),
++      .s2_beat_ready       (s2_beat_ready[i]),
++      .s2_beat_half        (s2_beat_half[i]),
        .s2_look_ipa         (s2_look_ipa[i*36 +: 36]),
-       .s2_read_index       (s2_read_index[i*8 +: 8]),
-+      .s2_read_ipa         (s2_read_ipa[i*36 +: 36]),
+-      .s2_read_index       (s2_read_index[i*8 +: 8]),
        .s2_look_grant       (s2_look_grant[i]),
 +      .s2_cmp_valid        (s2_cmp_valid),
 +      .s2_cmp_id           (s2_cmp_id),
        .s2_rsp_valid        (s2_rsp_valid),
        .s2_rsp_id           (s2_rsp_id),
        .s2_rsp_pipe         (s2_rsp_pipe),
-@@ -586,6 +612,9 @@
-       .r_id                (r_id),
-       .r_data              (r_data),
-       .r_resp              (r_resp),
-+      .beat_valid          (beat_valid),
-+      .beat_id             (axi_rid),
-+      .beat_data           (axi_rdata),
-       .rsp_valid           (rsp_valid[i]),
-       .rsp_fast            (rsp_fast[i]),
-       .rsp_payload         (rsp_payload[i*80 +: 80]),
-@@ -606,13 +635,16 @@
+@@ -605,16 +618,6 @@
+ 
    assign epoch_held_walkers = {|(walker_busy & walker_epoch), |(walker_busy & ~walker_epoch)};
  
-   // URGENT STAGE-2 LOOKUP
+-  // URGENT STAGE-2 LOOKUP
 -  // Only the walker that owns the read data can look up stage 2 on it, so its set is
 -  // selected by the registered read ID rather than by the cache's grant.
-+  // Only the walker that owns the read data can look up stage 2 on it, so its set and key are
-+  // selected by the beat's ID at the pins rather than by the cache's grant.
-   always_comb begin
-     s2_urgent_index = '0;
-+    s2_urgent_ipa   = '0;
-     for (int w = 0; w < N; w++)
+-  always_comb begin
+-    s2_urgent_index = '0;
+-    for (int w = 0; w < N; w++)
 -      if (r_walker[w])
-+      if (axi_rid == 4'(w)) begin
-         s2_urgent_index = s2_urgent_index | s2_read_index[w*8 +: 8];
-+        s2_urgent_ipa   = s2_urgent_ipa | s2_read_ipa[w*36 +: 36];
-+      end
-   end
- 
+-        s2_urgent_index = s2_urgent_index | s2_read_index[w*8 +: 8];
+-  end
+-
    // AXI4 READ PORT
-@@ -642,7 +674,7 @@
+   tcu_axi_rd #(
+     .NUM_WALKERS (N)
+@@ -642,7 +645,7 @@
      .cfg_arqos    (cfg_arqos),
      .r_valid      (r_valid),
      .r_id         (r_id),
@@ -158,7 +150,7 @@
      .r_data       (r_data),
      .r_resp       (r_resp),
      .axi_arvalid  (axi_arvalid),
-@@ -681,7 +713,7 @@
+@@ -681,7 +684,7 @@
      .ctx_sid         (ctx_sid),
      .ctx_va          (ctx_va),
      .rsp_grant       (rsp_grant),
@@ -231,23 +223,31 @@
    logic                   ready_d;
 --- a/rtl/tcu_s2_cache.sv
 +++ b/rtl/tcu_s2_cache.sv
-@@ -17,13 +17,13 @@
+@@ -17,13 +17,19 @@
  
    // WALKER LOOKUPS
    input  logic [NUM_WALKERS-1:0]    look_valid,     // registered lookups
 -  input  logic [NUM_WALKERS-1:0]    look_urgent,    // lookups found on read data, at most one
-+  input  logic [NUM_WALKERS-1:0]    look_urgent,    // lookups on read data at the pins, at most one
    input  logic [NUM_WALKERS*36-1:0] look_ipa,
-   input  logic [7:0]                urgent_index,   // set of the urgent lookup
-+  input  logic [47:12]              urgent_ipa,     // key of the urgent lookup
+-  input  logic [7:0]                urgent_index,   // set of the urgent lookup
    input  logic [NUM_WALKERS*16-1:0] ctx_vmid,
    input  logic [NUM_WALKERS*36-1:0] ctx_s2ttb,
-   output logic [NUM_WALKERS-1:0]    look_grant,
+-  output logic [NUM_WALKERS-1:0]    look_grant,
 -  output logic                      look_blocked,   // a lookup found on read data would not go now
++  output logic [NUM_WALKERS-1:0]    look_grant,     // registered lookups only
++
++  // READ DATA AT THE PINS
++  input  logic                      beat_valid,
++  input  logic [3:0]                beat_id,
++  /* verilator lint_off UNUSEDSIGNAL */
++  input  logic [127:0]              beat_data,
++  /* verilator lint_on UNUSEDSIGNAL */
++  input  logic [NUM_WALKERS-1:0]    beat_ready,     // walkers that wait for a stage-1 beat
++  input  logic [NUM_WALKERS-1:0]    beat_half,
  
    // FILLS
    input  logic [NUM_WALKERS-1:0]    fill_valid,
-@@ -38,6 +38,9 @@
+@@ -38,6 +44,9 @@
    output logic [3:0]                rsp_id,
    output logic                      rsp_pipe,
    output logic                      rsp_pipe_next,  // the response on the next edge is the pipeline's
@@ -257,42 +257,207 @@
    output logic                      rsp_hit,
    output logic [47:12]              rsp_pa,
    output logic [1:0]                rsp_level,
-@@ -240,10 +243,6 @@
-   assign held_pick   = held_pool & (~held_pool + 1'b1);
-   assign urgent_go   = (|look_urgent) && !(urgent_last_q && (|look_valid));
+@@ -220,16 +229,44 @@
+       wait_count_q <= wait_count_q + 5'd1;
+   end
  
++  // LOOKUP ON READ DATA
++  // A stage-1 beat is looked up in the cycle it is at the pins, so that the hit is known while its
++  // walker decodes the registered beat. Only a descriptor with its table bit set is looked up
++  // here, a table or a 4 KB page, whose output is its own address, so that the set comes from
++  // the pins alone and the beat's ID selects no more than the half.
++  logic [15:0]  ready_by_id;
++  logic [15:0]  half_by_id;
++  logic         beat_walker_ready;
++  logic         beat_walker_half;
++  logic         beat_table;
++  logic         beat_page;
++  logic [7:0]   urgent_index;
++  logic [47:12] urgent_ipa;
++
++  assign ready_by_id       = 16'(beat_ready);
++  assign half_by_id        = 16'(beat_half);
++  assign beat_walker_ready = ready_by_id[beat_id];
++  assign beat_walker_half  = half_by_id[beat_id];
++  assign beat_table        = beat_data[1] || beat_data[65];
++  assign beat_page         = beat_walker_half ? beat_data[65] : beat_data[1];
++  assign urgent_index = beat_walker_half ? s2_index(beat_data[111:76]) : s2_index(beat_data[47:12]);
++  assign urgent_ipa   = beat_walker_half ? beat_data[111:76] : beat_data[47:12];
++
+   // PORT ARBITER
+   // The scan goes first among the slots that new requests leave, then the fill, then
+-  // walker lookups. Registered lookups take turns in a round-robin, and a lookup found on
+-  // read data goes ahead of them, but not twice in a row while one of them waits.
++  // walker lookups. A beat at the pins takes the lookups' slot, but not twice in a row while a
++  // registered lookup waits, and registered lookups take turns in a round-robin. A beat with the
++  // table bit set in either half takes the slot, and only a table or page descriptor of a walker
++  // that waits for it is looked up; any other such beat leaves the slot unused, which keeps the
++  // late beat ID off the registered lookups' grant.
+   logic                   sel_sweep;
+   logic                   sel_new;
+   logic                   sel_look;
++  logic                   look_slot;
++  logic                   beat_slot;
++  logic                   beat_last_q;
+   logic                   urgent_go;
+-  logic                   urgent_last_q;
+-  logic [NUM_WALKERS-1:0] pick;
++  logic                   held_go;
+   logic [NUM_WALKERS-1:0] held_after_q;   // walkers after the last one granted
+   logic [NUM_WALKERS-1:0] held_masked;
+   logic [NUM_WALKERS-1:0] held_pool;
+@@ -238,20 +275,17 @@
+   assign held_masked = look_valid & held_after_q;
+   assign held_pool   = (|held_masked) ? held_masked : look_valid;
+   assign held_pick   = held_pool & (~held_pool + 1'b1);
+-  assign urgent_go   = (|look_urgent) && !(urgent_last_q && (|look_valid));
+-
 -  // A lookup found on read data in this cycle would not go if a scan step or a fill takes the
 -  // slot, or if its turn goes to the registered lookups.
 -  assign look_blocked = low_waiting || (urgent_last_q && (|look_valid));
--
++  assign look_slot   = !sweep_valid && !new_valid && !scan_waiting && !fill_q;
++  assign beat_slot   = beat_valid && beat_table && !(beat_last_q && (|look_valid));
++  assign urgent_go   = look_slot && beat_slot && beat_walker_ready && beat_page;
++  assign held_go     = look_slot && !beat_slot && (|look_valid);
+ 
    always_comb begin
      sel_sweep      = 1'b0;
      sel_new        = 1'b0;
-@@ -374,6 +373,8 @@
+-    sel_look       = 1'b0;
+     sel_fill       = 1'b0;
+     sel_scan_read  = 1'b0;
+     sel_scan_write = 1'b0;
+-    pick           = '0;
+     if (sweep_valid)
+       sel_sweep = 1'b1;
+     else if (new_valid)
+@@ -262,70 +296,70 @@
+       sel_scan_write = 1'b1;
+     else if (fill_q)
+       sel_fill = 1'b1;
+-    else if (urgent_go) begin
+-      sel_look = 1'b1;
+-      pick     = look_urgent;
+-    end else if (|look_valid) begin
+-      sel_look = 1'b1;
+-      pick     = held_pick;
+-    end
+   end
+ 
++  assign sel_look = urgent_go || held_go;
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      held_after_q  <= '0;
+-      urgent_last_q <= 1'b0;
+-    end else if (sel_look) begin
+-      urgent_last_q <= urgent_go;
+-      if (!urgent_go)
++      held_after_q <= '0;
++      beat_last_q  <= 1'b0;
++    end else if (look_slot) begin
++      beat_last_q <= beat_slot;
++      if (held_go)
+         held_after_q <= ~((held_pick << 1) - 1'b1);
+     end
+   end
+ 
+-  assign look_grant = pick;
++  assign look_grant = held_go ? held_pick : '0;
+ 
+   // LOOKUP SELECT
+   // Each walker's set is found before the grant selects it, to keep the hash off the grant
+-  // path. An urgent lookup takes urgent_index, which comes from the read data and not
+-  // through the grant.
++  // path.
+   logic [7:0] held_index;
++  logic [3:0] held_id;
+   logic [3:0] look_sel_id;
+ 
+   always_comb begin
+-    held_index  = '0;
+-    look_sel_id = '0;
++    held_index = '0;
++    held_id    = '0;
+     for (int w = 0; w < NUM_WALKERS; w++) begin
+-      if (held_pick[w])
++      if (held_pick[w]) begin
+         held_index = held_index | s2_index(look_ipa[w*36 +: 36]);
+-      if (pick[w])
+-        look_sel_id = look_sel_id | 4'(w);
++        held_id    = held_id | 4'(w);
++      end
+     end
+   end
+ 
++  assign look_sel_id = beat_slot ? beat_id : held_id;
++
+   // MACRO PINS
+-  // The address follows the arbiter's order on registered conditions, so the late urgent
+-  // request only picks between the two lookup indexes.
++  // The address follows the arbiter's order on registered conditions, and the late beat's set
++  // comes in at the last gate. The macros read in every slot that a beat takes, whether or not
++  // its walker waits for it, so that the beat's ID stays off the chip enables.
++  logic            beat_read;
++  logic [7:0]      queued_addr;
++
++  assign beat_read = look_slot && beat_slot;
+   logic [7:0]      macro_addr;
+-  logic [7:0]      look_index;
+   logic [WAYS-1:0] macro_ce;
+   logic            macro_we;
+   logic [127:0]    macro_wdata;
+ 
+-  assign look_index = urgent_go ? urgent_index : held_index;
+-
+   always_comb begin
+     if (sweep_valid)
+-      macro_addr = sweep_index;
++      queued_addr = sweep_index;
+     else if (new_valid)
+-      macro_addr = s2_index(new_ipa);
++      queued_addr = s2_index(new_ipa);
+     else if (scan_waiting)
+-      macro_addr = scan_set_q;
++      queued_addr = scan_set_q;
+     else if (fill_q)
+-      macro_addr = fill_index_q;
++      queued_addr = fill_index_q;
+     else
+-      macro_addr = look_index;
++      queued_addr = held_index;
++    macro_addr = beat_read ? urgent_index : queued_addr;
+     for (int w = 0; w < WAYS; w++)
+-      macro_ce[w] = sel_sweep || sel_new || sel_look || sel_scan_read ||
++      macro_ce[w] = sel_sweep || sel_new || held_go || beat_read || sel_scan_read ||
+                     (sel_fill && (fill_way_q == w[0])) || (sel_scan_write && scan_match_q[w]);
+     macro_we    = sel_sweep || sel_fill || sel_scan_write;
+     macro_wdata = sel_fill ? fill_entry_q : '0;
+@@ -374,6 +408,8 @@
    // registers in the compare cycle, because they hold still until the response.
    logic         key_valid_q;
    logic         key_pipe_q;
-+  logic         key_urgent_q;
-+  logic [47:12] key_urgent_ipa_q;
++  logic         key_beat_q;
++  logic [47:12] key_beat_ipa_q;
    logic [3:0]   key_id_q;
    logic [47:12] key_ipa_q;
    logic [15:0]  key_vmid_q;
-@@ -393,9 +394,11 @@
+@@ -393,9 +429,11 @@
    // The new-request key loads on every edge, so that the late new_valid selects only the
    // walker number.
    always_ff @(posedge clk) begin
 -    key_pipe_q  <= sel_new;
 -    key_id_q    <= sel_new ? new_id : look_sel_id;
 -    key_ipa_q   <= new_ipa;
-+    key_pipe_q       <= sel_new;
-+    key_urgent_q     <= sel_look && urgent_go;
-+    key_id_q         <= sel_new ? new_id : look_sel_id;
-+    key_ipa_q        <= new_ipa;
-+    key_urgent_ipa_q <= urgent_ipa;
++    key_pipe_q     <= sel_new;
++    key_beat_q     <= beat_read;
++    key_id_q       <= sel_new ? new_id : look_sel_id;
++    key_ipa_q      <= new_ipa;
++    key_beat_ipa_q <= urgent_ipa;
      key_vmid_q  <= new_vmid;
      key_s2ttb_q <= new_s2ttb;
    end
-@@ -422,8 +425,12 @@
+@@ -422,8 +460,12 @@
    end
  
    assign rsp_pipe_next = key_pipe_q;
@@ -300,13 +465,13 @@
 +  assign cmp_id        = key_id_q;
  
 -  assign cmp_ipa   = key_pipe_q ? key_ipa_q : held_ipa;
-+  // The urgent lookup's walker loads its IPA only at the end of the compare cycle, so its key
-+  // was registered here from the pins with the set.
-+  assign cmp_ipa   = key_pipe_q ? key_ipa_q : key_urgent_q ? key_urgent_ipa_q : held_ipa;
++  // The beat's walker loads its IPA only at the end of the compare cycle, so the key of a lookup
++  // on read data was registered here with the set.
++  assign cmp_ipa   = key_pipe_q ? key_ipa_q : key_beat_q ? key_beat_ipa_q : held_ipa;
    assign cmp_vmid  = key_pipe_q ? key_vmid_q : held_vmid;
    assign cmp_s2ttb = key_pipe_q ? key_s2ttb_q : held_s2ttb;
  
-@@ -483,6 +490,7 @@
+@@ -483,6 +525,7 @@
    /* verilator lint_on UNUSEDSIGNAL */
  
    assign hit_entry = way_hit[0] ? way_rdata[0] : way_rdata[1];
@@ -322,34 +487,26 @@
    output logic         free,
 -  output logic         predicted,
 +  output logic         finish_on_hit,    // the stage-2 compare in this cycle is this walk's last step
-+  output logic         stops,            // the walk ends in a fault response on this edge
++  output logic         stops,            // the walk may end in a response that waits on this edge
    output logic         busy,
    output logic         epoch,
  
-@@ -56,7 +57,10 @@
-   output logic         s2_look_urgent,
+@@ -53,10 +54,12 @@
+ 
+   // STAGE-2 CACHE
+   output logic         s2_look_valid,
+-  output logic         s2_look_urgent,
++  output logic         s2_beat_ready,    // waits for a stage-1 beat, which the cache may look up from the pins
++  output logic         s2_beat_half,
    output logic [47:12] s2_look_ipa,
-   output logic [7:0]   s2_read_index,
-+  output logic [47:12] s2_read_ipa,
+-  output logic [7:0]   s2_read_index,
    input  logic         s2_look_grant,
 +  input  logic         s2_cmp_valid,     // a walker lookup is compared in this cycle
 +  input  logic [3:0]   s2_cmp_id,
    input  logic         s2_rsp_valid,
    input  logic [3:0]   s2_rsp_id,
    input  logic         s2_rsp_pipe,
-@@ -87,6 +91,11 @@
-   input  logic         r_valid,
-   input  logic [3:0]   r_id,
-   input  logic [127:0] r_data,
-+  input  logic         beat_valid,       // read data at the pins, a cycle ahead of r_valid
-+  input  logic [3:0]   beat_id,
-+  /* verilator lint_off UNUSEDSIGNAL */
-+  input  logic [127:0] beat_data,
-+  /* verilator lint_on UNUSEDSIGNAL */
-   /* verilator lint_off UNUSEDSIGNAL */
-   input  logic [1:0]   r_resp,       // SLVERR and DECERR have bit 1 set
-   /* verilator lint_on UNUSEDSIGNAL */
-@@ -229,6 +238,7 @@
+@@ -229,6 +232,7 @@
    logic        walk_mine;
    logic        s2_mine;
    logic        pipe_s2_hit;
@@ -357,59 +514,67 @@
  
    assign r_mine      = r_valid && (r_id == WALKER_ID) && (state_q == ST_MEM) && !pend_q;
    assign r_error     = r_resp[1];
-@@ -555,22 +565,25 @@
+@@ -240,6 +244,7 @@
+   assign s2_mine     = s2_rsp_valid && (s2_rsp_id == WALKER_ID) && !s2_rsp_pipe &&
+                        (state_q == ST_S2LOOK) && !pend_q;
+   assign pipe_s2_hit = s2_rsp_valid && (s2_rsp_id == WALKER_ID) && s2_rsp_pipe && s2_rsp_hit;
++  assign s2_cmp_mine = s2_cmp_valid && (s2_cmp_id == WALKER_ID);
+ 
+   // DESCRIPTOR DECODE
+   // A block is valid only at levels 1 and 2, and a descriptor at level 3 must have T set.
+@@ -554,23 +559,14 @@
+   assign ar_addr      = read_waits ? ar_addr_q[47:4] : {offer_page, offer_offset};
  
    // CACHE LOOKUP REQUESTS
-   // Lookups are registered first, except the stage-2 lookup on stage-1 read data. That one is
+-  // Lookups are registered first, except the stage-2 lookup on stage-1 read data. That one is
 -  // asked for on every stage-1 beat before the descriptor is decoded, and a walk that faults
 -  // ignores the answer. Its set is found for both halves of the beat and the half is chosen
 -  // last. s2_read_index depends on the read data and this walker's registers only, so the
 -  // top selects it by the read ID.
-+  // asked for from the pins, in the cycle the beat is taken into the R register, so the macro
-+  // latches its set on the same edge and the answer is compared while the walker decodes the
-+  // registered beat. A walk that faults ignores the answer. The set and key are found for both
-+  // halves of the beat and the half is chosen last. They depend on the beat and this walker's
-+  // registers only, so the top selects them by the beat's ID.
-   logic [47:12] low_oa;
-   logic [47:12] high_oa;
-   logic [47:12] low_ipa;
-   logic [47:12] high_ipa;
- 
+-  logic [47:12] low_oa;
+-  logic [47:12] high_oa;
+-  logic [47:12] low_ipa;
+-  logic [47:12] high_ipa;
+-
 -  assign low_oa          = r_data[47:12];
 -  assign high_oa         = r_data[111:76];
 -  assign low_ipa         = r_data[1] ? low_oa : leaf_page(low_oa, req_va_q[29:12], s1_level_q);
 -  assign high_ipa        = r_data[65] ? high_oa : leaf_page(high_oa, req_va_q[29:12], s1_level_q);
-+  assign low_oa          = beat_data[47:12];
-+  assign high_oa         = beat_data[111:76];
-+  assign low_ipa         = beat_data[1] ? low_oa : leaf_page(low_oa, req_va_q[29:12], s1_level_q);
-+  assign high_ipa        = beat_data[65] ? high_oa : leaf_page(high_oa, req_va_q[29:12], s1_level_q);
-   assign s2_read_index   = read_half_q ? s2_index(high_ipa) : s2_index(low_ipa);
-+  assign s2_read_ipa     = read_half_q ? high_ipa : low_ipa;
+-  assign s2_read_index   = read_half_q ? s2_index(high_ipa) : s2_index(low_ipa);
++  // Lookups are registered first, except the stage-2 lookup on a stage-1 table or page
++  // descriptor. The stage-2 cache makes that one from the pins, on the edge that takes the beat
++  // into the R register, and the walker learns from the cache's compare register whether it
++  // went. A walk that faults ignores the answer. A block's output address mixes in the VA, so
++  // it waits for a registered lookup.
++  assign s2_beat_ready   = (state_q == ST_MEM) && !pend_q && (mem_kind_q == MEM_S1);
++  assign s2_beat_half    = read_half_q;
    assign s2_look_valid   = (state_q == ST_S2LOOK) && pend_q;
 -  assign s2_look_urgent  = r_mine && (mem_kind_q == MEM_S1);
-+  assign s2_look_urgent  = beat_valid && (beat_id == WALKER_ID) && (state_q == ST_MEM) && !pend_q &&
-+                           (mem_kind_q == MEM_S1);
    assign s2_look_ipa     = s2_ipa_q;
    assign walk_look_valid = (state_q == ST_WLOOK) && pend_q;
    assign walk_look_level = s1_level_q;
-@@ -641,7 +654,15 @@
+@@ -641,7 +637,19 @@
    assign busy      = (state_q != ST_IDLE);
    assign epoch     = epoch_q;
    assign free      = !busy || ((rsp_valid || rsp_fast) && rsp_grant);
 -  assign predicted = r_mine && (mem_kind_q == MEM_S1) && !(s1_is_table && !r_error);
-+  assign stops     = act_done;
 +
-+  // A hit in this cycle's compare ends the walk on the next edge, either on the stage-1 leaf that
-+  // is being decoded, whose lookup went from the pins, or on a registered lookup of the output
-+  // address.
-+  assign s2_cmp_mine   = s2_cmp_valid && (s2_cmp_id == WALKER_ID);
++  // A hit in this cycle's compare ends the walk on the next edge: the lookup of a stage-1 leaf
++  // that is being decoded, or a registered lookup of the output address.
 +  assign finish_on_hit = s2_cmp_mine &&
 +                         ((r_mine && (mem_kind_q == MEM_S1) && s1_is_leaf && !r_error) ||
 +                          ((state_q == ST_S2LOOK) && !pend_q && (purpose_q == FOR_OUT)));
++
++  // Every step that can end in a waiting response. The one-cycle steps and the end of the pipeline
++  // count from their state and registered flags, which keeps the limit compares off this path.
++  assign stops = (state_q == ST_CDSTEP) || (state_q == ST_S1STEP) ||
++                 ((state_q == ST_PIPE) && (phase_q == 3'd6) &&
++                  ((early_fault_q != FAULT_NONE) || bad_ssid_q || va_fault_q)) ||
++                 (s2_mine && (purpose_q != FOR_OUT)) || (r_mine && act_done);
  
    // CONTROL REGISTERS
    logic [3:0] alloc_fault;
-@@ -683,7 +704,7 @@
+@@ -683,7 +691,7 @@
          pend_q  <= act_ar_later || !ar_grant;
        end else if (act_s2) begin
          state_q <= ST_S2LOOK;
