@@ -104,3 +104,18 @@ halong_tcu_r32,setup_slack_ns,0.044398
 halong_tcu_r32,synth_cells,46223
 halong_tcu_r32,timed_endpoints,40968
 halong_tcu_r32,wire_length_um,756312
+halong_tcu_r33,bench_issue_latency_cycles,7
+halong_tcu_r33,bench_walk_interval_cycles,6.15
+halong_tcu_r33,cell_area_um2,8530.93
+halong_tcu_r33,core_area_um2,28970.1
+halong_tcu_r33,die_area_um2,31297.1
+halong_tcu_r33,excepted_endpoints,1333
+halong_tcu_r33,exceptions,19
+halong_tcu_r33,hold_slack_ns,0.01033
+halong_tcu_r33,max_delays_ns,1
+halong_tcu_r33,period_ns,1
+halong_tcu_r33,power_mw,84.8351
+halong_tcu_r33,setup_slack_ns,0.049003
+halong_tcu_r33,synth_cells,45260
+halong_tcu_r33,timed_endpoints,41083
+halong_tcu_r33,wire_length_um,758646
