@@ -719,6 +719,20 @@ after its AR handshake, and with CR.WALK_CACHE_DIS at 0.
      - one every two cycles at most
      - 
 
+tbu_req_ready is high only while a walker will be free on the edge after
+an acceptance: a walker that is free, or one whose walk ends on the next
+edge with its response leaving then. A walk ends so when the compare of
+its last stage-2 lookup hits, which is known in the cycle of the compare,
+or when it faults. An accepted request therefore starts its walk on the
+edge after its acceptance, and the issue latency holds whatever other walks
+are in flight.
+
+The figures are those of walks whose stage-1 leaf is a 4 KB page. A walk
+whose stage-1 leaf is a 2 MB block looks up the walk cache once more
+before its leaf read and looks up its output address in a registered
+stage-2 lookup, so its leaf read rises 13 edges after acceptance, and a
+sustained stream of such walks completes one walk every 82 / N cycles.
+
 Caches
 ------
 
@@ -1050,4 +1064,6 @@ block, so that software and a tester tell the releases apart.
        3.2), walk-cache entries tagged by stream with the invalidation
        scopes of `Commands`_, command fetches that stop at 4 KB lines, TAP
        updates on the falling edge of tap_tck, and a finished BIST kept
-       through a core reset. Registers are as in version 0x11.
+       through a core reset. From release 3.3 a request is accepted only
+       while a walker will be free to take it (see `Performance`_).
+       Registers are as in version 0x11.

@@ -91,7 +91,9 @@ rules:
 
 - tbu_req_ready is high only when a walker is reserved for the next
   request and the configuration slots of its edges 1 and 2 are free. A
-  request captured one cycle earlier still needs edge 2, so at most one
+  walker is reserved when it is free, or when the compare of its last
+  stage-2 lookup hits and its response will be granted on the next edge.
+  A request captured one cycle earlier still needs edge 2, so at most one
   request is accepted every two cycles and none waits behind the port
   register.
 - New requests have priority at every cache port. Walker steps, fills and
@@ -117,13 +119,17 @@ part of the walk                                          cycles
 ========================================================  ======
 allocation (edge 1) to AR register (edge 7)               6
 memory latency after the AR handshake                     64
-read data registered at the east edge                     1
-stage-2 lookup of the output IPA, read and hit            2
-busy in all                                               73
-reallocation, one edge later                              1
+stage-2 lookup of the output IPA from the R pins, on the  2
+edge of the R register, read and hit, then the response
+busy in all                                               72
+reallocation: the hit raises tbu_req_ready, and the       2
+request launches two edges later
 ========================================================  ======
 
-A walker therefore completes a walk every 74 cycles. Eight walkers, the
+A walker therefore completes a walk every 74 cycles. The figure is for a
+stage-1 leaf of a 4 KB page. A 2 MB block's output address mixes the VA
+into its set, so its lookup waits for a registered slot, and with the walk
+cache's extra step such walks take 82 cycles. Eight walkers, the
 count that the limit was set for, give one walk every 74 / 8 = 9.25 cycles
 against the required 9.5, and the twelve that we build give 74 / 12 = 6.2
 cycles. With six walkers the figure would be 12.3 cycles. At twelve walkers
@@ -161,7 +167,10 @@ A read and its tag compare take one cycle. There is no address register in
 front of a macro. The port arbiter drives the address and enable pins from
 the previous stage's register through the index logic, the macro's own
 input latch holds the address, and the hit, the way and the selected entry
-are registered at the end of the cycle. The read cycle at the slow corner
+are registered at the end of the cycle. The stage-2 lookup on a stage-1
+table or page descriptor takes its set from the AXI4 R pins instead, so
+the macros latch it on the edge that loads the R register, and the hit is
+known while the walker decodes the registered beat. The read cycle at the slow corner
 is budgeted as follows.
 
 ====================================================================  ======
@@ -1455,6 +1464,54 @@ again with release 3.1's scripts rather than patch the routed database, so
 that the layout rebuilds from the tree like the others. It keeps release
 3.0's outline, pins, bump map, grid and limits, and the SoC sees the same
 abstract and budgets.
+
+Release 3.3
+-----------
+
+Release 3.3 is release 3.2's logic with a request accepted only for a
+walker that is free on its launch edge. Release 3.2 raised tbu_req_ready as
+a walker's stage-1 leaf arrived, before the stage-2 lookup of its output
+address had answered. On a miss the walk went on to read stage-2 tables,
+and the accepted request waited in the port register until some other walk
+ended, up to 69 edges in the bench.
+
+The walker can be counted only once the compare of its last lookup hits.
+With the lookup made from the R register, the hit is known 74 edges after
+the acceptance of the walk's own request, and the next request would then
+launch at edge 76, so a walker would complete a walk every 75 cycles
+against the 74 of "Walker occupancy". The hit has to be known one cycle
+earlier, so the lookup moves to the R pins.
+
+- The stage-2 cache, which sits beside the R pins, looks up a stage-1
+  table or page descriptor in the cycle the beat is at the pins. Such a
+  descriptor's output is its own address, so the set is folded from the
+  beat alone, and the beat's ID selects only the owning walker's half and
+  whether it waits for the beat. The key is registered with the set, and
+  the walker reads from the cache's compare register whether the lookup
+  went.
+- A beat with the table bit set in either half takes the walker lookups'
+  slot, but not twice in a row while a registered lookup waits. The macros
+  read in every such slot, so the beat's ID reaches neither the chip
+  enables nor the registered lookups' grant, and its set enters the
+  address at the last gate.
+- The ingress counts a walker as free two edges ahead when the compare of
+  its last lookup hits, from the pins or registered, and its response is
+  sure to be granted on the next edge: no response waits, no other walk
+  can begin to wait on this edge, and the queue keeps room for two.
+- A 2 MB block's output address mixes the VA into its set, so its lookup
+  waits for a registered slot. A walk to a block already took 13 edges to
+  its leaf read in release 3.2, over the required 8, because the walk cache
+  is looked up once more; a stream of them now takes 82 cycles a walk, 2
+  more than in release 3.2.
+
+The port budget of the R pins counts from the registers' mean clock, and
+the stage-2 macros are clocked about 80 ps ahead of their registers at SS.
+The path from axi_rid through the half select to the macros' address pins
+is then the longest in the block, with 49.0 ps of setup slack at SS in
+sign-off (signoff-26). We lay
+the block out again with release 3.2's scripts in release 3.0's outline,
+pins, bump map, grid and limits, so the SoC sees the same abstract and
+budgets and new timing models.
 
 
 
