@@ -419,7 +419,7 @@ segment-insertion bits, SIB_SCAN nearest tap_tdi and SIB_BIST nearest tap_tdo.
 An open SIB inserts its segment in front of its bit, on the tap_tdi side. Each
 register shifts towards tap_tdo, bit 0 first, captures on Capture-DR and
 updates on the falling edge of tap_tck in Update-DR of IJTAG (releases 3.1
-and 3.2; earlier releases update on the rising edge that leaves Update-DR). In ICL terms, checked against the RTL but not
+to 3.3; earlier releases update on the rising edge that leaves Update-DR). In ICL terms, checked against the RTL but not
 run through a retargeting tool (release 1.1's IDCODE)::
 
    Module halong_tcu {
@@ -782,29 +782,36 @@ To take the derivative in place of release 2.0, the SoC must:
 fab_clk stays asynchronous to core_clk and the synchronizers are the same
 cells as in release 2.0 (see "Synchronizer MTBF").
 
-Release 3.2
+Release 3.3
 -----------
 
-Release 3.2 is ECO 2's logic with the corrections of release 3.1 and the
-AR channel bounded under every arready pattern, laid out again in release
-3.0's outline with the derivative's scripts and settings (Halong-TCU plan,
-"Release 3.1" and "Release 3.2"). It keeps release 3.0's outline, pins,
-abstract, bump map, power grid, clocks and budgets. The SoC sees a new
-IDCODE and IDR, the TBU response port of ECO 2, a rule for leaving test
-mode, and the corrected behaviour of the interface specification (response
-order, bounded arbitration, walk-cache invalidation scopes, 4 KB command
-fetches, TAP update edge, BIST flags kept through a core reset). Layout
-figures come from r32-route-1, which ``make r32-final`` builds into
-``build/r32/layout``, and sign-off figures from signoff-24 and signoff-25
-(``make signoff-r32``).
+Release 3.3 is ECO 2's logic with the corrections of releases 3.1 and 3.2
+and a request accepted only for a walker that is free on its launch edge,
+laid out again in release 3.0's outline with the derivative's scripts and
+settings (Halong-TCU plan, "Release 3.1" to "Release 3.3"). It keeps
+release 3.0's outline, pins, abstract, bump map, power grid, clocks and
+budgets. The SoC sees a new IDCODE and IDR, the TBU response port of ECO
+2, a rule for leaving test mode, the corrected behaviour of the interface
+specification (response order, bounded arbitration, walk-cache
+invalidation scopes, 4 KB command fetches, TAP update edge, BIST flags kept
+through a core reset, the issue latency under any load), and R channel
+inputs that reach the stage-2 macros in the cycle of the beat. Layout
+figures come from r33-route-8, which ``make r33-final`` builds into
+``build/r33/layout``, and sign-off figures from signoff-26 and signoff-27
+(``make signoff-r33``).
 
 =========================  =====================================================
-item                       release 3.2 against release 3.0
+item                       release 3.3 against release 3.0
 =========================  =====================================================
-die, pins, abstract (LEF)  the same, pin by pin (``make r32-lef-compare``)
+die, pins, abstract (LEF)  the same, pin by pin (``make r33-lef-compare``)
 bumps and power grid       the same, every special wire compared with release
-                           3.0's (``make r32-grid-compare``)
+                           3.0's (``make r33-grid-compare``)
 clocks, budgets, limits    the same: the 1 GHz grade's
+AXI4 R channel inputs      axi_rvalid, axi_rid and the descriptor bits of
+                           axi_rdata also reach the stage-2 macros' address
+                           and enable pins in the cycle of the beat, within the
+                           same 450 ps budget; the timing models carry their
+                           longer setup
 TBU response port          a two-slot output buffer: tbu_rsp_ready reaches
                            seven flops, each payload bit leaves through one
                            AND-OR cell (interface specification, "Response
@@ -812,12 +819,12 @@ TBU response port          a two-slot output buffer: tbu_rsp_ready reaches
 IDCODE and IDR             0x34A10001 and version 0x12
 scan                       16 new chains of 585 or 586 flops, linked by clock
                            leaf, in a new chain description
-                           (``build/r32/layout/scan_chains_tree.json``, and
+                           (``build/r33/layout/scan_chains_tree.json``, and
                            ``halong_tcu_scan_chains.json`` in the hand-off
                            set)
 GDS, netlist, SPEF, DEF    new
-timing models              new, ``make handoff-r32`` into
-                           ``build/r32/handoff/``
+timing models              new, ``make handoff-r33`` into
+                           ``build/r33/handoff/``
 leaving test mode          a minimum reset length, counted from the falling
                            edge of tap_tck (below)
 =========================  =====================================================
@@ -826,8 +833,8 @@ Releases and identification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A tester selects the chain description by IDCODE. Releases 1.1, 2.0 and
-3.0 share one IDCODE, which their masks keep, and so do releases 3.1 and
-3.2, so for them the test program must still take the release from the
+3.0 share one IDCODE, which their masks keep, and so do releases 3.1, 3.2
+and 3.3, so for them the test program must still take the release from the
 lot's product code (review row G4).
 
 =======  ==========  ==========  ===========  ===============================================
@@ -843,6 +850,8 @@ release  layout      IDCODE      IDR version  chain description
                                               ``build/r31/layout/scan_chains_tree.json``
 3.2      r32-route-1 0x34A10001  0x12         release 3.2's, linked by leaf,
                                               ``build/r32/layout/scan_chains_tree.json``
+3.3      r33-route-8 0x34A10001  0x12         release 3.3's, linked by leaf,
+                                              ``build/r33/layout/scan_chains_tree.json``
 =======  ==========  ==========  ===========  ===============================================
 
 Leaving test mode
@@ -862,30 +871,31 @@ core_clk edges.
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-Release 3.2 has a tree of its own. From the flow's extraction of
-r32-route-1 (``make r32-clock-insertion``), core_clk reaches the registers
-at 337.7 / 353.7 / 372.3 ps at SS (min / mean / max; release 3.0: 308.4 /
-323.0 / 339.3; release 3.1: 349.8 / 370.1 / 386.6) and 193.1 / 204.5 /
-218.2 ps at FF (release 3.0: 177.6 / 188.0 / 201.9), and the macros at
-258.8 to 287.2 ps at SS (233.5 to 265.6). fab_clk reaches its 98 registers
-at 103.0 ps and tap_tck its 96 at 167.3 ps at SS, in mean. The TBU port
-registers lie within 17.8 ps of their mean at SS in the project's check,
-and sign-off's port skew over all core_clk port registers reads 17.4 ps
-against its 50 ps. core_clk's insertion is 31 ps later at SS and 17 ps
-later at FF than release 3.0's, and 16 ps earlier at SS than release
-3.1's, so the SoC must balance its clock to release 3.2's timing models
-again, as it would for any new layout.
+Release 3.3 has a tree of its own. From the flow's extraction of
+r33-route-8 (``make r33-clock-insertion``), core_clk reaches the registers
+at 316.5 / 330.1 / 350.3 ps at SS (min / mean / max; release 3.0: 308.4 /
+323.0 / 339.3; release 3.2: 337.7 / 353.7 / 372.3) and 180.5 / 189.4 /
+202.3 ps at FF (release 3.0: 177.6 / 188.0 / 201.9), and the macros at
+243.0 to 253.4 ps at SS. fab_clk reaches its 98 registers at 108.1 ps and
+tap_tck its 96 at 231.0 ps at SS, in mean. The TBU port registers lie
+within 11.7 ps of their mean at SS in the project's check and the AXI4 ones
+within 17.2 ps, and sign-off's port skew over the 547 core_clk port
+registers reads 15.0 ps against its 50 ps. core_clk's insertion is 7 ps
+later at SS and 1 ps later at FF than release 3.0's, and 24 ps earlier at
+SS than release 3.2's, so the SoC must balance its clock to release 3.3's
+timing models again, as it would for any new layout.
 
 What the SoC changes
 ~~~~~~~~~~~~~~~~~~~~
 
-To take release 3.2 in place of release 3.0 or 3.1, the SoC must:
+To take release 3.3 in place of release 3.0, 3.1 or 3.2, the SoC must:
 
 - take the new netlist, SPEF, GDS and DEF for its flat timing and LVS, and
-  the new timing models;
+  the new timing models, whose setup times on axi_rvalid, axi_rid and the
+  descriptor bits of axi_rdata now include the path to the stage-2 macros;
 - take the new chain description and make its test patterns from it, and
-  select it by IDCODE 0x34A10001 and the lot's product code, since release
-  3.1 answers the same IDCODE;
+  select it by IDCODE 0x34A10001 and the lot's product code, since releases
+  3.1 and 3.2 answer the same IDCODE;
 - have its test controller hold the resets for the lengths above when it
   leaves test mode;
 - read IDR version 0x12 in its driver. The registers are as in version
