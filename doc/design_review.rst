@@ -60,9 +60,14 @@ First review
        a request that waits for a walker sends its read after about 16 cycles.
      - high
      - tbu_req_ready rises only with a walker reserved and both configuration
-       slots free, and new requests have priority at every cache.
+       slots free, and new requests have priority at every cache. From
+       release 3.3 a walker is reserved only when it is free or the compare of
+       its last stage-2 lookup hits and its response leaves on the next edge.
      - issue_latency_cycles as the maximum over every request of +test=workload,
-       +test=burst. ``make model``, pipeline with ``READY_RESERVES_SLOTS`` restored.
+       +test=burst, whose sections of warm and cold walks time every
+       leaf-only request (run record "Release 3.3: a walker free on the
+       launch edge"). ``make model``, pipeline with ``READY_RESERVES_SLOTS``
+       restored.
    * - R5
      - With one arbiter at the head of the pipeline a walker step from the east
        enters at the west and reaches the stage-2 stage five edges later, so a
