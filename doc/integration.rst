@@ -837,22 +837,22 @@ A tester selects the chain description by IDCODE. Releases 1.1, 2.0 and
 and 3.3, so for them the test program must still take the release from the
 lot's product code (review row G4).
 
-=======  ==========  ==========  ===========  ===============================================
-release  layout      IDCODE      IDR version  chain description
-=======  ==========  ==========  ===========  ===============================================
-1.0      route-10    0x14A10001  0x10         route-10's, ``build/layout/scan_chains.json``
-1.1      eco1-1      0x24A10001  0x11         ECO 1's, ``build/eco1/layout/scan_chains.json``
-2.0      g1-route-8  0x24A10001  0x11         the grade's,
-                                              ``build/g1ghz/layout/scan_chains.json``
-3.0      cp-route-3  0x24A10001  0x11         the derivative's, linked by leaf,
-                                              ``build/compact/layout/scan_chains_tree.json``
-3.1      r31-route-3 0x34A10001  0x12         release 3.1's, linked by leaf,
-                                              ``build/r31/layout/scan_chains_tree.json``
-3.2      r32-route-1 0x34A10001  0x12         release 3.2's, linked by leaf,
-                                              ``build/r32/layout/scan_chains_tree.json``
-3.3      r33-route-8 0x34A10001  0x12         release 3.3's, linked by leaf,
-                                              ``build/r33/layout/scan_chains_tree.json``
-=======  ==========  ==========  ===========  ===============================================
+=======  ===========  ==========  ===========  ===============================================
+release  layout       IDCODE      IDR version  chain description
+=======  ===========  ==========  ===========  ===============================================
+1.0      route-10     0x14A10001  0x10         route-10's, ``build/layout/scan_chains.json``
+1.1      eco1-1       0x24A10001  0x11         ECO 1's, ``build/eco1/layout/scan_chains.json``
+2.0      g1-route-8   0x24A10001  0x11         the grade's,
+                                               ``build/g1ghz/layout/scan_chains.json``
+3.0      cp-route-3   0x24A10001  0x11         the derivative's, linked by leaf,
+                                               ``build/compact/layout/scan_chains_tree.json``
+3.1      r31-route-3  0x34A10001  0x12         release 3.1's, linked by leaf,
+                                               ``build/r31/layout/scan_chains_tree.json``
+3.2      r32-route-1  0x34A10001  0x12         release 3.2's, linked by leaf,
+                                               ``build/r32/layout/scan_chains_tree.json``
+3.3      r33-route-8  0x34A10001  0x12         release 3.3's, linked by leaf,
+                                               ``build/r33/layout/scan_chains_tree.json``
+=======  ===========  ==========  ===========  ===============================================
 
 Leaving test mode
 ~~~~~~~~~~~~~~~~~

@@ -119,23 +119,25 @@ part of the walk                                          cycles
 ========================================================  ======
 allocation (edge 1) to AR register (edge 7)               6
 memory latency after the AR handshake                     64
-stage-2 lookup of the output IPA from the R pins, on the  2
-edge of the R register, read and hit, then the response
+stage-2 lookup of the output IPA from the R pins, hit     1
+response, granted on the next edge                        1
 busy in all                                               72
-reallocation: the hit raises tbu_req_ready, and the       2
-request launches two edges later
+reallocation, two edges after the hit                     2
 ========================================================  ======
 
-A walker therefore completes a walk every 74 cycles. The figure is for a
-stage-1 leaf of a 4 KB page. A 2 MB block's output address mixes the VA
-into its set, so its lookup waits for a registered slot, and with the walk
-cache's extra step such walks take 82 cycles. Eight walkers, the
-count that the limit was set for, give one walk every 74 / 8 = 9.25 cycles
-against the required 9.5, and the twelve that we build give 74 / 12 = 6.2
-cycles. With six walkers the figure would be 12.3 cycles. At twelve walkers
-the request port, which takes one request every two cycles, is still not
-the bound. The configuration port carries two new-request slots for each
-walk, about 32% of its slots in this workload.
+The hit raises tbu_req_ready, and the request that it lets in launches
+two edges later, so a walker completes a walk every 74 cycles. Eight
+walkers, the count that the limit was set for, give one walk every 74 /
+8 = 9.25 cycles against the required 9.5, and the twelve that we build
+give 74 / 12 = 6.2 cycles. With six walkers the figure would be 12.3
+cycles. At twelve walkers the request port, which takes one request
+every two cycles, is still not the bound. The configuration port carries
+two new-request slots for each walk, about 32% of its slots in this
+workload.
+
+The figures are for a stage-1 leaf of a 4 KB page. A 2 MB block's output
+address mixes the VA into its set, so its lookup waits for a registered
+slot, and with the walk cache's extra step such walks take 82 cycles.
 
 Caches and the read cycle
 -------------------------
