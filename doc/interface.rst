@@ -721,11 +721,10 @@ after its AR handshake, and with CR.WALK_CACHE_DIS at 0.
 
 tbu_req_ready is high only while a walker will be free on the edge after
 an acceptance: a walker that is free, or one whose walk ends on the next
-edge with its response leaving then. A walk ends so when the compare of
-its last stage-2 lookup hits, which is known in the cycle of the compare,
-or when it faults. An accepted request therefore starts its walk on the
-edge after its acceptance, and the issue latency holds whatever other walks
-are in flight.
+edge with its response leaving then, which is known in the cycle that the
+compare of its last stage-2 lookup hits. An accepted request therefore
+starts its walk on the edge after its acceptance, and the issue latency
+holds whatever other walks are in flight.
 
 The figures are those of walks whose stage-1 leaf is a 4 KB page. A walk
 whose stage-1 leaf is a 2 MB block looks up the walk cache once more
