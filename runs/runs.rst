@@ -67,6 +67,20 @@ r31-route-2    see      GDS, ECO       +74.0       0           +10.9  --        
                record
 r31-route-3    b73c690  GDS, ECO       +55.4       0           +11.4  --        0      8,504.9
 r32-route-1    4a145ee  GDS, ECO       +44.4       0           +11.3  --        0      8,478.6
+r33-route-1    9992d57  GDS, ECO       -183.1      -4,201.4    +11.6  --        0      --
+r33-route-2    see      GDS, ECO       -116.0      -1,824.7    +11.4  --        0      --
+               record
+r33-route-3    see      GDS, ECO       -129.8      -2,332.7    +11.5  --        0      --
+               record
+r33-route-4    see      GDS, ECO       -41.3       -237.6      +11.1  --        0      --
+               record
+r33-route-5    see      clock tree     --          --          --     --        --     --
+               record
+r33-route-6    see      GDS, ECO       +13.6       0           +11.5  --        0      --
+               record
+r33-route-7    see      GDS, ECO       +48.3       0           +11.3  --        0      --
+               record
+r33-route-8    db48a4a  GDS, ECO       +49.0       0           +10.3  --        0      8,310.0
 =============  =======  =============  ==========  ==========  =====  ========  =====  ===========
 
 The g1 rows are the 1 GHz grade, timed at its own period. Their areas are
@@ -90,6 +104,13 @@ and 377b129.
 The r32 row is release 3.2's layout, timed at 1.0 ns by sign-off
 (signoff-23 and signoff-24), its area sign-off's cell area less the same
 229.5 um2 of spare cells.
+
+The r33 rows are release 3.3's layouts, timed at 1.0 ns. r33-route-8 is
+timed by sign-off (signoff-26), its area sign-off's cell area less its
+220.9 um2 of spare cells, and the others by the flow on the sign-off extraction.
+r33-route-2 to r33-route-7 were made from the working tree between 9992d57
+and db48a4a, each with the RTL or flow change that the record names, and
+r33-route-5 was stopped after the clock tree.
 
 The eco2 rows are ECO 2 on cp-route-3, timed at 1.0 ns on the sign-off
 extraction, the trials at the input of the derivative's repair and the
@@ -135,6 +156,11 @@ Records:
   "Release 3.2: the AR channel under any arready pattern". signoff-25,
   ``make release SIGNOFF_LEVELS=r32`` in a fresh clone of f9dc3a1, is
   release 3.2: "Release 3.2" in the release record.
+- r33-route-1 to r33-route-8, release 3.3's layouts, with signoff-26:
+  "Release 3.3: a walker free on the launch edge". signoff-27, ``make
+  release SIGNOFF_LEVELS=r33`` in a fresh clone of 798191e, ran before the
+  bench's BIST section, and signoff-28, the same in a fresh clone of
+  a79928a, is release 3.3: "Release 3.3" in the release record.
 - ``make release`` of both levels from a fresh clone of release 1.1,
   signoff-8, and the hand-off set of eco1-1: "Release 1.1" (in the release
   record) and "Release 1.1" of the model check's record.
