@@ -580,3 +580,86 @@ passes in all four runs, with 0 of 2,060 port checks missed::
 
 What this run leaves out is what signoff-16 left out, and the items of
 release 3.2's run record, "What was not checked here".
+
+Release 3.3
+===========
+
+Release 3.3 is commit ``a79928a``: release 3.2's logic with a request
+accepted only for a walker that is free on its launch edge, laid out again
+in release 3.0's outline as r33-route-8 (run record "Release 3.3: a walker
+free on the launch edge").
+
+``make release SIGNOFF_LEVELS=r33`` ran twice, each time in a fresh clone
+with an empty build folder. The level's build makes release 3.0's layout
+and views too, for the LEF and grid comparisons, and neither the four
+earlier levels nor those of releases 3.1 and 3.2 were signed off again.
+
+signoff-27 ran at ``798191e``, whose bench did not yet have the BIST
+section that catches mutant 16 (run record, "Layout"). It gave SIGNOFF
+PASS under the release bars, 29 checks with the record, and the 27
+project checks passed beside it::
+
+    make signoff SIGNOFF_FLAGS=--release: 3017 s (50 min 17 s) wall time,
+    exit 0, started 2026-12-23 06:01 UTC, commit 798191e, 15 cores, levels
+    r33, waves r33, project checks in 2 lanes
+
+signoff-28 ran at ``a79928a``, whose sources differ from ``798191e``'s
+only by that section (the commits between them change documents), and is
+the release run::
+
+    make signoff SIGNOFF_FLAGS=--release: 3122 s (52 min 2 s) wall time,
+    exit 0, started 2026-12-23 06:59 UTC, commit a79928a, 15 cores, levels
+    r33, waves r33, project checks in 2 lanes
+
+Both clones rebuilt cp-route-3 byte for byte (``final.def`` ``971221aa``,
+``final.v`` ``47d040ab``) and r33-route-8 byte for byte, the layout that
+signoff-26 signed off in the working tree (``final.def`` ``4ccd8bf9``,
+``final.v`` ``fe28ff5f``, ``scan_chains_tree.json`` ``a34eed7a``).
+
+The level of signoff-28 ran on nine cores with its project checks in a lane
+of three beside it::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 80 s
+    PASS  crossings    8 of 8 items passed, 146 s
+    PASS  equiv        6 of 6 items passed, 211 s
+    PASS  lvs          7 of 7 items passed, 272 s
+    PASS  bench        21 of 21 items passed, 425 s
+    PASS  slack        42 of 42 items passed, 639 s
+    PASS  coverage     3 of 3 items passed, 639 s
+    PASS  routing      6 of 6 items passed, 1038 s
+    PASS  drc          3 of 3 items passed, 1257 s
+    PASS  gatesim      24 of 24 items passed, 1365 s
+    PASS  mutants      2 of 2 items passed, 1460 s
+    PASS  ir           2 of 2 items passed, 1463 s
+    PASS  clocks       28 of 28 items passed, 1607 s
+    PASS  sdc          28 of 28 items passed, 1608 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS halong_tcu_r33: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+(size, placement, structure, grid, macros, electrical, parasitics,
+corners, rtl, power, constrained and exceptions passed as well.) The
+record check found the figures that signoff-26 wrote, setup +49.0 ps at SS
+and hold +10.3 ps at FF among them. The mutant check caught 30 of 30 over
+all modules and 18 of 20 in control, where signoff-27's bench had caught
+29 of 30 and 18 of 20; the two survivors are the equivalent mutants 93 and
+103 of the run record. The 27 project checks passed in the lane beside it:
+the derivative's 21 with the copy's bench, cases and expected values, the
+chain-link count, the LEF comparison with release 3.0 (539 pins, the same)
+and the grid comparison with cp-route-3 (69,057 special shapes unchanged),
+each with its bad case.
+
+The hand-off set was built in the same clone after the run, with ``make
+handoff-r33 HANDOFF_RUN=signoff-28``. It holds 88 files of signoff-28 with
+the chain description, commit a79928a, tree clean, and its model check
+passes in all four runs, with 0 of 2,060 port checks missed::
+
+    func mode, SS: 960 port checks judged, 0 missed, 33 set aside
+    func mode, FF: 960 port checks judged, 0 missed, 33 set aside
+    shift mode, SS: 70 port checks judged, 0 missed, 483 set aside
+    shift mode, FF: 70 port checks judged, 0 missed, 483 set aside
+    result: PASS
+
+What this run leaves out is what signoff-16 left out, and the items of
+release 3.3's run record, "What was not checked here".
