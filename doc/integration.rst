@@ -797,7 +797,7 @@ invalidation scopes, 4 KB command fetches, TAP update edge, BIST flags kept
 through a core reset, the issue latency under any load), and R channel
 inputs that reach the stage-2 macros in the cycle of the beat. Layout
 figures come from r33-route-8, which ``make r33-final`` builds into
-``build/r33/layout``, and sign-off figures from signoff-26 and signoff-27
+``build/r33/layout``, and sign-off figures from signoff-26 and signoff-28
 (``make signoff-r33``).
 
 =========================  =====================================================
