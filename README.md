@@ -167,7 +167,8 @@ in 52 min 2 s on 15 cores, and rebuilt cp-route-3 and r33-route-8 byte for
 byte. signoff-27, the same at 798191e before the bench's BIST section,
 passed as well. Its hand-off set, built in that clone with `make
 handoff-r33 HANDOFF_RUN=signoff-28`, holds 88 files of signoff-28 with the
-chain description, and its model check passes.
+chain description, and its model check passes. The commits after a79928a
+change documents and records only.
 ECO 2's own layout, eco2-2 on cp-route-3, signed off by signoff-18 at
 commit 1245b97, is not released, since releases 3.1 to 3.3 are new
 layouts. What
